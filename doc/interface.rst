@@ -1,0 +1,385 @@
+Interface
+=========
+
+This page is what a user of ``ec_top`` sees at its pins and through its
+configuration packets. Everything that a testbench needs to predict the
+outputs exactly is given here, together with the outcome wherever two
+requests can meet on one register, SRAM row or backup word. The signal
+processing itself is defined in :doc:`spec`.
+
+Clocking and cycle numbering
+----------------------------
+
+Only ``clk_mac`` enters the block. Every other clock is made inside from
+it, so the pins of the block are timed against the block's own clk_sym
+edges, and these follow the PHY's clk_sym once ``sync_pulse`` has aligned
+them.
+
+We count clk_sym cycles at the pins. Cycle ``c`` is the interval between
+clk_sym edges ``c`` and ``c + 1``. A signal "in cycle c" is driven after edge
+``c`` and sampled by the block at edge ``c + 1``. Outputs "in cycle c" are
+launched at edge ``c`` and are sampled by the neighbour at edge ``c + 1``.
+
+A clk_sym edge of the block is always a clk_mac edge. ``sync_pulse`` marks
+the PHY's clk_sym edges: when it is sampled high at clk_mac edge ``S``, the
+block makes ``S + 4j`` its clk_sym edges, for every ``j`` from 4 on. A pulse
+that agrees with the current alignment changes nothing. One that disagrees
+stretches the block's current clk_sym cycle to between five and seven
+clk_mac cycles (the clk_upd cycle stretches with it) and flushes every lane.
+No clk_sym or clk_upd cycle is ever shorter than four or two clk_mac cycles.
+The PHY should pulse ``sync_pulse`` for one clk_mac cycle, at most once per
+clk_sym cycle, and normally once after reset.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 14 54
+
+   * - port
+     - dir
+     - timing
+     - meaning
+   * - ``clk_mac``
+     - in
+     - clock
+     - 1.067 GHz from the PHY PLL; in shift mode the tester's scan clock
+   * - ``rst_n``
+     - in
+     - asynchronous
+     - block reset, active low; synchronized inside
+   * - ``sync_pulse``
+     - in
+     - clk_mac
+     - one-cycle pulse on a PHY clk_sym edge (above)
+   * - ``west_rx_sample[239:0]``
+     - in
+     - clk_sym
+     - lane ``l``, phase ``p``: bits ``(3l+p)*10 +: 10``, two's complement
+   * - ``west_tx_symbol[95:0]``
+     - in
+     - clk_sym
+     - port ``t``, pair ``q``, phase ``p``: bits ``((4t+q)*3+p)*4 +: 4``,
+       PAM16 code 0 to 15
+   * - ``west_word_valid[1:0]``
+     - in
+     - clk_sym
+     - a word of port ``t`` is on the pins in this cycle
+   * - ``east_sample[287:0]``
+     - out
+     - clk_sym
+     - lane ``l``, phase ``p``: bits ``(3l+p)*12 +: 12``, two's complement
+   * - ``east_valid[7:0]``
+     - out
+     - clk_sym
+     - a cancelled word of lane ``l`` is on the pins in this cycle
+   * - ``cfg_in_data[31:0]``, ``cfg_in_valid``
+     - in
+     - clk_sym
+     - configuration packet beats
+   * - ``cfg_in_ready``
+     - out
+     - clk_sym
+     - the block takes a beat in a cycle with valid and ready high
+   * - ``cfg_out_data[31:0]``, ``cfg_out_valid``
+     - out
+     - clk_sym
+     - response beats
+   * - ``cfg_out_ready``
+     - in
+     - clk_sym
+     - the host takes a response beat in a cycle with valid and ready high
+   * - ``test_mode``
+     - in
+     - static
+     - 1 in scan shift and capture, 0 in function
+   * - ``scan_en``
+     - in
+     - scan_clk
+     - shift enable
+   * - ``scan_in[35:0]``, ``scan_out[35:0]``
+     - in, out
+     - scan_clk
+     - chain ``4l+i`` is chain ``i`` of lane ``l``; chains 32 to 35 are the
+       top's
+
+Port ``t`` owns lanes ``4t`` to ``4t+3``, and lane ``4t+q`` cancels pair
+``q`` of port ``t``. Phase 0 is the earliest of the three samples of a word.
+``cfg_out_valid``, ``cfg_out_data`` and ``east_valid`` are low, and
+``cfg_in_ready`` is low, while the block is in reset.
+
+Reset and start-up
+------------------
+
+After ``rst_n`` rises, the block synchronizes it, starts its nine clock
+dividers together, zeroes the 256 words of each backup SRAM and the 64 rows
+of each lane SRAM, and sets every lane's symbol history to code 0. It then
+waits for the first ``sync_pulse``. ``cfg_in_ready`` rises when all of this
+is done and the clk_sym edges are aligned to the pulse. West words on the
+pins before the first cycle in which ``cfg_in_ready`` is high are ignored.
+The word in that first cycle, and every later one, is taken. A
+configuration beat can be accepted in that first cycle.
+
+There is no reset of one clock domain alone. The three clocks of a
+partition share one reset sequence, and a lane soft reset (below) clears all
+three domains of one lane together.
+
+West words and latency
+----------------------
+
+At 10G a port may present a word in every cycle, at 5G in every second
+cycle and at 2.5G in every fourth. Gaps are allowed. A word that comes
+sooner than that after the previous taken word of its port is dropped
+whole: it gives no output, does not enter the symbol history, and sets
+``overrun`` in the status of each lane of the port.
+
+A taken word on the pins in cycle ``c`` gives its cancelled word on the
+east pins in cycle ``c + 9`` with ``east_valid`` high, at every rate, unless
+the lane is flushing (below). ``east_valid`` is low in every other cycle,
+and ``east_sample`` then holds its last value.
+
+Configuration packets
+---------------------
+
+One packet is handled at a time. A packet is one or two beats on
+``cfg_in``, and its response is one or two beats on ``cfg_out``.
+``cfg_in_ready`` is low from the cycle after a packet's last beat is taken
+until its last response beat has been taken, so a host that holds
+``cfg_out_ready`` low stalls the input without losing anything.
+
+The header beat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:28
+     - opcode
+   * - 27:24
+     - index: a lane (0 to 7), a port (0 or 1), or 0 for block registers
+   * - 23:16
+     - register address, or backup SRAM word address
+   * - 15:0
+     - reserved, must be 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - name
+     - beats in
+     - beats out
+   * - 1
+     - register write
+     - header, data
+     - status
+   * - 2
+     - register read
+     - header
+     - status, data
+   * - 3
+     - backup write
+     - header, data
+     - status
+   * - 4
+     - backup read
+     - header
+     - status, data
+
+The status beat echoes the header's bits 31:16 in its bits 31:16. Bits 15:8
+are 0 and bits 7:0 hold the code:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - name
+     - meaning
+   * - 0x00
+     - OK
+     - done
+   * - 0x01
+     - REFUSED
+     - valid but not allowed now; nothing changed
+   * - 0x02
+     - MALFORMED
+     - unknown opcode, index, register or value, or reserved bits set;
+       nothing changed
+
+A packet with an unknown opcode is one beat long. A packet with a known
+opcode keeps its length even when it is malformed, so the data beat of a
+malformed write is consumed. The data beat of a refused or malformed read
+is 0.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 12 8 60
+
+   * - address
+     - index
+     - name
+     - access
+     - fields
+   * - 0x00
+     - lane
+     - CTRL
+     - rw
+     - bit 0 ``adapt_en`` (reset 0), bits 15:8 ``step`` (reset 0x10); other
+       bits read 0 and are ignored on write
+   * - 0x01
+     - lane
+     - CMD
+     - w
+     - 1 soft reset, 2 save, 3 restore; other values are MALFORMED; reads
+       return 0
+   * - 0x02
+     - lane
+     - STATUS
+     - r
+     - bit 0 ``clearing``, bit 1 ``saving``, bit 2 ``restoring``; sticky
+       bits, cleared by the read that returns them: bit 8
+       ``restore_refused``, bit 9 ``write_refused``, bit 10
+       ``save_aborted``, bit 11 ``restore_aborted``, bit 12 ``overrun``;
+       a write is MALFORMED
+   * - 0x10
+     - port
+     - RATE
+     - rw
+     - bits 1:0: 0 for 10G (reset), 1 for 5G, 2 for 2.5G; 3 or any other
+       bit set is MALFORMED
+   * - 0x20
+     - 0
+     - ID
+     - r
+     - ``0xEC00_0000`` plus ``COEFS_PER_CYCLE``; a write is MALFORMED
+
+A register write whose last beat is taken in cycle ``a`` applies to the
+lane from the west word of cycle ``a + 2`` on. Words of earlier cycles see
+the old value. Its status beat follows within three cycles, and a read
+returns the new value.
+
+Refusals. Each refusal answers REFUSED and changes nothing.
+
+- A restore while the lane's ``adapt_en`` is 1 sets ``restore_refused``.
+- A CTRL write to a lane that is restoring sets ``write_refused``.
+- A RATE write while any lane of the port is saving or restoring sets
+  ``write_refused`` in that lane.
+- A save or restore while the lane is clearing, saving or restoring.
+- A backup read or write of a lane that is saving or restoring.
+
+A soft reset is never refused. It aborts a save or a restore of its lane
+and sets ``save_aborted`` or ``restore_aborted``.
+
+Flushes
+-------
+
+A rate write that changes the rate, a restore, a soft reset and a
+disagreeing ``sync_pulse`` flush lanes. For a rate write or a command
+taken in cycle ``a``, let ``f = a + 2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - event
+     - what the lane does
+   * - rate change
+     - words of cycles ``f - 6`` to ``f + 7`` give no output; words of
+       cycles ``f`` to ``f + 7`` enter the history only; from cycle
+       ``f + 8`` words run at the new rate
+   * - restore
+     - words of cycles ``f - 6`` to ``f + 8R + 23`` give no output, and
+       those from ``f`` on enter the history only; the lane's SRAM rows 0
+       to ``R - 1`` are loaded from the backup; words run again from cycle
+       ``f + 8R + 24``
+   * - soft reset
+     - words of cycles ``f - 6`` to ``f - 1`` give no output; words of
+       cycles ``f`` to ``f + 39`` are ignored; the lane SRAMs are zeroed
+       and the history is set to code 0; words are taken again from cycle
+       ``f + 40``
+   * - sync realignment
+     - words of the ten cycles before the pulse and the twelve after it
+       may give no output; the lane then runs as after a rate change
+
+``R`` is the number of SRAM rows in use: 4, 8 or 16 at 10G, 5G or 2.5G.
+After every flush the lane numbers its words from 0 again, and the
+adaptation delay counts within these numbers, so no update is applied
+sooner than ``D`` words after its own. An update survives a flush only if
+the word that writes it (word ``m + D - 1`` for the update of word ``m``)
+was on the pins before cycle ``f``; all other pending updates are dropped.
+After a sync realignment, which updates survive is not specified.
+
+After a block reset or a soft reset, the first 24 taken words of a lane
+make no update, so the history holds only real symbols when adaptation
+starts.
+
+Save, restore and host access to the backup SRAMs
+-------------------------------------------------
+
+Each lane has a 256 x 32 backup SRAM. It holds one set of coefficients for
+each rate, two coefficients to a word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rate
+     - words
+   * - 10G
+     - 0 to 31
+   * - 5G
+     - 32 to 95
+   * - 2.5G
+     - 96 to 223
+
+Word ``base + 8r + 2q + h`` holds taps ``4r + 2h`` (bits 15:0) and
+``4r + 2h + 1`` (bits 31:16) of source pair ``q``. Words 224 to 255 are
+free for the host.
+
+A save copies rows 0 to ``R - 1`` of the current rate into that rate's
+words, in ascending address order. Cancellation and adaptation go on
+while it runs. Each saved coefficient is a value that the coefficient held
+during the save, not a snapshot of the whole set. A save runs with or
+without west words. ``saving`` is high until the last word is written.
+
+A restore needs ``adapt_en`` at 0. It writes the current rate's words back
+into rows 0 to ``R - 1`` and leaves the other rows alone. ``restoring`` is
+high until the restore ends. A restore always takes ``8R + 16`` cycles.
+
+A backup read returns the word as it stands. A backup write changes one
+word. A soft reset during a save leaves the words written so far new and
+the rest old. A soft reset during a restore leaves the lane SRAMs zeroed.
+
+Meeting points
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - requests that meet
+     - outcome
+   * - host access and save or restore on one backup SRAM
+     - the host access is refused
+   * - a save or restore command during another on one lane
+     - the second is refused
+   * - a CTRL write or RATE write during a restore
+     - refused, with ``write_refused``
+   * - RATE write during a save of a lane of the port
+     - refused, with ``write_refused``
+   * - soft reset during a save or restore
+     - the save or restore is aborted and flagged
+   * - MAC read and update write on one lane SRAM row
+     - a row is never read on the edge that writes it; the order gives
+       exactly the adaptation delay ``D``
+   * - update, clear and restore writes on a lane SRAM
+     - never at the same time: a clear runs only in a soft or block reset,
+       a restore only with adaptation off and the lane flushed
+   * - save sampling and update write on one row
+     - the save takes the value of one MAC read, old or new
+   * - two lanes' commands
+     - independent; one packet is handled at a time

@@ -1,0 +1,249 @@
+Echo and NEXT canceller
+=======================
+
+The block cancels echo and near-end crosstalk for a dual-port NBASE-T PHY.
+Each port has four pairs and each pair has its own lane. A lane subtracts
+from its pair's receive samples an estimate made from the transmit symbols
+of all four pairs of its port: its own pair's (echo) and the other three
+(NEXT). The estimate is a polyphase FIR whose coefficients adapt by
+sign-sign LMS. The block is hardened in ASAP7 as two levels, the lane
+partition ``ec_lane``, placed eight times, and the top ``ec_top``. Pins,
+registers and packets are in :doc:`interface`.
+
+Function
+--------
+
+Symbols and samples
+~~~~~~~~~~~~~~~~~~~
+
+A word carries, for each lane, three receive samples ``rx[3n+p]`` (10-bit
+two's complement, ``p`` = 0, 1, 2) and, for each of the port's four pairs
+``q``, three PAM16 symbol codes ``s_q[3n+p]`` (0 to 15). Here ``n`` counts
+the words that the lane has taken since its history was last set (block
+reset or soft reset). A code ``s`` stands for the level ``L(s) = 2s - 15``,
+so levels are odd, from -15 to +15, and never zero. Before the first word,
+every history entry holds code 0.
+
+Estimate and output
+~~~~~~~~~~~~~~~~~~~
+
+Each lane holds four filters, one per source pair ``q``, each of ``T``
+16-bit signed coefficients ``c_q[k]``. ``T`` is 16, 32 or 64 at 10G, 5G or
+2.5G (the lane reads ``C = 16`` coefficients per clk_mac cycle, four per
+source, for 4, 8 or 16 cycles a word). For output sample ``3n+p``:
+
+.. code-block:: text
+
+   acc[3n+p]  = sum over q = 0..3, k = 0..T-1 of c_q[k] * L(s_q[3n+p-k])
+   est[3n+p]  = acc[3n+p] >>> 10            (arithmetic shift, rounds down)
+   out[3n+p]  = sat12(rx[3n+p] - est[3n+p])  (saturates to -2048..2047)
+
+``acc`` needs 29 bits: a product has 21, the 16 products of one cycle
+25, and 16 cycles four more.
+
+Adaptation
+~~~~~~~~~~
+
+The error sign of phase ``p`` is ``e_p = +1`` when ``out[3n+p] >= 0`` and
+``-1`` otherwise. The sign of a symbol is ``+1`` for codes 8 to 15 and
+``-1`` for 0 to 7. Word ``n`` updates the coefficients of the SRAM rows of
+its parity, where row ``r`` holds taps ``4r`` to ``4r+3`` and ``r < T/4``.
+For each such tap ``k`` of each source ``q``:
+
+.. code-block:: text
+
+   delta = step * (e_0 * sign(s_q[3n-k]) + e_1 * sign(s_q[3n+1-k]) + e_2 * sign(s_q[3n+2-k]))
+   c_q[k] = sat16(c_q[k] + delta)
+
+``step`` is the lane's 8-bit unsigned CTRL field, so ``delta`` is one of
+``-3``, ``-1``, ``+1``, ``+3`` times ``step``. Parity counts words within an
+epoch: the first word after a flush, a block reset or a soft reset is word
+0 (even) of its epoch.
+
+The adaptation delay ``D`` is 5, 4 and 3 at 10G, 5G and 2.5G. The update of
+epoch word ``m`` is used first by epoch word ``m + D``, and never by an
+earlier word. So, with epoch words counted from 0, the estimate of word
+``n`` uses exactly the updates of words ``0`` to ``n - D``, applied in
+order. An update is made only if ``adapt_en`` is 1, and with the ``step``
+in force, when the lane takes word ``m + D - 1`` (that word's pass writes
+it). The first 24 words after a block or soft reset make no update.
+
+Rows beyond ``T/4`` are neither read nor written by the datapath. At reset
+and soft reset every row of every lane SRAM is zero. A rate change keeps
+the rows, so the first ``T`` taps of the new rate start from the values the
+rows held.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+``model/ec_model.sv`` is the bit-exact word-level model of the above and
+of the flush, save and restore rules of :doc:`interface`. The testbench
+scoreboards every east word against it.
+
+Clocks, modes and reset
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - made from
+     - period
+     - setup / hold uncertainty
+     - mode
+   * - ``clk_mac``
+     - port ``clk_mac``
+     - 0.9375 ns
+     - 28 / 10 ps
+     - func
+   * - ``clk_upd``
+     - clk_mac, one edge in two, in each lane
+     - 1.875 ns
+     - 56 / 10 ps
+     - func
+   * - ``clk_sym``
+     - clk_mac, one edge in four, in each lane and in the top
+     - 3.75 ns
+     - 112 / 10 ps
+     - func
+   * - ``scan_clk``
+     - port ``clk_mac``, from the tester
+     - 10 ns
+     - 300 / 10 ps
+     - shift
+
+Each partition has one divider, ``ec_divider``: a two-bit phase counter on
+clk_mac and two clock gates (``ICGx*``) whose outputs carry clk_upd and
+clk_sym. clk_sym rises on the clk_mac edge at which the counter wraps from
+3 to 0, and clk_upd on that edge and on the one at which it passes from 1
+to 2. Every edge of the divided clocks is therefore a clk_mac edge, and
+every crossing between the three clocks is synchronous. In reset both gates
+are open, so synchronous resets reach all three domains. ``test_mode`` also
+opens them, so every register sees scan_clk in shift.
+
+All nine counters leave reset on the same clk_mac edge: ``rst_n`` is
+synchronized once in the top, and reaches the top's divider and the eight
+lanes' dividers through pipelines of equal depth, the lane's own input
+register included. ``sync_pulse`` is registered at the north edge and
+pipelined the same way. When a pulse disagrees with the counters, every
+divider holds its counter for one to three clk_mac cycles, so the current
+clk_sym and clk_upd cycles only grow. All nine agree because all nine see
+the pulse on the same edge. The top-to-lane clk_sym paths are timed as one
+clock, which holds only while the nine agree: ``tests/divider_phase``
+simulates that they do after reset and after a realignment.
+
+Lane
+----
+
+A lane takes a word at its input register, reads its coefficients in a
+pass of 4, 8 or 16 clk_mac cycles, and registers the cancelled word six
+clk_sym cycles later at every rate. The units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - contents
+   * - history
+     - ``ec_history``
+     - per source 72 symbols (66 of the 2.5G window and the 6 that the
+       update still needs); MAC window and update sign window muxes
+   * - coefficient store
+     - ``ec_coef_store``
+     - four ``fakeregfile_64x64`` behind ``ec_regfile``, read on clk_mac,
+       written on clk_upd
+   * - MAC
+     - ``ec_mac``
+     - 48 products, three adder trees in two registered stages, three
+       accumulators
+   * - output
+     - ``ec_output``
+     - subtraction, saturation, error signs, delay line for equal latency
+   * - update
+     - ``ec_update``
+     - sign-sign LMS on the row that the pass read, written back on clk_upd
+   * - control
+     - ``ec_lane_ctrl``
+     - pass sequencing, flushes, clear, save and restore
+   * - divider
+     - ``ec_divider``
+     - phase counter and clock gates
+
+Pass timing at 10G, with the lane's input register at clk_mac cycle 0 of
+word ``n``: the pass reads rows on cycles 1 to 4, the last accumulate is at
+9, the subtraction at 10, and the error sign is registered on clk_sym at 12.
+Word ``n+4``'s pass reads rows 0, 2, 1, 3 on cycles 17 to 20 and writes the
+update of word ``n`` to rows 0 and 2 on the clk_upd edges 20 and 22. Word
+``n+5`` reads rows 1, 3, 0, 2 on 21 to 24, so it sees both writes, and
+writes rows 1 and 3 on 24 and 26, before word ``n+6`` reads them on 27 and
+28. Each pass reads first the half of the rows that its own update writes.
+Every read-modify-write gets at least two clk_mac cycles, and no row is
+read on the edge that writes it. At 5G and 2.5G the pass is 8 or 16 cycles
+and the same ordering holds with ``D`` = 4 and 3. The output waits in a
+delay line of 3, 2 or 0 words so that every rate leaves after six lane
+cycles.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - contents
+   * - input stage
+     - ``ec_west_stage``
+     - one register stage on clk_sym for every west input; each port's
+       transmit symbols are registered four times, once per lane
+   * - output stage
+     - ``ec_east_stage``
+     - one register stage for every lane output
+   * - configuration
+     - ``ec_cfg_decoder``, ``ec_cfg_regs``
+     - packet decoder, registers and responses
+   * - backup
+     - ``ec_backup``
+     - one ``fakeram7_256x32`` per lane behind ``ec_backup_ram``, with its
+       save, restore, host and clear sequencing
+   * - clocking
+     - ``ec_reset_sync``, ``ec_divider``
+     - reset synchronizer, sync capture, equal-depth pipelines, the top's
+       divider
+
+Every top-to-lane and lane-to-top signal is registered at both ends.
+
+Latency
+-------
+
+A west word on the pins in clk_sym cycle 0 is captured by the top at edge
+1, by the lane at 2, leaves the lane's output register at 8 and the top's
+east register at 9. The lane therefore has six cycles at every rate. At
+2.5G it needs all six (a 16-cycle pass, the subtraction at 22 and the
+clk_sym edge at 24).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - where
+     - use
+     - clocks
+   * - 4 x ``fakeregfile_64x64``
+     - each lane
+     - coefficients of the current rate, four to a row
+     - read clk_mac, write clk_upd
+   * - 8 x ``fakeram7_256x32``
+     - top
+     - saved coefficient sets of every rate
+     - clk_sym
+
+The platform's behavioural models do not fit: its fakeregfile model has a
+single port and its fakeram model ORs each write into the old word. The
+project's own models are in ``rtl/models``. Both macros have a typical-only
+Liberty view, so their paths carry a 10% derate and every figure that rests
+on them is an estimate.
