@@ -110,8 +110,10 @@ Lane timing rules
   to ``F + 8R + 7``, one per cycle in ascending index order, and the lane
   writes each one before the next arrives. A new epoch starts at
   ``F + 8R + 24``.
-- A disagreeing sync pulse flushes as a rate change does, from the edge at
-  which the lane's divider stretches.
+- A disagreeing sync pulse flushes from the edge at which the lane's
+  divider stretches. Unlike a rate change, it also stops the passes in
+  flight and drops every pending update, since the stretched cycle breaks
+  their schedule.
 - On ``cfg_save`` the lane sends one beat for each index from 0 to
   ``8R - 1``. It takes the two coefficients from a MAC read of their row
   and, when no pass is reading, reads the row itself.

@@ -147,8 +147,9 @@ clk_sym cycles later at every rate. The units:
      - contents
    * - history
      - ``ec_history``
-     - per source 72 symbols (66 of the 2.5G window and the 6 that the
-       update still needs); MAC window and update sign window muxes
+     - per source 69 codes and 3 older signs (the 66 of the 2.5G window
+       and the 6 that the update still needs), MAC window muxes, and a
+       66-sign update window copied at the start of each pass
    * - coefficient store
      - ``ec_coef_store``
      - four ``fakeregfile_64x64`` behind ``ec_regfile``, read on clk_mac,
@@ -173,16 +174,22 @@ clk_sym cycles later at every rate. The units:
 Pass timing at 10G, with the lane's input register at clk_mac cycle 0 of
 word ``n``: the pass reads rows on cycles 1 to 4, the last accumulate is at
 9, the subtraction at 10, and the error sign is registered on clk_sym at 12.
-Word ``n+4``'s pass reads rows 0, 2, 1, 3 on cycles 17 to 20 and writes the
-update of word ``n`` to rows 0 and 2 on the clk_upd edges 20 and 22. Word
-``n+5`` reads rows 1, 3, 0, 2 on 21 to 24, so it sees both writes, and
-writes rows 1 and 3 on 24 and 26, before word ``n+6`` reads them on 27 and
-28. Each pass reads first the half of the rows that its own update writes.
-Every read-modify-write gets at least two clk_mac cycles, and no row is
-read on the edge that writes it. At 5G and 2.5G the pass is 8 or 16 cycles
-and the same ordering holds with ``D`` = 4 and 3. The output waits in a
-delay line of 3, 2 or 0 words so that every rate leaves after six lane
-cycles.
+A pass reads row ``slot XOR P`` in slot order, where ``P`` is the parity of
+the word whose update it writes, so its own rows come on the odd cycles of
+the pass and are written back three cycles later on a clk_upd edge. Word
+``n+4``'s pass reads on cycles 17 to 20 and writes the update of word ``n``
+on the clk_upd edges 20 and 22. Word ``n+5`` reads on 21 to 24, so it sees
+both writes, and writes its own half on 24 and 26, before word ``n+6``
+reads it. Every read-modify-write gets three clk_mac cycles, and no row is
+read on the edge that writes it. At 5G and 2.5G the pass is 8 or 16
+cycles and the same ordering holds with ``D`` = 4 and 3.
+
+The update needs signs ``3(D-1)`` symbols older than the MAC window. We
+copy them into a 66-sign window when a pass starts, because words that
+arrive during a flush shift the history under a slower pass that is still
+writing. The first row of a possible pass is read in the cycle after every
+clk_sym edge and dropped when no pass starts. The output waits in a delay
+line of 3, 2 or 0 words so that every rate leaves after six lane cycles.
 
 Top
 ---
