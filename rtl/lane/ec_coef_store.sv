@@ -66,6 +66,14 @@ module ec_coef_store (
     read_data <= macro_data;
   end
 
+  // A row read on the edge that writes it would see the old word
+  always_ff @(posedge clk_upd) begin
+    if (!rst && write_enable != 4'h0 && read_enable) begin
+      assert (write_row != {2'b00, read_row})
+        else $error("row %0d read and written on one edge", read_row);
+    end
+  end
+
   for (genvar source = 0; source < 4; source++) begin : g_source
     ec_regfile u_regfile (
       .read_clk     (clk_mac),

@@ -1,0 +1,60 @@
+# Lane abstract and timing model at one corner
+
+source flow/common/kit.tcl
+
+# Only one corner is loaded. With two, write_timing_model gives the fast
+# model the slow clock-to-output, which hides hold misses at the top.
+set corner $::env(CORNER)
+suppress_message STA 1212
+suppress_message STA 1111
+foreach flavor $kit_flavors {
+    foreach lib [kit_liberty $corner $flavor] {
+        read_liberty $lib
+    }
+}
+read_liberty [kit_macro_liberty fakeregfile_64x64]
+read_db $::env(LANE_DB)
+
+# Parasitics
+source $kit_dir/setRC.tcl
+set routed [info exists ::env(LANE_SPEF)]
+if {$routed} {
+    read_spef $::env(LANE_SPEF)
+} else {
+    estimate_parasitics -placement
+}
+
+# The model is made from clk_mac alone, not from the lane's SDC, for two
+# reasons. write_timing_model drops every check and arc of a generated
+# clock, so with clk_sym defined the lane's west, east, configuration and
+# save pins would have no timing at all. Left undefined, clk_mac reaches
+# those registers through the clock gates and the pins are timed against
+# the clk_mac pin, which the top's multicycle paths expect. And the lane's
+# set_driving_cell would add the port driver to every arc (about 25 ps)
+# that the top counts again. The test controls stay free, so the scan
+# pins keep their arcs for shift.
+create_clock -name clk_mac -period 937.5 [get_ports clk_mac]
+if {$routed} {
+    set_propagated_clock [all_clocks]
+}
+
+# The top brings its own source latency
+set_clock_latency -source 0 [all_clocks]
+
+set views $::env(VIEWS_DIR)
+set model $views/ec_lane_$corner.lib
+write_timing_model -library_name ec_lane_$corner -cell_name ec_lane $model
+
+# write_timing_model lists the supply ports as signal inputs. They are
+# taken out, since the top joins them through its grid and its netlist
+# must not show them as open inputs.
+set file [open $model]
+set text [read $file]
+close $file
+regsub -all {\n *pin\("(VDD|VSS)"\) \{[^\}]*\}} $text {} text
+set file [open $model w]
+puts -nonewline $file $text
+close $file
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $views/ec_lane.lef
+}
