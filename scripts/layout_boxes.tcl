@@ -1,0 +1,18 @@
+# Writes every placed instance's box (um) and name, for scripts/layout_png.py
+read_db $::env(LAYOUT_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set out [open $::env(BOXES) w]
+
+set die [$block getDieArea]
+puts $out "die [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]"
+
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set kind cell
+    if {[[$inst getMaster] isBlock]} {
+        set kind macro
+    }
+    puts $out "$kind [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] [$inst getName]"
+}
+close $out
