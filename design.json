@@ -62,6 +62,7 @@
   "spec": "doc/spec.rst",
   "model": "model/ec_model.sv",
   "macros": [
+    "ec_lane",
     "fakeregfile_64x64",
     "fakeram7_256x32"
   ],

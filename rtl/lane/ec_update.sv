@@ -23,7 +23,7 @@ module ec_update #(
 
   localparam int WINDOW = TAPS + 2;
 
-  logic [23:0]        error_store;
+  logic [2:0]         error_store [8];
   logic [2:0]         pass_error;
   logic [10:0]        step_one;
   logic [10:0]        step_three;
@@ -35,10 +35,12 @@ module ec_update #(
 
   // error signs by epoch word
   always_ff @(posedge clk) begin
-    if (rst) begin
-      error_store <= '0;
-    end else if (error_write) begin
-      error_store[3 * error_word +: 3] <= error_negative;
+    for (int word = 0; word < 8; word++) begin
+      if (rst) begin
+        error_store[word] <= '0;
+      end else if (error_write && error_word == word[2:0]) begin
+        error_store[word] <= error_negative;
+      end
     end
   end
 
@@ -53,7 +55,7 @@ module ec_update #(
     end else begin
       negate_pending <= pass_start;
       if (pass_start) begin
-        pass_error <= error_store[3 * update_word +: 3];
+        pass_error <= error_store[update_word];
         step_one   <= {3'b000, step};
         step_three <= {3'b000, step} + {2'b00, step, 1'b0};
       end

@@ -1,0 +1,161 @@
+// Phase of all nine clock dividers after reset and after a sync realignment
+`timescale 1ns/1ps
+
+module divider_phase_tb;
+
+  logic         clk_mac = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         sync_pulse = 1'b0;
+  logic [287:0] east_sample;
+  logic [7:0]   east_valid;
+  logic         cfg_in_ready;
+  logic [31:0]  cfg_out_data;
+  logic         cfg_out_valid;
+  logic [35:0]  scan_out;
+
+  ec_top dut (
+    .clk_mac         (clk_mac),
+    .rst_n           (rst_n),
+    .sync_pulse      (sync_pulse),
+    .west_rx_sample  (240'h0),
+    .west_tx_symbol  (96'h0),
+    .west_word_valid (2'b00),
+    .east_sample     (east_sample),
+    .east_valid      (east_valid),
+    .cfg_in_data     (32'h0),
+    .cfg_in_valid    (1'b0),
+    .cfg_in_ready    (cfg_in_ready),
+    .cfg_out_data    (cfg_out_data),
+    .cfg_out_valid   (cfg_out_valid),
+    .cfg_out_ready   (1'b1),
+    .test_mode       (1'b0),
+    .scan_en         (1'b0),
+    .scan_in         (36'h0),
+    .scan_out        (scan_out)
+  );
+
+  logic [1:0] phase [9];
+  assign phase[0] = dut.u_clocks.phase;
+  assign phase[1] = dut.u_lane0.u_clocks.phase;
+  assign phase[2] = dut.u_lane1.u_clocks.phase;
+  assign phase[3] = dut.u_lane2.u_clocks.phase;
+  assign phase[4] = dut.u_lane3.u_clocks.phase;
+  assign phase[5] = dut.u_lane4.u_clocks.phase;
+  assign phase[6] = dut.u_lane5.u_clocks.phase;
+  assign phase[7] = dut.u_lane6.u_clocks.phase;
+  assign phase[8] = dut.u_lane7.u_clocks.phase;
+
+  real    period_ns = 0.9375;
+  longint edges = 0;
+  int     mismatches = 0;
+  int     misplaced = 0;
+  int     skew_lane = -1;
+  longint pulse_edge = -1;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("skew_lane=%d", skew_lane));
+    forever #(period_ns / 2.0) clk_mac = ~clk_mac;
+  end
+
+  always @(posedge clk_mac) edges++;
+
+  // Compare on the falling edge, once the reset pipelines have reached every divider
+  always @(negedge clk_mac) begin
+    if (edges > 12) begin
+      for (int unit = 1; unit < 9; unit++) begin
+        if (phase[unit] !== phase[0]) begin
+          mismatches++;
+          if (mismatches <= 5) $display("edge %0d: divider %0d at phase %0d, top at %0d", edges, unit, phase[unit], phase[0]);
+        end
+      end
+    end
+    if (pulse_edge >= 0 && edges >= pulse_edge + 16 && (edges - pulse_edge) % 4 == 0 && phase[0] !== 2'd0) begin
+      misplaced++;
+      if (misplaced <= 5) $display("edge %0d: no clk_sym edge %0d edges after the pulse", edges, edges - pulse_edge);
+    end
+  end
+
+  task automatic print_row(string label);
+    $write("%-22s", label);
+    for (int unit = 0; unit < 9; unit++) $write(" %0d", phase[unit]);
+    $write("\n");
+  endtask
+
+  // Pulse sampled at the pins on the clk_mac edge "delay" edges from now
+  task automatic pulse(int delay);
+    repeat (delay - 1) @(posedge clk_mac);
+    #0.2;
+    sync_pulse = 1'b1;
+    pulse_edge = edges + 1;
+    @(posedge clk_mac);
+    #0.2;
+    sync_pulse = 1'b0;
+  endtask
+
+  initial begin
+    $display("%-22s top l0 l1 l2 l3 l4 l5 l6 l7", "phase after");
+    repeat (20) @(posedge clk_mac);
+    #0.5;
+    rst_n = 1'b1;
+    repeat (40) @(posedge clk_mac);
+    #0.1;
+    print_row("reset");
+
+    pulse(3);
+    repeat (40) @(posedge clk_mac);
+    #0.1;
+    print_row("first sync");
+
+    // a lane divider is pushed off on purpose when skew_lane is given
+    if (skew_lane >= 0) begin
+      @(posedge clk_mac);
+      #0.1;
+      case (skew_lane)
+        0: force dut.u_lane0.u_clocks.sync = 1'b1;
+        1: force dut.u_lane1.u_clocks.sync = 1'b1;
+        2: force dut.u_lane2.u_clocks.sync = 1'b1;
+        3: force dut.u_lane3.u_clocks.sync = 1'b1;
+        4: force dut.u_lane4.u_clocks.sync = 1'b1;
+        5: force dut.u_lane5.u_clocks.sync = 1'b1;
+        6: force dut.u_lane6.u_clocks.sync = 1'b1;
+        default: force dut.u_lane7.u_clocks.sync = 1'b1;
+      endcase
+      @(posedge clk_mac);
+      #0.1;
+      release dut.u_lane0.u_clocks.sync;
+      release dut.u_lane1.u_clocks.sync;
+      release dut.u_lane2.u_clocks.sync;
+      release dut.u_lane3.u_clocks.sync;
+      release dut.u_lane4.u_clocks.sync;
+      release dut.u_lane5.u_clocks.sync;
+      release dut.u_lane6.u_clocks.sync;
+      release dut.u_lane7.u_clocks.sync;
+      repeat (20) @(posedge clk_mac);
+      #0.1;
+      print_row("forced lane sync");
+    end
+
+    // disagreeing pulses, one to three clk_mac edges off
+    for (int offset = 1; offset < 4; offset++) begin
+      longint target;
+      target = edges + 24;
+      while ((target - pulse_edge) % 4 != offset) target++;
+      pulse(int'(target - edges));
+      repeat (40) @(posedge clk_mac);
+      #0.1;
+      print_row($sformatf("realignment by %0d", offset));
+    end
+    repeat (1200) @(posedge clk_mac);
+
+    print_row("end");
+    if (cfg_in_ready !== 1'b1) $display("cfg_in_ready is %b at the end", cfg_in_ready);
+    if (mismatches == 0 && misplaced == 0 && cfg_in_ready === 1'b1) begin
+      $display("DIVIDER PHASE PASS");
+    end else begin
+      $display("DIVIDER PHASE FAIL: %0d edges out of phase, %0d misplaced clk_sym edges", mismatches, misplaced);
+    end
+    $finish;
+  end
+
+endmodule

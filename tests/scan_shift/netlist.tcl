@@ -1,0 +1,3 @@
+# Netlist of one placed or final database
+read_db $::env(DATABASE)
+write_verilog $::env(NETLIST)
