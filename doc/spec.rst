@@ -254,3 +254,115 @@ single port and its fakeram model ORs each write into the old word. The
 project's own models are in ``rtl/models``. Both macros have a typical-only
 Liberty view, so their paths carry a 10% derate and every figure that rests
 on them is an estimate.
+
+Floorplan
+---------
+
+The block's interfaces set its shape. Words enter on the west edge and
+leave on the east edge, and configuration comes from the north, so the
+block is narrow west to east and its lanes are stacked north to south. We
+read the 1:2.5 rectangle as the outline of the block.
+
+Lane
+~~~~
+
+The lane synthesizes to about 32,000 cells, a third above the estimate of
+24,000, because the MAC (48 products, three trees, the accumulators) is
+about 70% of the logic. We keep the full function and record the measured
+size. With scan flops the cells take 4,929 um2 and the four SRAMs 936 um2,
+so the starting utilization of 48% gives a core of 12,220 um2. Kept at the
+plan's 82:100 shape, that is a core of 100.1 x 122.3 um and a die of
+102.3 x 124.5 um.
+
+Two SRAMs stand stacked against the west edge, mirrored (``MY``) so that
+their pins face east, and two against the east edge in ``R0`` with their
+pins facing west. The logic fills the space between them. A lane routes on
+M1 to M5 only, and M4 is its highest horizontal layer, so no net crosses
+an SRAM from west to east and no SRAM faces the back of another. The west
+edge carries ``rx_``, ``tx_`` and ``word_valid``, the east edge ``out_``,
+and the north edge the clock and everything else. The grid is M1 and M2
+rails with M5 straps, which cross the SRAMs' M4 supply pins and are the
+lane's supply pins.
+
+Top
+~~~
+
+The eight lanes stand in four rows of two, all ``R0``. Port A (lanes 0 to
+3) takes the two south rows and port B the two north rows, so each port's
+symbol fan-out stays within a group of four. The channels between lanes
+are just under 12 um. A strip of 10 um west of the array holds the input
+stage, one of 8 um east of it the output stage, and a strip of 50 um north
+of it holds configuration, clocking and the eight backup SRAMs in one row
+with their pins facing west.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - height (um)
+   * - lane die
+     - 102.3
+     - 124.5
+   * - west strip, two lanes, channel, east strip
+     - 10.1 + 2 x 102.3 + 11.9 + 7.9 = 234.5
+     -
+   * - four lanes, three channels, north strip
+     -
+     - 4 x 124.5 + 3 x 11.9 + 50.2 = 583.7
+   * - block die (1.1 um margin)
+     - 236.6
+     - 585.9
+
+The block is 1:2.48. The top routes signals up to M7. M8 and M9 carry the
+power mesh, which reaches the lanes' M5 straps through via stacks.
+``clk_mac`` enters at the middle of the west edge of the lane array and
+runs along the channels to each lane's clock pin.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - lane
+     - top (to the lane pin)
+     - block
+   * - clk_mac insertion
+     - 350 ps
+     - 245 ps
+     - 595 ps
+   * - divided-clock insertion
+     - 350 ps (420 allowed)
+     - 245 ps
+     - 595 ps (714 allowed)
+   * - skew
+     - 80 ps per domain
+     -
+     - 100 ps, clk_mac against each divided clock
+   * - static IR drop per rail
+     - 1.0%
+     - 2.0%
+     - 3.0%
+   * - routing layers
+     - M1 to M5
+     - M1 to M7
+     - M8 and M9 for power
+
+Within a lane the three clocks share one insertion window, with the clock
+gates at the root of the tree, because clk_mac and the divided clocks
+exchange data everywhere. Had clk_mac been built to 350 ps and the divided
+clocks to 420 ps, 70 of the 100 ps of cross-domain skew would be spent
+before any spread. The top builds its own clk_sym leaves to the lanes'
+arrival.
+
+A top-to-lane path is registered at both ends, and the lane takes at most
+40% of the clk_sym period at its ports, so the top keeps 60% (2.25 ns) for
+its wire. The lane's clk_mac inputs (``rst_n``, ``sync_pulse``) get the
+same share of the clk_mac period.
+
+The SRAMs count 1.5 mW for each 64 x 64 and 0.4 mW for each 256 x 32 in
+the drop analysis. At the top, each lane counts with the power of its own
+sign-off run, which includes its four SRAMs, so the top's 2% covers the
+whole block's current through the M8 and M9 mesh.
