@@ -42,9 +42,9 @@ for database in $databases; do
 done
 
 # The platform models only the RVT flavor, and the flavors share their
-# function. Scan flops go behind the delay wrapper.
+# function. Scan flops get the project's race-free model.
 sed -E -e 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' \
-  -e 's/\bSDFHx([0-9])_ASAP7_75t_R\b/scan_flop #(.Size(\1))/g' \
+  -e 's/\bSDFHx[0-9]_ASAP7_75t_R\b/scan_flop/g' \
   $work/netlist.v > $work/netlist_rvt.v
 
 # Chain lengths
@@ -63,7 +63,7 @@ else
     count_chains $lane_order 0 4 >> $work/lengths.txt
   done
   if [ -f $top_order ]; then
-    count_chains $top_order 0 4 >> $work/lengths.txt
+    count_chains $top_order 32 4 >> $work/lengths.txt
   else
     echo "scan shift: $top_order is missing, so the top's own chains count as absent"
     printf '0\n0\n0\n0\n' >> $work/lengths.txt

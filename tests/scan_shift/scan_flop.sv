@@ -1,29 +1,21 @@
-// ASAP7 scan flop with a clock-to-Q delay
+// ASAP7 scan flop (SDFHx1 to SDFHx4) for the shift simulation
 `timescale 1ns/1ps
 
-// The cell models have no delay, so a flop behind a clock gate or a deeper
-// branch of the tree would take its neighbour's new value in the same time
-// step. The netlist's SDFH cells are swapped for this wrapper, whose 50 ps
-// output delay gives every chain link a real hold margin.
-module scan_flop #(
-  parameter int Size = 1
-) (
-  output wire QN,
-  input  wire D,
-  input  wire SE,
-  input  wire SI,
-  input  wire CLK
+// The platform's SDFH model is a UDP whose output changes in the same time
+// step as its clock, so a flop on a later branch of the tree or behind a
+// divider gate took its neighbour's new value. The netlist's SDFH cells
+// are swapped for this model of the same function, whose nonblocking
+// update stands in for the clock-to-Q delay that the real chain relies on.
+module scan_flop (
+  output logic QN,
+  input  logic D,
+  input  logic SE,
+  input  logic SI,
+  input  logic CLK
 );
 
-  wire qn_now;
-
-  case (Size)
-    1: SDFHx1_ASAP7_75t_R flop (.QN(qn_now), .D(D), .SE(SE), .SI(SI), .CLK(CLK));
-    2: SDFHx2_ASAP7_75t_R flop (.QN(qn_now), .D(D), .SE(SE), .SI(SI), .CLK(CLK));
-    3: SDFHx3_ASAP7_75t_R flop (.QN(qn_now), .D(D), .SE(SE), .SI(SI), .CLK(CLK));
-    default: SDFHx4_ASAP7_75t_R flop (.QN(qn_now), .D(D), .SE(SE), .SI(SI), .CLK(CLK));
-  endcase
-
-  assign #0.05 QN = qn_now;
+  always_ff @(posedge CLK) begin
+    QN <= ~(SE ? SI : D);
+  end
 
 endmodule

@@ -1,0 +1,90 @@
+# The project's own checks of the targets that sign-off does not measure
+
+CHECKS := build/checks
+STA := sta -no_init -exit
+
+# Each check takes the latest database of its level
+latest_db = $(firstword $(wildcard $(1)/8_final.odb $(1)/7_route.odb $(1)/6_grt.odb $(1)/5_cts.odb) $(1)/4_place.odb)
+CHECK_LANE_DB ?= $(call latest_db,$(LANE))
+CHECK_TOP_DB ?= $(call latest_db,$(TOP))
+
+# Run one check into its log, keeping its exit status
+define check_run
+	@mkdir -p $(CHECKS)/logs
+	$(2) 2>&1 | tee $(CHECKS)/logs/$(1).log | { grep -v -E '^(OpenROAD|Features|This program|Components)' || true; }
+endef
+
+.PHONY: checks slvt-lane slvt-top clock-lane clock-top flat-timing scan-shift-lane scan-shift-top top-check
+
+# SLVT share
+slvt-lane:
+	$(call check_run,slvt_lane,CHECK_DESIGN=$(CHECK_LANE_DB) $(OPENROAD) scripts/slvt_share.tcl)
+
+slvt-top:
+	$(call check_run,slvt_top,CHECK_DESIGN=$(CHECK_TOP_DB) $(OPENROAD) scripts/slvt_share.tcl)
+
+# Clock insertion and skew
+# The top adds each lane's own latency from the lane's figures, so
+# clock-lane runs first. A final database is timed with its extracted
+# parasitics.
+final_spef = $(if $(filter %/8_final.odb,$(1)),$(if $(wildcard $(2)),CHECK_SPEF=$(2)))
+
+clock-lane:
+	@mkdir -p $(CHECKS)/clock
+	$(call check_run,clock_lane,CHECK_DB=$(CHECK_LANE_DB) CLOCK_FIGURES=$(CHECKS)/clock/ec_lane.txt \
+		$(call final_spef,$(CHECK_LANE_DB),$(LANE)/8_final_slow.spef) $(OPENROAD) scripts/clock_report.tcl)
+
+clock-top:
+	@mkdir -p $(CHECKS)/clock
+	$(call check_run,clock_top,CHECK_DB=$(CHECK_TOP_DB) CLOCK_FIGURES=$(CHECKS)/clock/ec_top.txt \
+		LANE_CLOCKS=$(CHECKS)/clock/ec_lane.txt $(call final_spef,$(CHECK_TOP_DB),$(TOP)/8_final.spef) \
+		$(OPENROAD) scripts/clock_report.tcl)
+
+# Flat timing
+# Final netlists and SPEF when both levels have them, else netlists and
+# estimated parasitics from the latest databases
+FLAT_TOP_NETLIST ?= $(TOP)/8_final.v
+FLAT_TOP_SPEF ?= $(TOP)/8_final.spef
+FLAT_LANE_NETLIST ?= $(LANE)/8_final.v
+FLAT_LANE_SPEF_SS ?= $(LANE)/8_final_slow.spef
+FLAT_LANE_SPEF_FF ?= $(LANE)/8_final_fast.spef
+FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_LANE_NETLIST) $(FLAT_LANE_SPEF_SS) $(FLAT_LANE_SPEF_FF)
+ifneq ($(filter-out $(wildcard $(FLAT_INPUTS)),$(FLAT_INPUTS)),)
+FLAT_TOP_NETLIST := $(CHECKS)/flat/ec_top.v
+FLAT_TOP_SPEF := $(CHECKS)/flat/ec_top.spef
+FLAT_LANE_NETLIST := $(CHECKS)/flat/ec_lane.v
+FLAT_LANE_SPEF_SS := $(CHECKS)/flat/ec_lane.spef
+FLAT_LANE_SPEF_FF := $(CHECKS)/flat/ec_lane.spef
+FLAT_ESTIMATE := 1
+else
+FLAT_ESTIMATE := 0
+endif
+flat_env = CORNER=$(1) ESTIMATE=$(FLAT_ESTIMATE) TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+	LANE_NETLIST=$(FLAT_LANE_NETLIST) LANE_SPEF=$(FLAT_LANE_SPEF_$(1))
+
+flat-timing:
+	@mkdir -p $(CHECKS)/flat
+ifeq ($(FLAT_ESTIMATE),1)
+	$(call check_run,flat_views_lane,DATABASE=$(CHECK_LANE_DB) NETLIST=$(FLAT_LANE_NETLIST) \
+		SPEF=$(FLAT_LANE_SPEF_SS) $(OPENROAD) scripts/estimate_views.tcl)
+	$(call check_run,flat_views_top,DATABASE=$(CHECK_TOP_DB) NETLIST=$(FLAT_TOP_NETLIST) \
+		SPEF=$(FLAT_TOP_SPEF) LANE_LIB=$(LANE_VIEWS)/ec_lane_SS.lib $(OPENROAD) scripts/estimate_views.tcl)
+endif
+	@status=0; \
+	$(call flat_env,SS) $(STA) scripts/flat_timing.tcl > $(CHECKS)/logs/flat_timing_SS.log 2>&1 || status=1; \
+	$(call flat_env,FF) $(STA) scripts/flat_timing.tcl > $(CHECKS)/logs/flat_timing_FF.log 2>&1 || status=1; \
+	grep -h -E '^(note|check|Flat|setup|hold)' $(CHECKS)/logs/flat_timing_SS.log $(CHECKS)/logs/flat_timing_FF.log; \
+	exit $$status
+
+# Scan shift through every chain
+scan-shift-lane:
+	LANE_DB=$(CHECK_LANE_DB) tests/scan_shift/run.sh lane
+
+scan-shift-top:
+	LANE_DB=$(CHECK_LANE_DB) TOP_DB=$(CHECK_TOP_DB) tests/scan_shift/run.sh top
+
+# Floorplan of the placed top
+top-check:
+	$(call check_run,top_floorplan,TOP_DB=$(CHECK_TOP_DB) $(OPENROAD) scripts/check_top_floorplan.tcl)
+
+checks: slvt-lane slvt-top clock-lane clock-top flat-timing scan-shift-lane scan-shift-top lane-check top-check
