@@ -54,6 +54,7 @@
       "+test=sync",
       "+test=rate_change",
       "+test=save_restore",
+      "+test=restore_all",
       "+test=config",
       "+test=saturation",
       "+test=overrun"

@@ -316,10 +316,10 @@ package ec_model_pkg;
       events[lane].push_back(item);
     endfunction
 
-    // West word of one port on the pins in this cycle
+    // West word of one port on the pins in this cycle, admitted at the rate in force for it
     function void west_word(int port, int cycle, bit [239:0] rx, bit [95:0] tx);
       int rate;
-      rate = rate_reg[port];
+      rate = lane_rate[4 * port];
       if (any_taken[port] && cycle - last_taken[port] < spacing_of(rate)) begin
         for (int pair = 0; pair < 4; pair++) overrun_cycle[4 * port + pair].push_back(cycle);
         return;

@@ -693,6 +693,7 @@ module ec_top_tb;
     command(1, 1, CODE_OK);
     run(10);
     command(1, 2, CODE_REFUSED);
+    command(4, 1, CODE_OK);
     run_words(0, 60);
     read_register(1, REG_CTRL, value);
 
@@ -763,6 +764,18 @@ module ec_top_tb;
     run_words(0, 50);
     set_rate(1, 0);
 
+    // port B to 5G and back, with words on f + 7 and f + 8
+    spacing[1] = 2;
+    run(6);
+    set_rate(1, 1);
+    hold_until[1] = last_beat_cycle + 2 + 7;
+    run_words(1, 30);
+    set_rate(1, 0);
+    hold_until[1] = last_beat_cycle + 2 + 8;
+    run_words(1, 4);
+    spacing[1] = 1;
+    run_words(1, 30);
+
     // 5G to 2.5G; the first word of the new epoch lands on f + 8
     spacing[0] = 4;
     run(8);
@@ -808,6 +821,36 @@ module ec_top_tb;
     run_words(0, 40);
     set_ctrl(0, 1, 8'h10);
     run_words(0, 40);
+    drain();
+  endtask
+
+  task automatic test_restore_all();
+    for (int address = 0; address < 32; address++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        backup_write(lane, address, {16'(random_range(-1000, 1000)), 16'(random_range(-1000, 1000))}, CODE_OK);
+      end
+    end
+
+    // restore every lane in mid-traffic
+    start_traffic(0, 1);
+    start_traffic(1, 1);
+    run_words(0, 20);
+    for (int lane = 0; lane < 8; lane++) command(lane, 3, CODE_OK);
+    for (int lane = 0; lane < 8; lane++) wait_status_low(lane, 3'b100);
+    run_words(0, 40);
+    drain();
+
+    // read the restored sets back through saves without words
+    for (int lane = 0; lane < 8; lane++) check_saved(lane, 0);
+
+    // adapt from them, then two saves back to back
+    adapt_all(1, 8'h08);
+    start_traffic(0, 1);
+    start_traffic(1, 1);
+    run_words(0, 60);
+    command(2, 2, CODE_OK);
+    wait_status_low(2, 3'b010);
+    check_saved(2, 0);
     drain();
   endtask
 
@@ -948,6 +991,7 @@ module ec_top_tb;
       "sync":         test_sync();
       "rate_change":  test_rate_change();
       "save_restore": test_save_restore();
+      "restore_all":  test_restore_all();
       "config":       test_config();
       "saturation":   test_saturation();
       "overrun":      test_overrun();
