@@ -312,7 +312,9 @@ adaptation delay counts within these numbers, so no update is applied
 sooner than ``D`` words after its own. An update survives a flush only if
 the word that writes it (word ``m + D - 1`` for the update of word ``m``)
 was on the pins before cycle ``f``; all other pending updates are dropped.
-After a sync realignment, which updates survive is not specified.
+After a sync realignment, which updates survive is not specified, so a
+host that needs exact coefficients turns adaptation off before it moves
+the alignment.
 
 After a block reset or a soft reset, the first 24 taken words of a lane
 make no update, so the history holds only real symbols when adaptation
@@ -381,5 +383,8 @@ Meeting points
        a restore only with adaptation off and the lane flushed
    * - save sampling and update write on one row
      - the save takes the value of one MAC read, old or new
+   * - a sync realignment during a restore or a soft-reset clear
+     - the restore or clear completes; the realignment's flush runs
+       alongside it
    * - two lanes' commands
      - independent; one packet is handled at a time
