@@ -29,7 +29,7 @@ define run
 	@mkdir -p $(LANE)/logs
 	@start=$$(date +%s); \
 	$(2) > $(LANE)/logs/$(1).log 2>&1 || { tail -n 40 $(LANE)/logs/$(1).log; echo "$(1) failed, see $(LANE)/logs/$(1).log"; exit 1; }; \
-	grep -h -E '^(synth|floorplan|place|check|scan):' $(LANE)/logs/$(1).log || true; \
+	grep -h -E '^(synth|floorplan|place|check|scan|cts|grt|route|final):' $(LANE)/logs/$(1).log || true; \
 	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(LANE)/logs/$(1).log
 endef
 
@@ -60,12 +60,80 @@ $(LANE)/reports/floorplan.ok: $(LANE)/4_place.odb $(call stamp,floorplan_check,$
 	$(call run,4_check_floorplan,LANE_DB=$(LANE)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl)
 	touch $@
 
+# Clock tree and routing
+# Timing is repaired in one session for each corner, since the divided
+# clocks' latency is only right with one corner loaded.
+LANE_REPAIR := $(SESSION) $(LANE_SDC) flow/common/reports.tcl flow/lane/routing.tcl flow/lane/repair.tcl
+lane_repair = $(call run,$(1)_$(2),STAGE=$(1) CORNER=$(2) $(OPENROAD) flow/lane/repair.tcl)
+
+$(LANE)/5_cts.odb: $(LANE)/4_place.odb $(call stamp,5_cts,$(LANE_REPAIR) flow/lane/cts.tcl)
+	$(call run,5_cts,$(OPENROAD) flow/lane/cts.tcl)
+	$(call lane_repair,5_cts,fast)
+	$(call lane_repair,5_cts,slow)
+
+$(LANE)/6_grt.odb: $(LANE)/5_cts.odb $(call stamp,6_grt,$(LANE_REPAIR) flow/lane/grt.tcl)
+	cp $< $@
+	$(call lane_repair,6_grt,fast)
+	$(call lane_repair,6_grt,slow)
+	$(call run,6_grt,$(OPENROAD) flow/lane/grt.tcl)
+
+$(LANE)/7_route.odb: $(LANE)/6_grt.odb $(call stamp,7_route,$(SESSION) flow/lane/routing.tcl flow/lane/route.tcl)
+	$(call run,7_route,$(OPENROAD) flow/lane/route.tcl)
+
+# Fill, database, DEF and netlist, then parasitics and timing per corner
+LANE_CORNERS := slow typical fast
+LANE_SPEFS := $(foreach corner,$(LANE_CORNERS),$(LANE)/8_final_$(corner).spef)
+
+$(LANE)/8_final.odb: $(LANE)/7_route.odb $(call stamp,8_final,$(SESSION) flow/lane/final.tcl)
+	$(call run,8_final,$(OPENROAD) flow/lane/final.tcl)
+
+$(LANE)/8_final.def $(LANE)/8_final.v: $(LANE)/8_final.odb
+$(LANE)/8_final.sdc: $(LANE)/8_final_slow.spef
+
+$(LANE)/8_final_%.spef: $(LANE)/8_final.odb $(call stamp,8_report,$(SESSION) $(LANE_SDC) flow/common/reports.tcl flow/lane/report.tcl)
+	$(call run,8_report_$*,CORNER=$* $(OPENROAD) flow/lane/report.tcl)
+
+# GDS by KLayout from the platform's cell layouts. The technology file's
+# LEF paths count from the DEF's folder. The SRAMs have no layout.
+LANE_GDS_CELLS := $(foreach flavor,L R,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+LANE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavor,L R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+
+$(LANE)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(LANE_LEFS) --reference-dir $(LANE)
+
+$(LANE)/8_final.gds: $(LANE)/8_final.odb $(LANE)/klayout.lyt
+	$(call run,8_gds,GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=ec_lane \
+		-rd in_def=$(LANE)/8_final.def -rd in_files="$(LANE_GDS_CELLS)" -rd seal_file= \
+		-rd out_file=$@ -rd tech_file=$(LANE)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py)
+
+# Hand-off views besides the abstract and timing models of top.mk
+LANE_HANDOFF := $(LANE)/views/ec_lane.v $(LANE)/views/ec_lane.sdc \
+	$(foreach corner,$(LANE_CORNERS),$(LANE)/views/ec_lane_$(corner).spef) $(LANE)/views/ec_lane.gds
+
+$(LANE)/views/ec_lane.v $(LANE)/views/ec_lane.sdc $(LANE)/views/ec_lane.gds: $(LANE)/views/ec_lane.%: $(LANE)/8_final.% $(LANE_SPEFS)
+	@mkdir -p $(LANE)/views
+	cp $< $@
+
+$(LANE)/views/ec_lane_%.spef: $(LANE)/8_final_%.spef
+	@mkdir -p $(LANE)/views
+	cp $< $@
+
 .PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-check lane-early lane-ci lane-clean
+.PHONY: lane-cts lane-grt lane-route lane-final
 lane-synth: $(LANE)/1_synth.v
 lane-floorplan: $(LANE)/2_floorplan.odb
 lane-pdn: $(LANE)/3_pdn.odb
 lane-place: $(LANE)/4_place.odb $(LANE)/reports/modes.ok
 lane-check: $(LANE)/reports/floorplan.ok
+lane-cts: $(LANE)/5_cts.odb
+lane-grt: $(LANE)/6_grt.odb
+lane-route: $(LANE)/7_route.odb
+lane-final: $(LANE)/8_final.gds $(LANE_SPEFS)
+lane-views: $(LANE_HANDOFF)
 
 # Constraints and taps of the placed lane, judged by the sign-off command
 lane-early: $(LANE)/4_place.odb
@@ -81,3 +149,7 @@ lane-clean:
 ci:: lane-ci
 
 -include flow/top/top.mk
+
+# The routed lane's timing models read its extracted parasitics
+$(LANE)/views/ec_lane_SS.lib: $(LANE_VIEW_SPEF)
+-include flow/checks.mk

@@ -3,8 +3,8 @@ design = "designs/ec_lane.json"
 
 [files]
 synth = "build/ec_lane/1_synth.v"
-odb = "build/ec_lane/6_final.odb"
-gds = "build/ec_lane/6_final.gds"
+odb = "build/ec_lane/8_final.odb"
+gds = "build/ec_lane/8_final.gds"
 
 [[mode]]
 name = "func"
@@ -17,6 +17,11 @@ sdc = ["constraints/ec_lane.shift.sdc"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
+
+# The top's backup SRAM, for the bench that tests the lane where it stands
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -20,9 +20,16 @@ suppress_message STA 1212
 suppress_message STA 1111
 
 # Corners
-# The kit's cells come first, so the session units are ps and fF.
-define_corners slow fast
-foreach {corner kit_corner} {slow SS fast FF} {
+# The kit's cells come first, so the session units are ps and fF. A
+# script may load one corner alone by setting session_corners, because
+# with two loaded OpenSTA gives a generated clock the other corner's
+# latency up to its clock gate.
+if {![info exists session_corners]} {
+    set session_corners {slow fast}
+}
+define_corners {*}$session_corners
+foreach corner $session_corners {
+    set kit_corner [dict get {slow SS typical TT fast FF} $corner]
     foreach flavor $kit_flavors {
         foreach lib [kit_liberty $kit_corner $flavor] {
             read_liberty -corner $corner $lib

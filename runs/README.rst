@@ -1,0 +1,63 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV and 10% on the SRAMs, hold at the fast
+corner (FF), in ps. Figures before routing rest on estimated parasitics,
+and every figure rests on the typical-only SRAM views, so all are
+estimates until sign-off extracts the routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 9 9 9 9 8 8 14
+
+   * - run
+     - level
+     - stage
+     - WNS clk_mac
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - :doc:`lane_first_synthesis`
+     - ec_lane
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 32,052
+     - 5,545
+   * - :doc:`lane_place` (before)
+     - ec_lane
+     - placement
+     - -19.5
+     - -128
+     -
+     -
+     -
+     - 33,972
+     - 4,929
+   * - :doc:`lane_place` (after)
+     - ec_lane
+     - placement
+     - +10.8
+     - 0
+     -
+     -
+     -
+     - 33,972
+     - 4,929
+   * - :doc:`top_place`
+     - ec_top
+     - placement
+     - +69.8
+     - 0
+     - -29.6 (SS)
+     -
+     -
+     - 9,199
+     - 1,336
