@@ -20,8 +20,6 @@ source $kit_dir/setRC.tcl
 set routed [info exists ::env(LANE_SPEF)]
 if {$routed} {
     read_spef $::env(LANE_SPEF)
-} else {
-    estimate_parasitics -placement
 }
 
 # The model is made from clk_mac alone, not from the lane's SDC, for two
@@ -34,9 +32,21 @@ if {$routed} {
 # that the top counts again. The test controls stay free, so the scan
 # pins keep their arcs for shift.
 create_clock -name clk_mac -period 937.5 [get_ports clk_mac]
-if {$routed} {
-    set_propagated_clock [all_clocks]
+
+# A placed lane has no tree, and its clock pin would show the whole
+# unbuffered net (2.4 pF, over 2 ns). We build a stock tree in this session
+# only, so that the top sees a buffer's load and roughly the lane's
+# insertion until the routed lane's views replace these.
+if {!$routed} {
+    set_wire_rc -clock -layer M5
+    set buffers {}
+    foreach size {4 8 12} {
+        lappend buffers BUFx${size}_ASAP7_75t_$kit_main_flavor
+    }
+    clock_tree_synthesis -root_buf [lindex $buffers end] -buf_list $buffers -sink_clustering_enable
+    estimate_parasitics -placement
 }
+set_propagated_clock [all_clocks]
 
 # The top brings its own source latency
 set_clock_latency -source 0 [all_clocks]

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/ec_top/1_synth.v"
-odb = "build/ec_top/6_final.odb"
-gds = "build/ec_top/6_final.gds"
+odb = "build/ec_top/8_final.odb"
+gds = "build/ec_top/8_final.gds"
 
 [[mode]]
 name = "func"
@@ -17,7 +17,7 @@ sdc = ["constraints/ec_top.shift.sdc"]
 [[macro]]
 name = "ec_lane"
 lef = "build/ec_lane/views/ec_lane.lef"
-gds = "build/ec_lane/6_final.gds"
+gds = "build/ec_lane/8_final.gds"
 lib = { slow = "build/ec_lane/views/ec_lane_SS.lib", typical = "build/ec_lane/views/ec_lane_TT.lib", fast = "build/ec_lane/views/ec_lane_FF.lib" }
 
 [[macro]]

@@ -1,30 +1,51 @@
 source flow/top/session.tcl
+source flow/top/scan.tcl
 
 read_db $build/3_pdn.odb
+
+# Scan flops
+set swapped [scan_swap_flops scan_en]
+puts "place: $swapped flops swapped for scan flops"
+
 source constraints/ec_top.func.sdc
 set_kit_rc
 set_kit_dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Port buffers
-buffer_ports -inputs -outputs
+# The resizer leaves nets under case analysis alone. scan_en reaches every
+# flop and test_mode every lane, so both are released for buffering and
+# repair, and test_mode is held again for timing.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 
 # Global placement
 # The top's own logic fills only a few percent of the free core, so a
 # moderate density keeps each stage's cells close to its pins and lanes.
 global_placement -timing_driven -density 0.6
 
+# Scan chains
+# The top's chains are 32 to 35. Lane chains pass through the lanes' own
+# pins, which the netlist already joins to the other scan ports.
+scan_stitch 32 4 10.8 $build/reports/scan_chains.txt $build/4_scan_order.txt
+
+# Port buffers
+buffer_ports -inputs -outputs
+
 # Electrical repair
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 
 # Legalization
 detailed_placement
 optimize_mirroring
 check_placement -verbose
-estimate_parasitics -placement
+global_connect
 
 write_db $build/4_place.odb
+
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
 
 # Slack per capturing clock, setup at SS and hold at FF
 set report [open $build/reports/place_timing.txt w]

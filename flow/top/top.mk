@@ -9,8 +9,8 @@ export TOP_BUILD = $(TOP)
 # routed that is the placed one, with estimated wires; set LANE_VIEW_SPEF
 # with a routed database.
 LANE_VIEWS ?= $(LANE)/views
-LANE_VIEW_DB ?= $(LANE)/4_place.odb
-LANE_VIEW_SPEF ?=
+LANE_VIEW_DB ?= $(firstword $(wildcard $(LANE)/8_final.odb) $(LANE)/4_place.odb)
+LANE_VIEW_SPEF ?= $(if $(wildcard $(LANE)/8_final.odb),$(LANE)/8_final_slow.spef)
 export LANE_VIEWS
 
 # Content stamps and logged steps, as for the lane, under the top's folder
@@ -23,7 +23,7 @@ define top_run
 	@mkdir -p $(TOP)/logs
 	@start=$$(date +%s); \
 	$(2) > $(TOP)/logs/$(1).log 2>&1 || { tail -n 40 $(TOP)/logs/$(1).log; echo "$(1) failed, see $(TOP)/logs/$(1).log"; exit 1; }; \
-	grep -h -E '^(synth|floorplan|place|check):' $(TOP)/logs/$(1).log || true; \
+	grep -h -E '^(synth|floorplan|place|cts|grt|route|final|gds|check):' $(TOP)/logs/$(1).log || true; \
 	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(TOP)/logs/$(1).log
 endef
 
@@ -50,25 +50,71 @@ $(LANE)/views/ec_lane_FF.lib: $(LANE)/views/ec_lane_SS.lib
 $(LANE)/views/ec_lane_TT.lib: $(LANE)/views/ec_lane_SS.lib
 	$(call top_run,lane_views_tt,$(call lane_view_env,TT) $(OPENROAD) scripts/lane_views.tcl)
 
+# The top follows the views' content rather than their dates, so views
+# written again with the same content rebuild nothing
+$(TOP)/stamps/lane_view_content.sha: $(LANE_VIEW_FILES)
+	@mkdir -p $(TOP)/stamps
+	@hash=$$(cat $^ | sha256sum | cut -c1-64); \
+	[ "$$(cat $@ 2>/dev/null)" = "$$hash" ] || echo $$hash > $@
+
 # Top stages
-$(TOP)/1_synth.v: $(LANE_VIEWS)/ec_lane_SS.lib $(call top_stamp,1_synth,flow/common/kit.tcl flow/top/synth.tcl $(TOP_RTL))
+$(TOP)/1_synth.v: $(TOP)/stamps/lane_view_content.sha $(call top_stamp,1_synth,flow/common/kit.tcl flow/top/synth.tcl $(TOP_RTL))
 	$(call top_run,1_synth,$(YOSYS) -c flow/top/synth.tcl)
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(LANE_VIEW_FILES) $(call top_stamp,2_floorplan,$(TOP_SESSION) flow/top/floorplan.tcl)
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(TOP)/stamps/lane_view_content.sha $(call top_stamp,2_floorplan,$(TOP_SESSION) flow/top/floorplan.tcl)
 	$(call top_run,2_floorplan,$(OPENROAD) flow/top/floorplan.tcl)
 
 $(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb $(call top_stamp,3_pdn,$(TOP_SESSION) flow/top/pdn.tcl)
 	$(call top_run,3_pdn,$(OPENROAD) flow/top/pdn.tcl)
 
-$(TOP)/4_place.odb: $(TOP)/3_pdn.odb $(call top_stamp,4_place,$(TOP_SESSION) $(TOP_SDC) flow/top/place.tcl)
+$(TOP)/4_place.odb: $(TOP)/3_pdn.odb $(call top_stamp,4_place,$(TOP_SESSION) $(TOP_SDC) flow/top/place.tcl flow/top/scan.tcl)
 	$(call top_run,4_place,$(OPENROAD) flow/top/place.tcl)
 
-.PHONY: lane-views top-synth top-floorplan top-pdn top-place top-early top-early-synth top-ci top-clean
+# From the tree on, each stage works at SS in one session and repairs
+# hold at FF in a second one, since a session with both corners gives
+# clk_sym the wrong latency at FF
+TOP_REPAIR := flow/top/report.tcl flow/top/hold.tcl
+
+$(TOP)/5_cts.odb: $(TOP)/4_place.odb $(call top_stamp,5_cts,$(TOP_SESSION) $(TOP_SDC) flow/top/cts.tcl $(TOP_REPAIR))
+	$(call top_run,5_cts,$(OPENROAD) flow/top/cts.tcl)
+	$(call top_run,5_cts_hold,STAGE=cts STAGE_DB=5_cts.odb $(OPENROAD) flow/top/hold.tcl)
+
+$(TOP)/6_grt.odb: $(TOP)/5_cts.odb $(call top_stamp,6_grt,$(TOP_SESSION) $(TOP_SDC) flow/top/grt.tcl $(TOP_REPAIR))
+	$(call top_run,6_grt,$(OPENROAD) flow/top/grt.tcl)
+	$(call top_run,6_grt_hold,STAGE=grt STAGE_DB=6_grt.odb $(OPENROAD) flow/top/hold.tcl)
+
+$(TOP)/7_route.odb: $(TOP)/6_grt.odb $(call top_stamp,7_route,$(TOP_SESSION) flow/top/route.tcl)
+	$(call top_run,7_route,$(OPENROAD) flow/top/route.tcl)
+
+$(TOP)/8_final.odb: $(TOP)/7_route.odb $(call top_stamp,8_final,$(TOP_SESSION) $(TOP_SDC) flow/top/final.tcl $(TOP_REPAIR))
+	$(call top_run,8_final,$(OPENROAD) flow/top/final.tcl)
+	$(call top_run,8_final_fast,STAGE=final STAGE_DB=8_final.odb $(OPENROAD) flow/top/hold.tcl)
+
+$(TOP)/8_final.def $(TOP)/8_final.v $(TOP)/8_final.spef $(TOP)/8_final.sdc: $(TOP)/8_final.odb
+
+# GDS
+# The lanes come in as their own GDS. The backup SRAMs' views have no
+# layout, so their cells stay empty.
+LANE_GDS ?= $(LANE)/8_final.gds
+TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavor,L R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef $(LANE_VIEWS)/ec_lane.lef
+
+TOP_GDS_INPUTS = $(foreach flavor,L R,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) $(LANE_GDS)
+
+$(TOP)/8_final.gds: $(TOP)/8_final.def $(LANE_GDS) $(call top_stamp,8_gds,flow/top/stream.py)
+	$(call top_run,8_gds,TECH_LEFS="$(TOP_LEFS)" GDS_INPUTS="$(TOP_GDS_INPUTS)" \
+		klayout -zz -rd def_file=$(TOP)/8_final.def -rd out=$@ -r flow/top/stream.py)
+
+.PHONY: lane-views top-synth top-floorplan top-pdn top-place top-cts top-route top-final top-early top-early-synth top-ci top-clean
 lane-views: $(LANE_VIEW_FILES) $(LANE_VIEWS)/ec_lane_TT.lib
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/3_pdn.odb
 top-place: $(TOP)/4_place.odb
+top-cts: $(TOP)/5_cts.odb
+top-route: $(TOP)/7_route.odb
+top-final: $(TOP)/8_final.odb $(TOP)/8_final.gds
 
 # Constraints and taps of the placed top, judged by the sign-off command
 top-early: $(TOP)/4_place.odb

@@ -1,0 +1,33 @@
+set session_corners slow
+source flow/top/session.tcl
+source flow/top/report.tcl
+
+read_db $build/7_route.odb
+
+# Fill
+# Decaps first, then fillers down to the half-site one
+set fill {}
+foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill ${cell}_ASAP7_75t_$kit_main_flavor
+}
+filler_placement $fill
+check_placement -verbose
+global_connect
+
+write_db $build/8_final.odb
+write_def $build/8_final.def
+write_verilog -remove_cells [concat $fill [list $kit_tap_cell]] $build/8_final.v
+
+# Parasitics
+# The kit has one set of extraction rules, so one SPEF serves every corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build/8_final.spef
+read_spef $build/8_final.spef
+
+# Timing on extracted parasitics
+set ::clock_tree_built 1
+source constraints/ec_top.func.sdc
+write_sdc $build/8_final.sdc
+report_stage_timing final
+report_clock_tree final [lane_view_latency $lane_views/ec_lane_SS.lib]

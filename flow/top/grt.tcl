@@ -1,0 +1,43 @@
+set session_corners slow
+source flow/top/session.tcl
+source flow/top/report.tcl
+
+read_db $build/5_cts.odb
+set ::clock_tree_built 1
+source constraints/ec_top.func.sdc
+set_boundary_hold_margin
+set_kit_rc
+set_kit_dont_use
+
+# Layers
+# Signals run up to M7, and M8 and M9 carry only the grid
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Global route
+# It stops with an error while any overflow is left
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/grt_congestion.rpt
+puts "grt: overflow 0"
+
+# Repair on routed parasitics
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/grt_congestion.rpt
+
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/grt_congestion.rpt
+check_placement -verbose
+global_connect
+
+write_db $build/6_grt.odb
+
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
+report_stage_timing grt
+report_clock_tree grt [lane_view_latency $lane_views/ec_lane_SS.lib]

@@ -1,0 +1,53 @@
+# Hold at FF on a stage's database, in a session of the fast corner alone.
+# With both corners loaded, clk_sym would get the slow corner's latency up
+# to its clock gate, and hold repair would chase misses that are not there.
+set session_corners fast
+source flow/top/session.tcl
+source flow/top/report.tcl
+
+set stage $::env(STAGE)
+read_db $build/$::env(STAGE_DB)
+set ::clock_tree_built 1
+source constraints/ec_top.func.sdc
+set_kit_rc
+set_kit_dont_use
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# The final database is only timed, on its extracted parasitics
+if {$stage eq "final"} {
+    read_spef $build/8_final.spef
+    report_stage_timing $stage
+    return
+}
+
+# Repair
+set_boundary_hold_margin
+
+# At global route the new buffers are routed incrementally, so that they
+# have guides for detailed routing
+if {$stage eq "grt"} {
+    global_route -congestion_iterations 50
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+} else {
+    estimate_parasitics -placement
+}
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+global_connect
+if {$stage eq "grt"} {
+    global_route -end_incremental -congestion_report_file $build/reports/grt_congestion.rpt
+}
+
+write_db $build/$::env(STAGE_DB)
+
+set_case_analysis 0 [get_ports scan_en]
+if {$stage eq "grt"} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
+report_stage_timing $stage

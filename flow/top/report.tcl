@@ -1,0 +1,131 @@
+# Stage figures of the top
+
+# Slack per capturing clock at the session's one corner: setup and hold
+# at SS, hold alone at FF
+proc report_stage_timing {stage} {
+    set corner [lindex $::session_corners 0]
+    set report [open $::build/reports/${stage}_timing_$corner.txt w]
+    puts $report [format "%-10s %10s %11s %9s %10s" clock "WNS (ps)" "TNS (ps)" failing "hold (ps)"]
+    foreach clock [get_clocks *] {
+        set name [get_name $clock]
+        set hold [get_property [find_timing_paths -path_group $name -path_delay min] slack]
+        if {$corner ne "slow"} {
+            puts $report [format "%-10s %10s %11s %9s %10.1f" $name - - - $hold]
+            puts [format "%s: %s hold %.1f ps at FF" $stage $name $hold]
+            continue
+        }
+        set wns [get_property [find_timing_paths -path_group $name -path_delay max] slack]
+        set tns 0.0
+        set failing 0
+        foreach path [find_timing_paths -path_group $name -path_delay max \
+                -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+            set tns [expr {$tns + [get_property $path slack]}]
+            incr failing
+        }
+        puts $report [format "%-10s %10.1f %11.1f %9d %10.1f" $name $wns $tns $failing $hold]
+        puts [format "%s: %s WNS %.1f ps, TNS %.1f ps, hold %.1f ps at SS" $stage $name $wns $tns $hold]
+    }
+
+    # Own cells, without taps and fill
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cells 0
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW CORE_ANTENNACELL}} {
+            continue
+        }
+        incr cells
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    puts $report [format "\ncells %d, area %.1f um2 (taps and fill left out)" $cells $area]
+    close $report
+    puts [format "%s: %d cells, %.1f um2" $stage $cells $area]
+
+    if {$corner eq "slow"} {
+        report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
+            -fields {slew capacitance fanout} > $::build/reports/${stage}_setup.txt
+    }
+    report_checks -path_delay min -group_path_count 3 -format full_clock_expanded \
+        > $::build/reports/${stage}_hold_$corner.txt
+}
+
+# Clock arrival in ps at one pin, midway between early and late
+proc clock_arrival {pin clock corner} {
+    # Arrivals are found only by a timing search
+    sta::worst_slack_cmd max
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    set times [::clock_arrival::at_vertex $vertex rise 1]
+    return [expr {[dict get $times $clock $corner] * 1e12}]
+}
+
+# Insertion at the lane pins and at the top's own registers, slow corner
+proc report_clock_tree {stage lane_latency} {
+    set report [open $::build/reports/${stage}_clock.txt w]
+    set lane_pins {}
+    foreach lane [get_cells -filter "ref_name == ec_lane" *] {
+        lappend lane_pins [clock_arrival [get_full_name $lane]/clk_mac clk_mac slow]
+    }
+    set pin_min [tcl::mathfunc::min {*}$lane_pins]
+    set pin_max [tcl::mathfunc::max {*}$lane_pins]
+    puts $report [format "%-26s %8.1f to %.1f ps" "lane clk_mac pins" $pin_min $pin_max]
+    puts $report [format "%-26s %8.1f ps (from the lane's view)" "lane insertion" $lane_latency]
+    set low [expr {$pin_min + $lane_latency}]
+    set high [expr {$pin_max + $lane_latency}]
+    foreach clock {clk_mac clk_sym} {
+        set pins [lindex [::clock_arrival::measure $clock] 1]
+        set times {}
+        dict for {pin corners} $pins {
+            lappend times [expr {[dict get $corners slow] * 1e12}]
+        }
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set first [tcl::mathfunc::min {*}$times]
+        set last [tcl::mathfunc::max {*}$times]
+        set low [expr {min($low, $first)}]
+        set high [expr {max($high, $last)}]
+        puts $report [format "%-26s %8.1f to %.1f ps, mean %.1f, skew %.1f ps (%d registers)" \
+            "top $clock registers" $first $last $mean [expr {$last - $first}] [llength $times]]
+        puts [format "%s: top %s registers %.1f to %.1f ps" $stage $clock $first $last]
+    }
+    set srams {}
+    foreach sram [get_cells -filter "ref_name == fakeram7_256x32" -hierarchical *] {
+        lappend srams [clock_arrival [get_full_name $sram]/clk clk_sym slow]
+    }
+    puts $report [format "%-26s %8.1f to %.1f ps" "backup SRAM clk pins" \
+        [tcl::mathfunc::min {*}$srams] [tcl::mathfunc::max {*}$srams]]
+    puts $report [format "%-26s %8.1f ps, lane registers taken at the lane pin plus its insertion" \
+        "skew across the block" [expr {$high - $low}]]
+    close $report
+    puts [format "%s: lane pins %.1f to %.1f ps, block skew %.1f ps" $stage $pin_min $pin_max [expr {$high - $low}]]
+}
+
+# Internal insertion of the lane, midway between its view's shortest and
+# longest clock tree path
+proc lane_view_latency {lib_file} {
+    set file [open $lib_file]
+    set text [read $file]
+    close $file
+    set start [string first {pin("clk_mac")} $text]
+    set pin_text [string range $text $start [expr {$start + 1000}]]
+    set times {}
+    foreach kind {min max} {
+        set pattern [string map [list KIND $kind] \
+            {KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+        if {![regexp $pattern $pin_text -> value]} {
+            error "$lib_file gives no ${kind}_clock_tree_path for clk_mac"
+        }
+        lappend times $value
+    }
+    return [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
+}
+
+# The lanes' views stand in for their netlists, so paths across the
+# boundary keep 20 ps more hold margin than the top's own paths. Their
+# clocks differ on each side (clk_sym in the top, the lane's clk_mac pin),
+# which lets an inter-clock uncertainty single them out. It is set after
+# every read of the constraints, since a new clock definition drops it.
+proc set_boundary_hold_margin {} {
+    set_clock_uncertainty -hold 30 -from [get_clocks clk_sym] -to [get_clocks clk_mac]
+    set_clock_uncertainty -hold 30 -from [get_clocks clk_mac] -to [get_clocks clk_sym]
+}
