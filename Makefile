@@ -144,12 +144,14 @@ lane-ci: lane-place lane-check lane-early
 lane-clean:
 	rm -rf $(LANE)
 
-# Other levels and steps add their own rules to ci
+# The test command: every CI step, counted, with the totals last
 .PHONY: ci
-ci:: lane-ci
+ci:
+	bash scripts/ci.sh
 
 -include flow/top/top.mk
 
 # The routed lane's timing models read its extracted parasitics
 $(LANE)/views/ec_lane_SS.lib: $(LANE_VIEW_SPEF)
 -include flow/checks.mk
+-include flow/signoff.mk

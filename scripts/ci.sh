@@ -27,7 +27,7 @@ step() {
 
 # Sign-off's function checks and the lock, on both levels
 step signoff_top_function signoff run signoff/ec_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_top
-step signoff_lane_function signoff run signoff/ec_lane.toml --only lock,design -j 4 --out build/signoff/ci_lane
+step signoff_lane_function signoff run signoff/ec_lane.toml --only lock,design,bench -j 4 --out build/signoff/ci_lane
 
 # Project simulations
 step lane_smoke bash tests/lane/run_smoke.sh

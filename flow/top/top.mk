@@ -127,9 +127,6 @@ top-early-synth: $(TOP)/1_synth.v $(LANE_VIEWS)/ec_lane_TT.lib
 
 top-ci: top-early-synth
 
-ifneq ($(wildcard signoff/ec_top.toml),)
-ci:: top-ci
-endif
 
 top-clean:
 	rm -rf $(TOP) $(LANE)/views

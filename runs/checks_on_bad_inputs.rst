@@ -1,0 +1,44 @@
+The project's checks on bad inputs
+==================================
+
+Each of the project's own checks was run once on a deliberately bad input
+in a scratch copy, to see it fail. None of the bad inputs is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - check
+     - bad input
+     - result
+   * - ``scripts/check_floorplan.tcl`` (lane)
+     - one SRAM flipped, one scan input cut, one pin removed
+     - exit 1 with four misses: macros, keep-outs (728 cells), pins
+       (``out_valid`` unplaced), scan (chain 2 stopped after 353 flops)
+   * - ``scripts/check_top_floorplan.tcl``
+     - ``u_lane3`` moved by 2 um and one SRAM set to ``MY``
+     - exit 1 with three misses
+   * - ``scripts/clock_report.tcl``
+     - a placed top with no clock tree
+     - exit 1: one clock net drives 1,825 of 1,855 sinks
+   * - ``scripts/slvt_share.tcl``
+     - the lane netlist with every LVT cell renamed to SLVT
+     - 93.6%, exit 1
+   * - ``scripts/flat_timing.tcl``
+     - a missing parasitics file
+     - exit 1
+   * - ``tests/scan_shift/run.sh``
+     - a scan order file missing one flop of chain 2
+     - chain 2 had 145 errors in 258 checks, exit 1
+   * - ``tests/divider_phase/run.sh``
+     - ``+skew_lane=3`` forces lane 3's sync input for one cycle
+     - 52 edges out of phase, exit 1
+   * - ``tests/four_state/run.sh``
+     - ``+x_reset`` holds ``rst_n`` at X
+     - 12,369 unknown samples, exit 1
+   * - ``flow/lane/place.tcl`` constraint check
+     - an SDC with a constraint that matches nothing
+     - exit 1
+   * - RAM row assertion in ``ec_coef_store``
+     - the condition inverted
+     - the lane smoke test stops on "row 3 read and written on one edge"
