@@ -61,3 +61,56 @@ estimates until sign-off extracts the routed layout.
      -
      - 9,199
      - 1,336
+   * - :doc:`lane_back_end`
+     - ec_lane
+     - clock tree
+     - +15.7
+     - 0
+     - +8.0
+     -
+     -
+     - 36,725
+     - 5,439
+   * - :doc:`lane_back_end`
+     - ec_lane
+     - global route
+     - +11.6
+     - 0
+     - +8.4
+     - 0
+     -
+     - 36,908
+     - 5,454
+   * - :doc:`lane_back_end`
+     - ec_lane
+     - detailed route, final (extracted)
+     - +34.1
+     - 0
+     - -7.3
+     - 0
+     - 0
+     - 36,908
+     - 5,454
+   * - :doc:`top_clock_tree`
+     - ec_top
+     - clock tree
+     - +106.2
+     - 0
+     - -3.3
+     -
+     -
+     - 13,214
+     - 1,662
+   * - :doc:`top_clock_tree`
+     - ec_top
+     - global route
+     - +130.4
+     - 0
+     - -14.5
+     - 0
+     - 3,671 after the first detailed-route pass
+     - 13,875
+     - 1,720
+
+Other records: :doc:`mutants_part_select` (the mutant check on the RTL as
+Yosys reads it) and :doc:`checks_on_bad_inputs`.

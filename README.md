@@ -10,21 +10,24 @@ hardened once and placed eight times in the top `ec_top`, with 40 SRAM
 macros in all. The RTL is SystemVerilog, and the flow is our own Yosys and
 OpenROAD Tcl, one script per stage, driven by make.
 
-![ec_top placed](runs/ec_top_place.png) ![ec_lane placed](runs/ec_lane_place.png)
+![ec_top placed](runs/ec_top_place.png) ![ec_lane routed](runs/ec_lane_final.png)
 
-The block (left, 236.6 x 585.9 um) holds the eight lanes in four rows of
-two, with the backup SRAMs in the north strip. The lane (right, 102.3 x
-124.5 um) has two SRAMs at each side, the symbol history (orange) in the
-north-west and the MAC (green) in the middle.
+The block (left, placed, 236.6 x 585.9 um) holds the eight lanes in four
+rows of two, with the backup SRAMs in the north strip. The lane (right,
+routed, 102.3 x 124.5 um) has two SRAMs at each side, the symbol history
+(orange) in the north-west, the MAC (green) in the middle, and most cells
+in grey, where synthesis dropped the unit from their names.
 
-**Status: not signed off.** The RTL, the testbench and both levels' flows are complete at full
-size. Sign-off's function checks pass (bench, coverage, mutants), and both
-levels pass `signoff run --early`. The lane is routed with no violations;
-the top has been taken through its clock tree and global route on views of
-the placed lane, and its detailed route has not finished. The whole
-sign-off command has not yet been run on either level, so neither mode is
-closed. Open items, each with its figure, are in
-[signoff/pending](signoff/pending).
+**Status: not signed off.** The RTL, the testbench and both levels' flows
+are complete at full size. Sign-off's function checks pass (bench,
+coverage, mutants), and both levels pass `signoff run --early`. The lane
+is routed with no violations, and sign-off, run on it group by group,
+passes every check but slack, which misses hold by 7 to 13 ps at one SRAM
+pin in function mode and at input ports in shift mode. The top has been
+taken through its clock tree and global route on views of the placed lane;
+its detailed route has not finished, so the top has no GDS and has not
+been through sign-off. Neither mode is closed. Open items, each with its
+figure, are in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
@@ -40,29 +43,32 @@ on the typical-only SRAM views, so all timing figures are estimates.
 | mutants caught, all modules / control | 85% / 70% | 90% / 90% | sign-off mutants |
 | lane cells (planned 24,000) | 72,000 synthesized | 32,450 | `make lane-synth` |
 | top's own cells (planned 14,000) | 42,000 synthesized | 6,129 | `make top-synth` |
-| lane starting utilization | 48% | 48.0% (52.3% after the tree) | `make lane-floorplan`, `lane-grt` |
+| lane starting utilization | 48% | 48.0% (52.3% routed) | `make lane-floorplan`, lane final |
 | block outline, west-east to north-south | about 1:2.5 | 1:2.476, 236.6 x 585.9 um | `make top-check` |
 | channels between lanes | at most 12 um | 11.85 to 11.92 um | `make top-check` |
 | routing layers | lane M1-M5, top M1-M7 | met | `make lane-check`, `top-check` |
 | SLVT share | at most 32% per level | 0% lane, 0% top | `make slvt-lane`, `slvt-top` |
-| lane setup WNS, clk_mac / clk_upd / clk_sym (SS) | 0 | +11.6 / +19.3 / +288.6 ps | lane global route |
-| lane hold WNS, SS / FF | 0 | +84.6 / +8.4 ps | lane global route |
+| lane setup WNS, clk_mac / clk_upd / clk_sym (SS) | 0 | +34.1 / +66.2 / +322.9 ps | lane final, extracted |
+| lane hold WNS, func SS / FF | 0 | +60.9 / **-7.3 ps (1 endpoint)** | lane final; sign-off timing |
+| lane hold WNS, shift SS / TT / FF | 0 | **-12.6 / -6.5 / -9.6 ps** (input ports) | sign-off timing on the lane |
 | top setup WNS, clk_mac / clk_sym (SS) | 0 | +130.4 / +291.1 ps | top global route |
 | top hold WNS, SS / FF | 0 | +5.4 / -14.5 ps (with 20 ps flow margin) | top global route |
-| lane insertion, clk_mac / clk_upd / clk_sym | 350 / 420 / 420 ps | 235.5 / 196.5 / 224.9 ps | `make clock-lane`, lane clock tree |
-| lane skew per domain, clk_mac / clk_sym | 80 ps | 32.4 / 16.6 ps | `make clock-lane` |
-| lane skew, clk_mac against clk_upd / clk_sym | 100 ps | 27.3 / 19.7 ps | `make clock-lane` |
+| lane insertion, clk_mac / clk_upd / clk_sym | 350 / 420 / 420 ps | 215.0 / 187.8 / 210.2 ps | `make clock-lane` on the final lane |
+| lane skew per domain, clk_mac / clk_upd / clk_sym | 80 ps | 31.4 / 6.6 / 17.4 ps | `make clock-lane` |
+| lane skew, clk_mac against clk_upd / clk_sym | 100 ps | 23.2 / 25.6 ps | `make clock-lane` |
 | block insertion, clk_mac / clk_sym | 595 / 714 ps | 572.2 / 654.4 ps | `make clock-top`, top global route |
 | block skew, clk_mac / clk_sym | 100 ps | 93.2 / **212.0 ps (missed)** | `make clock-top` |
-| static IR drop per rail | 1% lane, 2% top | not run | |
-| DRC, LVS | no error beyond a stock block's | not run | |
-| scan | 36 chains shift | all 36 chains shift a pattern through | `tests/scan_shift`, placed netlists |
+| static IR drop per rail | 1% lane, 2% top | lane 0.54% at 42.5 mW; top not run | sign-off ir on the lane |
+| DRC, LVS | no error beyond a stock block's | lane LVS passes; lane DRC DRC_RESULT; top not run | sign-off decks on the lane |
+| scan | 36 chains shift | lane's 4 chains of 1,032 on the final netlist; all 36 on the placed top | `make scan-shift-lane`, `scan-shift-top` |
 | nine dividers in phase after reset | in phase | in phase after reset and realignments by 1, 2, 3 edges | `tests/divider_phase` |
 | no control output unknown after reset | none | none | `tests/four_state` |
 
-The figures come from the commit that carries this README. RTL freeze has
-not been declared, since the routed design has not yet been through
-sign-off's gate simulation and equivalence checks.
+The figures come from the commit that carries this README, except those
+of the top's global route, which come from the flow of the top's back-end
+commit on views of the placed lane. Sign-off's gate simulation, equivalence
+and RTL checks pass on the routed lane. RTL freeze has not been declared,
+because the top has not been through them.
 
 ## Documents
 
