@@ -80,10 +80,12 @@ Final figures, from the project's own report on the extracted layout::
     final: clk_mac insertion at slow 183.6 to 209.6 ps (mean 189.9), skew 25.9 ps
 
 Sign-off, run by groups on this database (``--only timing``, ``layout``,
-``decks``, ``logic``, ``gatesim``): lvs, placement, grid, macros, size,
+``decks``, ``logic``, ``gatesim``): drc, lvs, placement, grid, macros, size,
 structure, equiv, rtl, crossings, gatesim (every run on the synthesized
 and the final netlist from three random starts and all ones), electrical,
-parasitics, corners, clocks, sdc, constrained and exceptions pass. Slack
+parasitics, corners, clocks, sdc, constrained and exceptions pass, and
+antenna has nothing to judge, since the kit has no antenna rules. The
+drop is 0.54% of the supply at 42.5 mW against the lane's 1%. Slack
 fails on hold only::
 
     fail hold/func/FF: -0.007301 ns, u_coef_store.g_source[2].u_regfile.write_enable_reg/QN

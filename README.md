@@ -22,8 +22,9 @@ in grey, where synthesis dropped the unit from their names.
 are complete at full size. Sign-off's function checks pass (bench,
 coverage, mutants), and both levels pass `signoff run --early`. The lane
 is routed with no violations, and sign-off, run on it group by group,
-passes every check but slack, which misses hold by 7 to 13 ps at one SRAM
-pin in function mode and at input ports in shift mode. The top has been
+passes every check, DRC and LVS included, except slack, which misses
+hold by 7 to 13 ps at one SRAM pin in function mode and at input ports in
+shift mode. The top has been
 taken through its clock tree and global route on views of the placed lane;
 its detailed route has not finished, so the top has no GDS and has not
 been through sign-off. Neither mode is closed. Open items, each with its
@@ -59,7 +60,7 @@ on the typical-only SRAM views, so all timing figures are estimates.
 | block insertion, clk_mac / clk_sym | 595 / 714 ps | 572.2 / 654.4 ps | `make clock-top`, top global route |
 | block skew, clk_mac / clk_sym | 100 ps | 93.2 / **212.0 ps (missed)** | `make clock-top` |
 | static IR drop per rail | 1% lane, 2% top | lane 0.54% at 42.5 mW; top not run | sign-off ir on the lane |
-| DRC, LVS | no error beyond a stock block's | lane LVS passes; lane DRC DRC_RESULT; top not run | sign-off decks on the lane |
+| DRC, LVS | no error beyond a stock block's | lane DRC and LVS pass; top not run | sign-off decks on the lane |
 | scan | 36 chains shift | lane's 4 chains of 1,032 on the final netlist; all 36 on the placed top | `make scan-shift-lane`, `scan-shift-top` |
 | nine dividers in phase after reset | in phase | in phase after reset and realignments by 1, 2, 3 edges | `tests/divider_phase` |
 | no control output unknown after reset | none | none | `tests/four_state` |
