@@ -1,11 +1,12 @@
-# ECO on the routed top: design and hold repair at one corner a session
+# ECO on the routed top: clock skew, design and hold repair at one corner a session
 #
-# Reads $build/7_eco.odb (a copy of 7_route.odb before the first corner),
+# Reads $build/7_eco_work.odb (a copy of 7_route.odb before the first corner),
 # extracts it and reads the extraction back as SPEF, and times it in
 # function with the lanes' views, scan enable free, the shift-mode port
 # arrivals (flow/top/shift_ports.tcl) and the extra margin on paths across
-# the lane boundary (flow/top/report.tcl). At the slow corner, slew and
-# capacitance are repaired first. Each hold endpoint under the
+# the lane boundary (flow/top/report.tcl). At the slow corner, early clock
+# leaves are padded into the block's skew window, and slew and capacitance
+# are repaired, before hold. Each hold endpoint under the
 # margin then gets delay buffers of its own ahead of its pin, with the
 # routed cells locked, and the nets whose pins changed lose their wires.
 # flow/top/eco_route.tcl then routes the top again. With ECO_CHECK set the
@@ -17,7 +18,7 @@ source flow/top/session.tcl
 source flow/top/report.tcl
 
 set reports $build/reports
-read_db $build/7_eco.odb
+read_db $build/7_eco_work.odb
 set_kit_rc
 set_kit_dont_use
 
@@ -96,22 +97,9 @@ source flow/top/shift_ports.tcl
 set_boundary_hold_margin
 
 set when [expr {[info exists ::env(ECO_CHECK)] ? "after" : "before"}]
-set under [hold_failures $margin]
-puts [format "eco: %s %s: hold WNS %.1f ps, %d endpoints under 0, %d under the %d ps margin" \
-    $corner $when [worst_hold] [hold_failures 0] $under $margin]
-puts "eco: $corner $when: [electrical_figures]"
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
-    > $reports/eco_${when}_$corner.txt
-report_check_types -max_slew -max_capacitance -violators \
-    > $reports/eco_${when}_electrical_$corner.txt
-set design_repair [expr {$corner eq "slow" && \
-    [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
-if {$when eq "after" || ($under == 0 && !$design_repair)} {
-    exit
-}
+set block [ord::get_db_block]
 
 # Nets and their pins before the repair
-set block [ord::get_db_block]
 proc net_pins {net} {
     set names {}
     foreach iterm [$net getITerms] {
@@ -126,8 +114,121 @@ set pins_before [dict create]
 foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
 }
-
 set cells_before [llength [$block getInsts]]
+
+# Block skew
+# The tree's latest clk_sym leaves are the west strip's south end, fed over
+# a run of about 330 um from the clk_sym root, and no repair here can
+# bring them earlier. The earliest sinks of the block are other top
+# leaves, which the tree's balance padded on placement estimates and the
+# route then left up to 115 ps before the latest. On the extracted top,
+# each leaf buffer whose earliest sink lies more than the window below the
+# block's latest arrival gets delay buffers ahead of its input. The
+# block's arrivals are the top's own registers, the backup SRAMs' clock
+# pins and the lanes' registers, taken at the lane pin plus the lane's
+# insertion from its view (as flow/top/report.tcl reports them).
+set skew_window 85.0
+set lane_latency [lane_view_latency $lane_views/ec_lane_SS.lib]
+
+proc block_arrivals {lane_latency} {
+    set high -inf
+    foreach lane [get_cells -filter "ref_name == ec_lane" *] {
+        set high [expr {max($high, [clock_arrival [get_full_name $lane]/clk_mac clk_mac slow] + $lane_latency)}]
+    }
+    set sinks {}
+    foreach clock {clk_mac clk_sym} {
+        dict for {pin corners} [lindex [::clock_arrival::measure $clock] 1] {
+            lappend sinks [list [sta::sta_to_db_pin $pin] [expr {[dict get $corners slow] * 1e12}]]
+        }
+    }
+    foreach sram [get_cells -filter "ref_name == fakeram7_256x32" -hierarchical *] {
+        set pin [get_pins [get_full_name $sram]/clk]
+        lappend sinks [list [sta::sta_to_db_pin $pin] [clock_arrival [get_full_name $pin] clk_sym slow]]
+    }
+    set earliest [dict create]
+    foreach sink $sinks {
+        lassign $sink iterm time
+        set high [expr {max($high, $time)}]
+        set driver [[[$iterm getNet] getFirstOutput] getInst]
+        set name [$driver getName]
+        if {![dict exists $earliest $name] || $time < [dict get $earliest $name]} {
+            dict set earliest $name $time
+        }
+    }
+    return [list $high $earliest]
+}
+
+# Leaf drivers with their earliest sink under the floor, as {inst ps} pairs
+proc early_leaves {lane_latency window} {
+    lassign [block_arrivals $lane_latency] high earliest
+    set floor [expr {$high - $window}]
+    set found {}
+    set low inf
+    dict for {name time} $earliest {
+        set low [expr {min($low, $time)}]
+        if {$time < $floor} {
+            lappend found [list [[ord::get_db_block] findInst $name] [expr {$floor - $time}]]
+        }
+    }
+    puts [format "eco: block clock arrivals %.1f to %.1f ps, skew %.1f ps, %d leaves more than %.0f ps early" \
+        $low $high [expr {$high - $low}] [llength $found] $window]
+    return $found
+}
+
+set skew_pads 0
+if {$corner eq "slow"} {
+    report_clock_tree eco_${when} $lane_latency
+    set early [early_leaves $lane_latency $skew_window]
+    if {$when eq "before"} {
+        set new_cells {}
+        # A BUFx2 stage on a leaf's input adds about 16 ps at SS; a second
+        # round, on the new extraction, tops up what the first one left
+        for {set round 0} {$round < 2 && [llength $early]} {incr round} {
+            foreach pair $early {
+                lassign $pair leaf short
+                if {![string match BUF* [[$leaf getMaster] getName]]} {
+                    error "eco: early clock sinks behind [$leaf getName], which is no buffer"
+                }
+                set count [expr {max(1, int(ceil(($short + 4.0) / 16.0)))}]
+                set prefix eco_skew_[incr skew_pads]
+                pad_load_pin [$leaf findITerm A] $count $prefix
+                for {set index 0} {$index < $count} {incr index} {
+                    lappend new_cells [$block findInst ${prefix}_$index]
+                    [$block findNet ${prefix}_${index}_net] setSigType CLOCK
+                }
+            }
+            extract_top
+            set early [early_leaves $lane_latency $skew_window]
+        }
+        # Only the new cells move
+        set held {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
+                $inst setPlacementStatus LOCKED
+                lappend held $inst
+            }
+        }
+        detailed_placement
+        foreach inst $held {
+            $inst setPlacementStatus PLACED
+        }
+        puts "eco: slow: [llength $new_cells] clock pad cells on $skew_pads leaves"
+    }
+}
+
+set under [hold_failures $margin]
+puts [format "eco: %s %s: hold WNS %.1f ps, %d endpoints under 0, %d under the %d ps margin" \
+    $corner $when [worst_hold] [hold_failures 0] $under $margin]
+puts "eco: $corner $when: [electrical_figures]"
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+    > $reports/eco_${when}_$corner.txt
+report_check_types -max_slew -max_capacitance -violators \
+    > $reports/eco_${when}_electrical_$corner.txt
+set design_repair [expr {$corner eq "slow" && \
+    [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
+if {$when eq "after" || ($under == 0 && !$design_repair && !$skew_pads)} {
+    exit
+}
 
 # Design repair
 # Global routing's estimates left these nets at up to 320 ps, and the
@@ -143,6 +244,7 @@ if {$design_repair} {
     foreach inst [$block getInsts] {
         dict set placed_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
     }
+    set cells_before_repair [llength [$block getInsts]]
     repair_design -slew_margin 15 -cap_margin 15
     detailed_placement
     set touched 0
@@ -161,7 +263,7 @@ if {$design_repair} {
         }
     }
     extract_top
-    puts "eco: $corner: design repair added [expr {[llength [$block getInsts]] - $cells_before}] cells,\
+    puts "eco: $corner: design repair added [expr {[llength [$block getInsts]] - $cells_before_repair}] cells,\
         $touched wires removed, [electrical_figures] (unrouted nets carry no wire)"
 }
 
@@ -210,4 +312,4 @@ foreach net [$block getNets] {
 }
 puts "eco: $corner: [expr {[llength [$block getInsts]] - $cells_before}] cells added, $changed nets rewired"
 
-write_db $build/7_eco.odb
+write_db $build/7_eco_work.odb

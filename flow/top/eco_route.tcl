@@ -6,7 +6,7 @@
 
 source flow/top/session.tcl
 set_thread_count 10
-read_db $build/7_eco.odb
+read_db $build/7_eco_work.odb
 
 proc routed_signal {net} {
     return [expr {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK RESET}}]
@@ -50,4 +50,4 @@ if {$violations > 0} {
     write_db $build/7_eco_failed.odb
     error "eco: detailed routing left $violations violations, see $build/reports/eco_route_drc.rpt"
 }
-write_db $build/7_eco.odb
+write_db $build/7_eco_work.odb
