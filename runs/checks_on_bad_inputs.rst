@@ -27,6 +27,12 @@ in a scratch copy, to see it fail. None of the bad inputs is committed.
    * - ``scripts/flat_timing.tcl``
      - a missing parasitics file
      - exit 1
+   * - ``scripts/flat_timing.tcl``, after it learnt to leave out drivers
+       whose net has no load (2026-12-21)
+     - the final top's netlist at 12 with the SPEF of the routed top
+       before its ECO
+     - exit 1: 1,153 loaded drivers without parasitics (the ECO's hold
+       buffers first); 3,573 unloaded drivers left out (3,571 on the good run)
    * - ``tests/scan_shift/run.sh``
      - a scan order file missing one flop of chain 2
      - chain 2 had 145 errors in 258 checks, exit 1

@@ -42,18 +42,29 @@ foreach lane $lanes {
     read_spef -path $lane $::env(LANE_SPEF)
 }
 
-# Every driver with a net must be annotated. The tree's dummy loads drive
-# nothing and are listed all the same.
+# Every driver of a net with a load must be annotated. The extraction
+# writes no parasitics for a net without loads: at 12 coefficients a
+# cycle, the lane's register files' read-data bits 63:48 (64 pins a lane),
+# and the tree's dummy loads, which drive nothing, are such drivers.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set unannotated {}
+set unloaded 0
 foreach line [split $annotation \n] {
     set name [string trim $line]
     if {$name eq "" || [string match Found* $name]} continue
     set pin [get_pins -quiet $name]
-    if {![llength $pin] || [get_nets -quiet -of_objects $pin] ne "NULL"} {
-        lappend unannotated $name
+    if {[llength $pin]} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net] || (![llength [get_pins -quiet -of_objects $net -filter "direction == input"]] &&
+                                ![llength [get_ports -quiet -of_objects $net]])} {
+            incr unloaded
+            continue
+        }
     }
+    lappend unannotated $name
 }
+puts "check: flat_timing $unloaded unannotated drivers whose net has no load, left out"
+
 if {[llength $unannotated]} {
     puts "check: FAIL flat_timing [llength $unannotated] drivers without parasitics [lrange $unannotated 0 3]"
     exit 1

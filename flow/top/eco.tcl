@@ -99,6 +99,23 @@ set_boundary_hold_margin
 set when [expr {[info exists ::env(ECO_CHECK)] ? "after" : "before"}]
 set block [ord::get_db_block]
 
+# Rounds
+# A second round (ECO_ROUND=2) repairs what the first round's new route
+# left. Its sessions run only where a check session of the first round
+# found a miss (reports/eco_open_CORNER), and its check sessions only
+# where its repair sessions changed something (reports/eco_round2_ran).
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$round > 1} {
+    if {$when eq "before" && ![llength [glob -nocomplain $reports/eco_open_*]]} {
+        puts "eco: round $round not needed, the first round's checks found no miss"
+        exit
+    }
+    if {$when eq "after" && ![file exists $reports/eco_round2_ran]} {
+        puts "eco: round $round made no change, nothing to check again"
+        exit
+    }
+}
+
 # Nets and their pins before the repair
 proc net_pins {net} {
     set names {}
@@ -226,8 +243,23 @@ report_check_types -max_slew -max_capacitance -violators \
     > $reports/eco_${when}_electrical_$corner.txt
 set design_repair [expr {$corner eq "slow" && \
     [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
-if {$when eq "after" || ($under == 0 && !$design_repair && !$skew_pads)} {
+if {$when eq "after"} {
+    # The round's verdict at this corner, for a further round
+    # (a miss, not the margin: the margin alone does not call for a new route)
+    set open [expr {[hold_failures 0] > 0 || \
+        [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
+    file delete $reports/eco_open_$corner
+    if {$open} {
+        close [open $reports/eco_open_$corner w]
+    }
+    puts "eco: $corner after round $round: [expr {$open ? "misses left" : "clean"}]"
     exit
+}
+if {$under == 0 && !$design_repair && !$skew_pads} {
+    exit
+}
+if {$round > 1} {
+    close [open $reports/eco_round2_ran w]
 }
 
 # Design repair
@@ -245,6 +277,13 @@ if {$design_repair} {
         dict set placed_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
     }
     set cells_before_repair [llength [$block getInsts]]
+    repair_design -slew_margin 15 -cap_margin 15
+    # The nets that the repair creates have no wire yet, so the extraction
+    # gives them none, and a second pass times every net on placement
+    # estimates. Without it, one net of the first ECO'd top at 12 (a BUFx2
+    # that the repair added, driving about 195 um to two loads) came out of
+    # the new route at 421 ps against 320.
+    estimate_parasitics -placement
     repair_design -slew_margin 15 -cap_margin 15
     detailed_placement
     set touched 0
