@@ -301,6 +301,26 @@ estimates until sign-off extracts the routed layout.
      -
      - 12,922
      - 1,854
+   * - :doc:`top_c12` (ECO with skew pads)
+     - ec_top
+     - final, after the ECO (extracted)
+     - +120.5
+     - 0
+     - +1.0
+     - 0
+     - 0 (route 4,819 s)
+     - 13,420
+     - 1,890
+   * - :doc:`top_c12` (recorded whole run)
+     - ec_top
+     - sign-off of that final
+     - +120.6
+     - 0
+     - +1.0
+     -
+     - FAIL: M5.AUX.3 68, V7.M7.EN.1 37 (a fifth of the die)
+     - 13,420
+     - 1,890
 
 Other records: :doc:`rtl_freeze`, :doc:`top_drc_coverage`, :doc:`mutants_part_select` (the mutant check on the RTL as
 Yosys reads it) and :doc:`checks_on_bad_inputs`.

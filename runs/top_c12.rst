@@ -106,7 +106,116 @@ and tree give at 12::
 The clock-pin slew, the scan-input hold and the IR drop are fixed at
 their causes. The remaining slew and hold misses are those that the ECO
 stage repairs on the extracted layout (12 slew pins to 0, 161 hold
-endpoints padded, in the flow's own count); the ECO'd top has had no
-sign-off run in this session. At the time of writing the run's DRC and
-mutant checks were still going.
+endpoints padded, in the flow's own count). That run's DRC had checked 232
+of its 242 windows when it was stopped; its result was not read.
+
+The ECO with the block skew pads (2026-12-21)
+---------------------------------------------
+
+The tree's latest clk_sym leaves are the west strip's south end, fed over
+a run of about 330 um from the clk_sym root (clkbuf_0_clk_sym at 279.6 ps,
+eight BUFx12f repeaters at about 24 ps each, then the leaf). No repair on
+the routed top can bring those earlier, so the ECO's slow session now pads
+the other end: on the extracted top it takes every clock arrival of the
+block (own registers, backup SRAM pins, lane registers as lane pin plus the
+view's insertion) and puts BUFx2 stages ahead of each leaf buffer whose
+earliest sink lies more than 85 ps below the latest (flow/top/eco.tcl,
+commit f95ca00). A trial session on a copy of 7_route.odb and the stage
+itself gave::
+
+    eco: block clock arrivals 476.1 to 590.9 ps, skew 114.9 ps, 63 leaves more than 85 ps early
+    eco: block clock arrivals 506.7 to 590.9 ps, skew 84.2 ps, 0 leaves more than 85 ps early
+    eco: slow: 105 clock pad cells on 63 leaves
+    eco: slow before: slew 12, capacitance 0 pins over the limits
+    eco: slow: design repair added 32 cells, 38 wires removed, slew 0, capacitance 0 pins over the limits
+    eco: fast before: hold WNS -20.0 ps, 159 endpoints under 0, 245 under the 5 ps margin
+    eco: fast: 350 cells added, 247 nets rewired
+    eco: 819 nets without wires, the top is routed again
+    eco: 0 violations after detailed routing
+    7_eco_route: 4819 s
+    eco: fast after: hold WNS 1.0 ps, 0 endpoints under 0, 21 under the 5 ps margin
+    eco: slow after: slew 3, capacitance 0 pins over the limits
+    final: clk_mac WNS 120.5 ps, TNS 0.0 ps, hold 41.9 ps at SS
+    final: lane pins 345.4 to 382.6 ps, block skew 82.2 ps
+
+The later padded leaves cost hold at the fast corner (350 pads against 125
+without the skew pads). A first attempt at routing only the nets that the
+ECO had left without wires, keeping the others (global route for all
+nets, then detailed_route on the partly routed top, four threads), went
+through every tile at the same rate per thread as a full route (10% of
+the first pass in 7 min 54 s), and was stopped; the stage keeps the full
+second route.
+
+``make clock-top`` and ``make flat-timing`` on that final:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - measured
+   * - block skew, clk_sym
+     - 100 ps
+     - 79.5 ps (114.9 before the skew pads)
+   * - insertion, clk_mac / clk_sym
+     - 595 / 714 ps
+     - 588.1 / 592.0 ps
+   * - skew, clk_mac / clk_upd / clk_mac against clk_sym
+     - 100 ps
+     - 70.2 / 38.1 / 53.4 ps
+   * - flat timing, SS setup / SS hold / FF hold
+     - 0
+     - +29.6 / +20.9 / +1.0 ps (the FF figure at a backup SRAM's write data)
+
+The flat check first failed on 516 drivers without parasitics: at 12
+coefficients a cycle the register files' read-data bits 63:48 are unread
+(64 pins a lane), and the extraction writes nothing for a net without a
+load. The check now leaves out and counts drivers whose net has no load;
+with the SPEF of the routed top before its ECO it still fails (1,153
+loaded drivers without parasitics, runs/checks_on_bad_inputs.rst).
+
+Whole sign-off run of that final, recorded (eight jobs, 2,901 s)::
+
+    SIGNOFF FAIL ec_top (not signed off): 27 passed; failed: drc; open: electrical
+    OPEN  electrical   fail slew/func/SS: 3 pins over; worst load_slew1291/A 0.421 ns (at most 0.32)
+                       fail slew/func/TT: 1 pins over; worst load_slew1291/A 0.3316 ns (at most 0.32)
+    PASS  slack        42 of 42 items passed
+    FAIL  drc          fail rule/M5.AUX.3: 68 of 'M5 may not bend'
+                       fail rule/V7.M7.EN.1: 37 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm'
+                       note: the deck ran on 242 of the die's 1210 windows
+    PASS  clocks, ir, lvs, gatesim, equiv, bench, coverage, mutants, routing, power, grid, placement, macros, levels, goals
+
+The slew misses are one net: a BUFx2 that the ECO's design repair added
+(wire8658) drives 48.5 fF of wire, about 195 um to two loads, since the
+repair timed the new net with no wire at all. The ECO now runs its design
+repair a second time on placement estimates, and a second round of the
+whole ECO when the first round's checks find a miss (commit fece305). That
+build was running when this record was written.
+
+The DRC markers come from the top's grid:
+
+- M5.AUX.3: the top's M5 straps in the row channels start 0.096 um above
+  the lanes' north edges, where the lanes' M8 straps reach 0.142 um past
+  the edge; pdngen puts a stack there whose V5 enclosure overhangs the
+  strap's end by 4 nm, and the merged M5 bends.
+- V7.M7.EN.1: at the 1.0 um core M8 straps, the V5 and V6 split cuts come
+  11 to a stack and the V7 array 12, so the V7 cuts sit half a pitch off
+  the V6 pads; the end cuts then have no M7 beyond the array's own 32 nm,
+  flush with the cut. The markers lie on the sign-off windows' lines
+  (y = 373.45, 383.28, 402.88 um and others, at multiples of 9.828 um);
+  the same rules of the flow's deck, run here on the whole die in deep
+  mode (below), did not flag them.
+
+A whole-die run of the deck's M4 to M9 and V4 to V8 rules (the lines of
+$FLOW_HOME/platforms/asap7/drc/asap7.lydrc on those layers, deep mode, four
+threads) took 863 s on the top's final GDS, against hours for
+the front-end rules, and found M5.AUX.3 144 times over the whole die.
+
+The grid fix, tried on the floorplan database in a scratch folder and not
+yet built: core M8 straps 0.992 um wide, so that V6 and V7 both come 11 to
+a stack with V7 cuts on V6 pads (checked in the GDS: both at 372.532 to
+373.412 um, M7 reaching 11 nm past the end cut), and a 0.2 um halo on the
+lanes' north side for the top's own grid, so that the channel's M5 straps
+start at 115.267 um, clear of the lanes' M8. The back-end rules on that
+grid's GDS found no M5.AUX.3.
 

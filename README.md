@@ -26,24 +26,25 @@ coefficients per cycle (runs/sizing_c12.rst) and both levels were built
 again from an empty build folder. The lane at 12 is routed, through its
 hold ECO, and its whole sign-off run gives **SIGNOFF PASS** (27 checks,
 commit 05f8777, recorded in [runs/signoff.csv](runs/signoff.csv)). The
-top at 12 is built with the reworked power grid, clock tree and repair
-stages through placement, clock tree and global route (overflow 0); its
-detailed route ends with 0 violations (5,521 s), and its ECO (slew and
-hold repair on the extracted layout, 161 cells) is being routed again. A
-whole sign-off run on the routed top before that ECO passes LVS, IR drop
-(1.50% / 1.39%), clocks, gate simulation, equivalence and the bench, and
-misses max slew on 12 pins and hold by up to 5.6 ps at FF, which the ECO
-repairs (runs/top_c12.rst). The ECO'd top, which is the flow's result,
-has had no sign-off run yet, so the block is not signed off in either
-mode. The sign-off command checks DRC on a fifth of a die's 10 um windows
-by its design, and no setting widens that; the top's DRC stays open as an
-item of the tool, and no whole-die run of the deck has finished
+top at 12 is routed with 0 violations and taken through its ECO (early
+clock leaves padded into the block's skew window, slew and hold repaired
+on the extracted layout, the top routed again). The recorded whole
+sign-off run of that final top (2026-12-21) gives **SIGNOFF FAIL**: slack
+passes at every corner in both modes, and clocks, IR drop (1.50% /
+1.39%), LVS, gate simulation, equivalence, the bench and mutants pass,
+but max slew misses on one net (3 pins at SS, worst 0.421 ns) and DRC
+finds two rules from the top's power grid (M5.AUX.3, V7.M7.EN.1). Their
+causes and fixes are in runs/top_c12.rst. The sign-off command checks DRC
+on a fifth of a die's 10 um windows by its design, and no setting widens
+that; a whole-die run of the deck's metal and via rules (M4 to M9) takes
+about a quarter of an hour on the top and stands in for the rest, while
+the front-end rules still do not finish on the whole die
 (runs/top_drc_coverage.rst). Open items, each with its figure, are in
 [signoff/pending](signoff/pending).
 
 ## Targets and results
 
-Figures come from the runs named in the last column, all of 2026-12-20,
+Figures come from the runs named in the last column, of 2026-12-20 and (for the top after its ECO) 2026-12-21,
 at 12 coefficients per cycle unless the row says otherwise. Runs before
 detailed routing use estimated parasitics, and every timing figure rests
 on the typical-only SRAM views, so all timing figures are estimates.
@@ -69,13 +70,14 @@ on the typical-only SRAM views, so all timing figures are estimates.
 | lane skew per domain, clk_mac / clk_upd / clk_sym | 80 ps | 33.1 / 1.0 / 11.2 ps | `make clock-lane` |
 | lane skew, clk_mac against clk_upd / clk_sym | 100 ps | 13.2 / 20.7 ps | `make clock-lane` |
 | lane static IR drop per rail | 1% | 0.54% VDD, 0.50% VSS at 37.4 mW | lane sign-off ir |
-| top setup WNS, clk_mac / clk_sym (SS) | 0 | +79.8 / +349.9 ps, extracted, before the ECO | top final report on the routed database |
-| top hold, func and shift, SS / TT / FF | 0 | **-0.8 / -2.4 / -5.6 ps** before the ECO (1, 1 and 8 endpoints in func) | sign-off slack on the routed top before its ECO |
-| top max slew (SS / TT / FF) | 0.32 ns | **12 / 1 / 1 pins over** before the ECO, worst 0.403 ns | sign-off electrical, same run |
+| top setup WNS, clk_mac / clk_sym (SS) | 0 | +120.5 / +387.3 ps, extracted, after the ECO | top final report, build of 2026-12-21 (commit f95ca00) |
+| top hold, func and shift, SS / TT / FF | 0 | passes at every corner (worst +1.0 ps at FF) | recorded whole sign-off run of 2026-12-21 on that final |
+| top max slew (SS / TT / FF) | 0.32 ns | **3 / 1 / 0 pins over**, one net, worst 0.421 ns | sign-off electrical, same run |
 | clock-pin slew at TT | 60 ps | passes | sign-off clocks, same run |
-| block skew, clk_sym (SS) | 100 ps | 97.1 ps after the tree, 170.9 ps at global route, **114.9 ps extracted** before the ECO | top `5_cts`, `6_grt` and final reports |
+| block skew, clk_sym (SS) | 100 ps | 79.5 ps (114.9 ps before the ECO's skew pads) | `make clock-top` on that final |
 | top static IR drop per rail | 2% | 1.50% VDD, 1.39% VSS | sign-off ir, same run |
-| DRC, LVS | no error beyond a stock block's | lane pass (the deck ran on 36 of its 120 windows); top LVS passes; top DRC running at the time of writing | sign-off drc, lvs |
+| flat timing, SS setup / SS hold / FF hold | 0 | +29.6 / +20.9 / +1.0 ps | `make flat-timing` on that final |
+| DRC, LVS | no error beyond a stock block's | lane pass (the deck ran on 36 of its 120 windows); top LVS passes; **top DRC fails**: M5.AUX.3 (68) and V7.M7.EN.1 (37) on 242 of 1,210 windows, both from the top's grid | sign-off drc, lvs, same run |
 | scan | 36 chains shift | the lane's 4 chains of 858 and 859 on the final netlist | `make scan-shift-lane` |
 | nine dividers in phase after reset | in phase | in phase after reset and realignments by 1, 2, 3 edges | `tests/divider_phase` (CI) |
 | no control output unknown after reset | none | none | `tests/four_state` (CI) |
