@@ -32,3 +32,22 @@ a fifth of the windows is recorded as such and not as a pass of the
 block. The grid, the source of the one judged rule at 16 (M6.W.2, 873
 markers), was checked in grid-only windows (runs/top_power_grid.rst).
 Not run: any DRC of the whole die to its end.
+
+Back-end rules on the whole die (2026-12-21)
+---------------------------------------------
+
+The deck's rules on M4 to M9 and V4 to V8 (its lines on those layers,
+with its layer setup, deep mode, four threads) were run by hand on the
+whole GDS of the ECO'd top at 12: 863 s, and M5.AUX.3 144 times over the
+die (68 in the recorded run's fifth). V7.M7.EN.1, which the recorded run
+found 37 times, did not show in this run nor in the full deck on a 10 um
+clip of the whole layout around one of its markers; its markers lie on
+the sign-off windows' lines. The geometry there has no M7 enclosure on
+three sides of the V7 end cut either way (runs/top_c12.rst), so the grid
+is to be fixed, not the finding argued. The same back-end run on the
+floorplan database with the proposed grid fix found no M5.AUX.3. The
+lane's whole-die run of the full deck (four threads, deep mode) was
+started again and had not passed line 186 (ACTIVE.W.2) after 25 minutes.
+Not done: a project check built on the back-end run, and any whole-die
+run of the front-end rules to its end.
+

@@ -36,10 +36,10 @@ but max slew misses on one net (3 pins at SS, worst 0.421 ns) and DRC
 finds two rules from the top's power grid (M5.AUX.3, V7.M7.EN.1). Their
 causes and fixes are in runs/top_c12.rst. The sign-off command checks DRC
 on a fifth of a die's 10 um windows by its design, and no setting widens
-that; a whole-die run of the deck's metal and via rules (M4 to M9) takes
-about a quarter of an hour on the top and stands in for the rest, while
-the front-end rules still do not finish on the whole die
-(runs/top_drc_coverage.rst). Open items, each with its figure, are in
+that. A whole-die run of the deck's metal and via rules from M4 to M9,
+made by hand outside the flow, took 863 s on the top and found M5.AUX.3
+144 times; it is not yet a project check, and the front-end rules still
+do not finish on a whole die (runs/top_drc_coverage.rst). Open items, each with its figure, are in
 [signoff/pending](signoff/pending).
 
 ## Targets and results
