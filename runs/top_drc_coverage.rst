@@ -46,8 +46,10 @@ the sign-off windows' lines. The geometry there has no M7 enclosure on
 three sides of the V7 end cut either way (runs/top_c12.rst), so the grid
 is to be fixed, not the finding argued. The same back-end run on the
 floorplan database with the proposed grid fix found no M5.AUX.3. The
-lane's whole-die run of the full deck (four threads, deep mode) was
-started again and had not passed line 186 (ACTIVE.W.2) after 25 minutes.
+lane's whole-die run of the full deck (four threads, deep mode, beside
+the top's route) was started again at 23:40 and had reached only line 187
+of 561 (past ACTIVE.W.2, which ran single-threaded) after three and a half
+hours, when it was stopped.
 Not done: a project check built on the back-end run, and any whole-die
 run of the front-end rules to its end.
 
