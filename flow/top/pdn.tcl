@@ -15,6 +15,15 @@ set_voltage_domain -power VDD -ground VSS
 # cuts 0.088 um apart, each with its own small pad. V7 stays an array at the
 # same pitch, so that every V7 cut sits on the M7 pad of a V6 cut: the M7 of
 # a V7 array ends flush with its end cuts and needs that pad for enclosure.
+# That holds only where both come to the same count. The V7 array fills its
+# strap to the edges, while the split V6 cuts keep a margin of 25 to 36 nm,
+# so a strap width gives one cut count to both only where the array leaves
+# such a margin: a 1.0 um strap gets 12 V7 cuts and 11 V6 cuts, half a
+# pitch apart (V7.M7.EN.1 at sign-off), and 0.992 um gets 11 of each, with
+# 40 nm to spare. 1.6 um gets 18 of each. Not yet mended: where a lane's
+# end M8 strap overlaps the lane's M5 straps by 0.401 um only, the stack
+# gets 5 V7 cuts and 4 V6 cuts. Split V7 cuts are no way out: their pads
+# stand 18 nm apart, and the deck found M7.S.2 253,672 times.
 # V8 arrays at their default pitch fail the GDS check, hence 0.114.
 set strap_width 1.6
 set strap_spacing 1.0
@@ -28,7 +37,7 @@ set top_cut_pitch {0.114 0.114}
 # through stacked vias. M6 and M7 carry no straps, since the top routes
 # signals on them over the lanes. An M8 pair every 10.8 um puts both nets
 # into every row channel. These straps carry only the strips' own current
-# and are 1.0 um wide, so that a pair also fits into the 3.5 um between the
+# and are 0.992 um wide (see above), so that a pair also fits into the 3.5 um between the
 # top lane row and the halos of the backup SRAMs (a 1.6 um pair does not,
 # and pdngen then fails on that channel). An M9 pair every 5.4 um keeps the lateral run on
 # M8 short, since a lane's whole current enters M8 near its centre line.
@@ -37,7 +46,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.16 \
     -snap_to_grid
-add_pdn_stripe -grid core -layer M8 -width 1.0 -spacing $strap_spacing -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 0.992 -spacing $strap_spacing -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch 5.4 \
     -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
@@ -67,7 +76,13 @@ set pin_centre [expr {([tcl::mathfunc::min {*}$pin_low] + [tcl::mathfunc::max {*
 set lane_pitch [expr {2 * ($strap_width + $strap_spacing)}]
 set lane_offset [expr {fmod($pin_centre - $strap_spacing / 2 - $strap_width / 2, $lane_pitch)}]
 
-define_pdn_grid -name lanes -macro -cells ec_lane -halo {0.0 0.0 0.0 0.0}
+# The lanes' top M8 straps reach 0.142 um past their north edges. With no
+# halo, the top's M5 straps in the row channels began 0.096 um above that
+# edge, under those straps, and pdngen joined them there by a stack whose
+# V5 overhung the M5 strap's end by 4 nm (M5.AUX.3, 144 times over the
+# die). A 0.2 um halo on the north side keeps the top's own grid clear of
+# them; the rows there already start 0.8 um above the lanes.
+define_pdn_grid -name lanes -macro -cells ec_lane -halo {0.0 0.0 0.0 0.2}
 add_pdn_stripe -grid lanes -layer M8 -width $strap_width -spacing $strap_spacing \
     -pitch $lane_pitch -offset $lane_offset -starts_with POWER
 add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch $stack_cut_pitch \
