@@ -189,8 +189,26 @@ The slew misses are one net: a BUFx2 that the ECO's design repair added
 (wire8658) drives 48.5 fF of wire, about 195 um to two loads, since the
 repair timed the new net with no wire at all. The ECO now runs its design
 repair a second time on placement estimates, and a second round of the
-whole ECO when the first round's checks find a miss (commit fece305). That
-build was running when this record was written.
+whole ECO when the first round's checks find a miss (commit fece305).
+
+Second build of the ECO, from 7_route.odb (commit fece305)::
+
+    eco: slow: design repair added 56 cells, 63 wires removed, slew 0, capacitance 0 pins over the limits
+    eco: slow: 172 cells added, 86 nets rewired
+    eco: fast: 353 cells added, 249 nets rewired
+    7_eco_route: 5479 s
+    eco: fast after round 1: clean      (hold WNS 0.7 ps, margin included)
+    eco: slow after round 1: clean      (slew 0, capacitance 0)
+    eco: round 2 not needed, the first round's checks found no miss
+    final: clk_mac WNS 115.8 ps, TNS 0.0 ps, hold 41.9 ps at SS
+    final: lane pins 345.5 to 382.5 ps, block skew 84.3 ps
+    final: clk_sym hold 1.5 ps at FF
+
+The second pass on estimates added 24 cells to the first pass's 32. On
+that final, ``make clock-top`` gives a block clk_sym skew of 84.3 ps and a
+clk_mac insertion of 588.0 ps (limit 595), ``make flat-timing`` SS setup
++29.6, SS hold +20.2 and FF hold +1.5 ps, and ``make top-check`` and
+``make slvt-top`` pass (0.0% SLVT of 13,447 cells).
 
 The DRC markers come from the top's grid:
 
@@ -217,5 +235,14 @@ a stack with V7 cuts on V6 pads (checked in the GDS: both at 372.532 to
 373.412 um, M7 reaching 11 nm past the end cut), and a 0.2 um halo on the
 lanes' north side for the top's own grid, so that the channel's M5 straps
 start at 115.267 um, clear of the lanes' M8. The back-end rules on that
-grid's GDS found no M5.AUX.3.
+grid's GDS found no M5.AUX.3 (144 on the present grid, same run on its
+floorplan database), and no other rule more often than before except
+M5.AUX.1 (83,370 against 83,324), which sign-off counts among the rules
+that stock blocks break. Committed as d1452aa, not yet built through the
+flow. Not mended: where a lane's end M8 strap overlaps the lane's M5
+straps by only 0.401 um, the stack gets 5 V7 cuts against 4 V6 cuts; the
+recorded run flagged three such stacks (x = 61.0, 65.3, 69.6 um at
+y = 363.17 um). Splitting the V7 cuts as well was tried and rejected: the
+pads then stand 18 nm apart, and the back-end rules found M7.S.2 253,672
+times.
 
