@@ -94,17 +94,18 @@ First review and the sizing change
      - One insertion window for all three clocks in a lane, with the clock
        gates at the root; the top's share is 245 ps for every lane clock.
      - ``make clock-lane`` at C = 12 (clk_mac against clk_upd 13.2 ps,
-       against clk_sym 20.7 ps); ``make clock-top`` run on the C = 16
-       build only, since the top at 12 has no final database yet
+       against clk_sym 20.7 ps); ``make clock-top`` on the top's final at
+       12 after its ECO (2026-12-21): block clk_sym skew 84.3 ps, clk_mac
+       against clk_sym 54.8 ps, clk_mac insertion 588.0 ps
    * - R9
      - Only lane inputs got the four-cycle exception at the top, so lane
        outputs launched on clk_sym would be timed at one clk_mac period.
      - minor
      - A matching ``-start`` multicycle path with the same reason, proved
        by the divider phase simulation.
-     - ``tests/divider_phase`` (run at C = 12); ``make flat-timing``, run
-       on the C = 16 build only, since the top at 12 has no final database
-       yet
+     - ``tests/divider_phase`` (run at C = 12); ``make flat-timing`` on
+       the top's final at 12 after its ECO (2026-12-21): SS setup +29.6,
+       SS hold +20.2, FF hold +1.5 ps
    * - R10
      - The plan first read the 1:2.5 rectangle as the lane's outline, so
        the block came out near 1:1.2.
