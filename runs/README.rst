@@ -321,6 +321,26 @@ estimates until sign-off extracts the routed layout.
      - FAIL: M5.AUX.3 68, V7.M7.EN.1 37 (a fifth of the die)
      - 13,420
      - 1,890
+   * - :doc:`top_c12` (second ECO build)
+     - ec_top
+     - final, after the ECO (extracted)
+     - +115.8
+     - 0
+     - +1.5
+     - 0
+     - 0 (route 5,479 s)
+     - 13,447
+     - 1,895
+   * - :doc:`top_c12` (recorded whole run)
+     - ec_top
+     - sign-off of that final: OPEN
+     - +115.8
+     - 0
+     - +0.7 (shift)
+     -
+     - open: M5.AUX.3 68, V7.M7.EN.1 37 (a fifth of the die)
+     - 13,447
+     - 1,895
 
 Other records: :doc:`rtl_freeze`, :doc:`top_drc_coverage`, :doc:`mutants_part_select` (the mutant check on the RTL as
 Yosys reads it) and :doc:`checks_on_bad_inputs`.

@@ -208,7 +208,19 @@ The second pass on estimates added 24 cells to the first pass's 32. On
 that final, ``make clock-top`` gives a block clk_sym skew of 84.3 ps and a
 clk_mac insertion of 588.0 ps (limit 595), ``make flat-timing`` SS setup
 +29.6, SS hold +20.2 and FF hold +1.5 ps, and ``make top-check`` and
-``make slvt-top`` pass (0.0% SLVT of 13,447 cells).
+``make slvt-top`` pass (0.0% SLVT of 13,447 cells), and ``make
+scan-shift-top`` shifts all 36 chains (longest 859).
+
+Whole sign-off run of that final, recorded (ten jobs, 1,978 s for its
+DRC)::
+
+    SIGNOFF OPEN ec_top (not signed off): 28 passed; open: drc
+    PASS  electrical   13 of 13 items passed (worst slew 0.2999 ns at SS)
+    PASS  slack        42 of 42 items passed (setup +115.8 ps at SS, hold +0.7 ps at FF in shift, +1.5 ps in func)
+    PASS  clocks       13 of 13 items passed (clock-pin slew 28.7 ps at TT, port skew 55.2 ps at SS)
+    PASS  ir           1.4969% VDD, 1.3864% VSS
+    OPEN  drc          M5.AUX.3 68, V7.M7.EN.1 37, on 242 of 1210 windows (the grid's, as in the first run)
+    PASS  lvs, gatesim, equiv, bench, coverage, mutants, routing, power, grid, placement, macros, levels, goals
 
 The DRC markers come from the top's grid:
 

@@ -14,7 +14,7 @@ OpenROAD Tcl, one script per stage, driven by make.
 
 ![ec_top routed](runs/ec_top_final.png) ![ec_lane routed](runs/ec_lane_final.png)
 
-The block (left, routed at 12 coefficients per cycle, before its ECO,
+The block (left, routed at 12 coefficients per cycle, after its ECO,
 218.4 x 540.5 um) holds the eight lanes in four rows of two, with the
 backup SRAMs in the north strip. The lane (right, routed at 12, 93.2 x
 113.1 um) has two SRAMs at each side, the symbol history (orange) in the
@@ -28,18 +28,22 @@ hold ECO, and its whole sign-off run gives **SIGNOFF PASS** (27 checks,
 commit 05f8777, recorded in [runs/signoff.csv](runs/signoff.csv)). The
 top at 12 is routed with 0 violations and taken through its ECO (early
 clock leaves padded into the block's skew window, slew and hold repaired
-on the extracted layout, the top routed again). The recorded whole
-sign-off run of that final top (2026-12-21) gives **SIGNOFF FAIL**: slack
-passes at every corner in both modes, and clocks, IR drop (1.50% /
-1.39%), LVS, gate simulation, equivalence, the bench and mutants pass,
-but max slew misses on one net (3 pins at SS, worst 0.421 ns) and DRC
-finds two rules from the top's power grid (M5.AUX.3, V7.M7.EN.1). Their
-causes and fixes are in runs/top_c12.rst. The sign-off command checks DRC
-on a fifth of a die's 10 um windows by its design, and no setting widens
-that. A whole-die run of the deck's metal and via rules from M4 to M9,
-made by hand outside the flow, took 863 s on the top and found M5.AUX.3
-144 times; it is not yet a project check, and the front-end rules still
-do not finish on a whole die (runs/top_drc_coverage.rst). Open items, each with its figure, are in
+on the extracted layout in two passes, the top routed again). The
+recorded whole sign-off run of that final top (2026-12-21, at commit
+42fa92a, flow as of fece305) gives **SIGNOFF OPEN**: 28 checks pass, slack at every
+corner in both modes (setup +115.8 ps, hold +0.7 ps), max slew and
+capacitance, clocks, IR drop (1.50% / 1.39%), LVS, gate simulation,
+equivalence, the bench and mutants among them. DRC stays open on two
+rules from the top's power grid (M5.AUX.3, V7.M7.EN.1, on a fifth of the
+die). Their causes are in runs/top_c12.rst; the grid fix is committed
+and tried on the floorplan database but not yet built through the flow,
+so the block is not signed off in either mode. The sign-off command
+checks DRC on a fifth of a die's 10 um windows by its design, and no
+setting widens that. A whole-die run of the deck's metal and via rules
+from M4 to M9, made by hand outside the flow, took 863 s on the top and
+found M5.AUX.3 144 times; it is not yet a project check, and the
+front-end rules still do not finish on a whole die
+(runs/top_drc_coverage.rst). Open items, each with its figure, are in
 [signoff/pending](signoff/pending).
 
 ## Targets and results
@@ -70,15 +74,15 @@ on the typical-only SRAM views, so all timing figures are estimates.
 | lane skew per domain, clk_mac / clk_upd / clk_sym | 80 ps | 33.1 / 1.0 / 11.2 ps | `make clock-lane` |
 | lane skew, clk_mac against clk_upd / clk_sym | 100 ps | 13.2 / 20.7 ps | `make clock-lane` |
 | lane static IR drop per rail | 1% | 0.54% VDD, 0.50% VSS at 37.4 mW | lane sign-off ir |
-| top setup WNS, clk_mac / clk_sym (SS) | 0 | +120.5 / +387.3 ps, extracted, after the ECO | top final report, build of 2026-12-21 (commit f95ca00) |
-| top hold, func and shift, SS / TT / FF | 0 | passes at every corner (worst +1.0 ps at FF) | recorded whole sign-off run of 2026-12-21 on that final |
-| top max slew (SS / TT / FF) | 0.32 ns | **3 / 1 / 0 pins over**, one net, worst 0.421 ns | sign-off electrical, same run |
-| clock-pin slew at TT | 60 ps | passes | sign-off clocks, same run |
-| block skew, clk_sym (SS) | 100 ps | 79.5 ps (114.9 ps before the ECO's skew pads) | `make clock-top` on that final |
+| top setup WNS, clk_mac / clk_sym (SS) | 0 | +115.8 / +380.6 ps, extracted, after the ECO | top final report, build of 2026-12-21 (commit fece305) |
+| top hold, func and shift, SS / TT / FF | 0 | +20.2 / +11.9 / +0.7 ps (FF in shift; +1.5 in func) | recorded whole sign-off run of 2026-12-21 on that final |
+| top max slew (SS / TT / FF) | 0.32 ns | 0 pins over, worst 0.300 / 0.265 / 0.261 ns (3 pins over on the first ECO build) | sign-off electrical, same run |
+| clock-pin slew at TT | 60 ps | 28.7 ps | sign-off clocks, same run |
+| block skew, clk_sym (SS) | 100 ps | 84.3 ps (114.9 ps before the ECO's skew pads) | `make clock-top` on that final |
 | top static IR drop per rail | 2% | 1.50% VDD, 1.39% VSS | sign-off ir, same run |
-| flat timing, SS setup / SS hold / FF hold | 0 | +29.6 / +20.9 / +1.0 ps | `make flat-timing` on that final |
+| flat timing, SS setup / SS hold / FF hold | 0 | +29.6 / +20.2 / +1.5 ps | `make flat-timing` on that final |
 | DRC, LVS | no error beyond a stock block's | lane pass (the deck ran on 36 of its 120 windows); top LVS passes; **top DRC fails**: M5.AUX.3 (68) and V7.M7.EN.1 (37) on 242 of 1,210 windows, both from the top's grid | sign-off drc, lvs, same run |
-| scan | 36 chains shift | the lane's 4 chains of 858 and 859 on the final netlist | `make scan-shift-lane` |
+| scan | 36 chains shift | 36 chains, longest 859, on the top's final netlist | `make scan-shift-top` on that final |
 | nine dividers in phase after reset | in phase | in phase after reset and realignments by 1, 2, 3 edges | `tests/divider_phase` (CI) |
 | no control output unknown after reset | none | none | `tests/four_state` (CI) |
 
