@@ -258,3 +258,21 @@ y = 363.17 um). Splitting the V7 cuts as well was tried and rejected: the
 pads then stand 18 nm apart, and the back-end rules found M7.S.2 253,672
 times.
 
+Rebuild with the grid fix, through global route (2026-12-21)
+-------------------------------------------------------------
+
+At the end of the session the top was built again from 3_pdn with the
+grid of commit d1452aa, through global route, and stopped there for the
+session's end::
+
+    cts: lane pins 365.5 to 366.6 ps, block skew 97.1 ps
+    grt: overflow 0
+    grt: clk_mac WNS 128.2 ps, TNS 0.0 ps, hold 42.7 ps at SS
+    grt: lane pins 375.3 to 385.9 ps, block skew 166.6 ps
+    grt: over the limits: slew 2, capacitance 0 pins   (after the hold repair)
+
+The figures match the build on the old grid (+128.1 ps, block skew 170.9
+ps at global route), so the narrower core M8 straps and the halo change
+nothing that placement or global routing sees. Not run: detailed route,
+ECO, final and sign-off on this grid.
+
