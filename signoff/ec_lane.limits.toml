@@ -36,3 +36,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# Outline at RTL freeze: 93.150 x 113.130 um die, 48% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 10538.060

@@ -78,3 +78,8 @@ max = 9.0
 figure = "latency_spread_sym_cycles"
 value = "bench_max_latency_sym_cycles - bench_min_latency_sym_cycles"
 max = 0.0
+
+# Outline at RTL freeze: 218.376 x 540.540 um die, about 1:2.5
+[[goal]]
+figure = "die_area_um2"
+max = 118040.964
