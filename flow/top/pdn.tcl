@@ -20,10 +20,12 @@ set_voltage_domain -power VDD -ground VSS
 # so a strap width gives one cut count to both only where the array leaves
 # such a margin: a 1.0 um strap gets 12 V7 cuts and 11 V6 cuts, half a
 # pitch apart (V7.M7.EN.1 at sign-off), and 0.992 um gets 11 of each, with
-# 40 nm to spare. 1.6 um gets 18 of each. Not yet mended: where a lane's
-# end M8 strap overlaps the lane's M5 straps by 0.401 um only, the stack
-# gets 5 V7 cuts and 4 V6 cuts. Split V7 cuts are no way out: their pads
-# stand 18 nm apart, and the deck found M7.S.2 253,672 times.
+# 40 nm to spare. 1.6 um gets 18 of each. The same goes for the length of
+# a stack along the M5 strap: a lane's M8 strap that overlaps the lane's M5
+# straps in part (0.369 um at the north end, before the count below) gets
+# 5 V7 cuts and 4 V6 cuts, so every lane strap lies wholly inside the M5
+# straps' extent. Split V7 cuts are no way out: their pads stand 18 nm
+# apart, and the deck found M7.S.2 253,672 times.
 # V8 arrays at their default pitch fail the GDS check, hence 0.114.
 set strap_width 1.6
 set strap_spacing 1.0
@@ -64,17 +66,48 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $top_cut_pitch
 # the line. The offset is the VDD strap's centre above the lane's edge.
 set lane_master [[ord::get_db] findMaster ec_lane]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set pin_low {}
-set pin_high {}
-foreach mpin [[$lane_master findMTerm VDD] getMPins] {
-    foreach box [$mpin getGeometry] {
-        lappend pin_low [$box yMin]
-        lappend pin_high [$box yMax]
+foreach net {VDD VSS} {
+    set pin_low {}
+    set pin_high {}
+    foreach mpin [[$lane_master findMTerm $net] getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] ne "M5"} {
+                error "pdn: the lane's $net pin has a shape on [[$box getTechLayer] getName], not M5"
+            }
+            lappend pin_low [$box yMin]
+            lappend pin_high [$box yMax]
+        }
     }
+    if {$pin_low eq {}} {
+        error "pdn: the lane has no $net pin shapes"
+    }
+    # Extent that every M5 strap of the net covers
+    set pin_lo($net) [expr {[tcl::mathfunc::max {*}$pin_low] / double($dbu)}]
+    set pin_hi($net) [expr {[tcl::mathfunc::min {*}$pin_high] / double($dbu)}]
 }
-set pin_centre [expr {([tcl::mathfunc::min {*}$pin_low] + [tcl::mathfunc::max {*}$pin_high]) / 2.0 / $dbu}]
+set pin_centre [expr {($pin_lo(VDD) + $pin_hi(VDD)) / 2.0}]
 set lane_pitch [expr {2 * ($strap_width + $strap_spacing)}]
 set lane_offset [expr {fmod($pin_centre - $strap_spacing / 2 - $strap_width / 2, $lane_pitch)}]
+
+# Pairs from the lane's south edge up, as many as lie wholly inside the
+# M5 straps' extent with both straps. pdngen centres the first VDD strap
+# at the offset above the lane's edge, and its VSS strap one strap and one
+# spacing above that.
+set half [expr {$strap_width / 2.0}]
+set lane_pairs 0
+while 1 {
+    set vdd_c [expr {$lane_offset + $lane_pairs * $lane_pitch}]
+    set vss_c [expr {$vdd_c + $strap_width + $strap_spacing}]
+    if {$vdd_c + $half > $pin_hi(VDD) || $vss_c + $half > $pin_hi(VSS)} {
+        break
+    }
+    incr lane_pairs
+}
+if {$lane_offset - $half < $pin_lo(VDD) || $lane_pairs == 0} {
+    error "pdn: the lane's first M8 strap at [format %.3f $lane_offset] um does not lie inside its VDD pins ([format %.3f $pin_lo(VDD)] to [format %.3f $pin_hi(VDD)] um)"
+}
+puts [format "pdn: lane M8 pairs %d, first VDD centre %.3f um, pins VDD %.3f to %.3f, VSS %.3f to %.3f um" \
+    $lane_pairs $lane_offset $pin_lo(VDD) $pin_hi(VDD) $pin_lo(VSS) $pin_hi(VSS)]
 
 # The lanes' top M8 straps reach 0.142 um past their north edges. With no
 # halo, the top's M5 straps in the row channels began 0.096 um above that
@@ -84,7 +117,7 @@ set lane_offset [expr {fmod($pin_centre - $strap_spacing / 2 - $strap_width / 2,
 # them; the rows there already start 0.8 um above the lanes.
 define_pdn_grid -name lanes -macro -cells ec_lane -halo {0.0 0.0 0.0 0.2}
 add_pdn_stripe -grid lanes -layer M8 -width $strap_width -spacing $strap_spacing \
-    -pitch $lane_pitch -offset $lane_offset -starts_with POWER
+    -pitch $lane_pitch -offset $lane_offset -starts_with POWER -number_of_straps $lane_pairs
 add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch $stack_cut_pitch \
     -split_cuts $stack_split_cuts
 add_pdn_connect -grid lanes -layers {M8 M9} -cut_pitch $top_cut_pitch
