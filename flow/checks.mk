@@ -88,3 +88,19 @@ top-check:
 	$(call check_run,top_floorplan,TOP_DB=$(CHECK_TOP_DB) $(OPENROAD) scripts/check_top_floorplan.tcl)
 
 checks: slvt-lane slvt-top clock-lane clock-top flat-timing scan-shift-lane scan-shift-top lane-check top-check
+
+# Layout pictures of the final databases
+# Lane cells take their unit from a hierarchical read of the RTL.
+PICTURES := build/pictures
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: pictures
+pictures:
+	@mkdir -p $(PICTURES)
+	LANE_UNITS=$(PICTURES)/lane_units.txt $(YOSYS) -q -c scripts/lane_units.tcl
+	LAYOUT_DB=$(LANE)/8_final.odb BOXES=$(PICTURES)/lane_boxes.txt $(OPENROAD) -threads 1 scripts/layout_boxes.tcl
+	LANE_UNITS=$(PICTURES)/lane_units.txt BOXES=$(PICTURES)/lane_boxes.txt PICTURE=runs/ec_lane_final.png \
+		$(PICTURE_PYTHON) scripts/layout_png.py
+	LAYOUT_DB=$(TOP)/8_final.odb BOXES=$(PICTURES)/top_boxes.txt $(OPENROAD) -threads 1 scripts/layout_boxes.tcl
+	LANE_UNITS=$(PICTURES)/lane_units.txt LANE_BOXES=$(PICTURES)/lane_boxes.txt BOXES=$(PICTURES)/top_boxes.txt \
+		PICTURE=runs/ec_top_final.png $(PICTURE_PYTHON) scripts/layout_png.py
