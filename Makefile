@@ -168,3 +168,4 @@ ci:
 $(LANE)/views/ec_lane_SS.lib: $(LANE_VIEW_SPEF)
 -include flow/checks.mk
 -include flow/signoff.mk
+-include flow/views.mk

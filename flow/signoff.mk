@@ -15,4 +15,4 @@ project-checks: lane-final top-final
 	bash tests/four_state/run.sh
 	$(MAKE) -k checks
 
-signoff: signoff-lane signoff-top project-checks
+signoff: signoff-lane signoff-top project-checks views
