@@ -233,6 +233,10 @@ foreach key $row_keys tap_y $taps row {0 1 2 3} {
 # clk_mac registers hang at its end.
 set gate_inst [$gate_pin getInst]
 $gate_inst setLocation [to_dbu [expr {$channel_x + 2.0}]] [to_dbu $centre_y]
+
+# The gate drives the whole clk_sym spine, and as ICGx2 it took 74 ps
+# with a 42 ps first repeater behind it, so it is sized up.
+$gate_inst swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_$kit_main_flavor]
 set branch_net [clock_buffer clk_own_head $chain_buffer $centre_net $channel_x [expr {$centre_y + 2.0}]]
 set own_end_net [clock_buffer clk_own_end $chain_buffer $branch_net $channel_x [expr {$centre_y + 3.0}]]
 $gate_pin connect $own_end_net
@@ -244,6 +248,65 @@ set own_feed_net [clock_buffer clk_own_mac_feed $chain_buffer $own_end_net $chan
 set own_mac_net [clock_buffer clk_own_mac $chain_buffer $own_feed_net $channel_x [expr {$centre_y + 5.0}]]
 move_loads $own_pins $own_mac_net
 
+# clk_sym spine
+# One tree from the gate hung the west strip's south end at the end of a
+# 330 um serial run. The gate now drives a spine of repeaters down the
+# vertical channel to every row channel and along each of them to the west
+# and east strips. Each register goes to the tap of its strip segment, or
+# to its row's middle tap in the channels and the north strip, and the
+# builder grows a tree below each tap only.
+set spine_x [expr {$channel_x + 3.0}]
+set west_strip_x [expr {[tcl::mathfunc::min {*}$west_edge] / 2}]
+set die_east [expr {double([[$block getDieArea] xMax]) / $dbu}]
+set east_strip_x [expr {([tcl::mathfunc::max {*}$east_edge] + $die_east) / 2}]
+set sym_tap_ys [lmap tap_y $taps {expr {$tap_y + 3.0}}]
+set segment_tops {}
+foreach below [lrange $sym_tap_ys 0 end-1] above [lrange $sym_tap_ys 1 end] {
+    lappend segment_tops [expr {($below + $above) / 2}]
+}
+
+set tap_sinks [dict create]
+foreach iterm [$sym_net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+        continue
+    }
+    lassign [pin_location $iterm] x y
+    set row 0
+    foreach top $segment_tops {
+        if {$y > $top} {
+            incr row
+        }
+    }
+    if {$x < [tcl::mathfunc::min {*}$west_edge]} {
+        set side west
+    } elseif {$x > [tcl::mathfunc::max {*}$east_edge]} {
+        set side east
+    } else {
+        set side middle
+    }
+    dict lappend tap_sinks $side$row $iterm
+}
+
+set spine_side [dict create]
+foreach side {south north} y [list $south_y $north_y] {
+    dict set spine_side $side [trunk_run clk_sym_spine_$side $sym_net $spine_x $y]
+}
+set tap_nets {}
+foreach tap_y $sym_tap_ys row {0 1 2 3} {
+    set side [expr {$row < 2 ? "south" : "north"}]
+    set row_net [trunk_run clk_sym_row$row [dict get $spine_side $side] $spine_x $tap_y]
+    foreach tap_side {west middle east} tap_x [list $west_strip_x [expr {$spine_x + 1.0}] $east_strip_x] {
+        if {![dict exists $tap_sinks $tap_side$row]} {
+            continue
+        }
+        set tap_net [trunk_run clk_sym_tap_$tap_side$row $row_net $tap_x $tap_y]
+        move_loads [dict get $tap_sinks $tap_side$row] $tap_net
+        lappend tap_nets [$tap_net getName]
+        puts [format "cts: clk_sym tap %s%d at (%.1f, %.1f) with %d sinks" $tap_side $row $tap_x $tap_y \
+            [llength [dict get $tap_sinks $tap_side$row]]]
+    }
+}
+
 # Register trees
 # Only the top's own register nets get a tree from the builder. The trunk
 # above them is left as built. The clk_sym registers stand in narrow strips
@@ -251,7 +314,7 @@ move_loads $own_pins $own_mac_net
 # where the lanes leave room, so some leaves are fed over long wires. The
 # balance below takes care of those.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -clk_nets [list [$sym_net getName] [$own_mac_net getName]] \
+clock_tree_synthesis -clk_nets [concat $tap_nets [list [$own_mac_net getName]]] \
     -root_buf $trunk_buffer -buf_list [list BUFx4_ASAP7_75t_$kit_main_flavor \
     BUFx8_ASAP7_75t_$kit_main_flavor $trunk_buffer] -sink_clustering_enable
 
@@ -693,8 +756,11 @@ puts [format "cts: own clk_sym leaves to %.1f ps (lanes' registers at %.1f ps, l
     $sym_target $lane_target $latest $sym_limit]
 pad_leaves $balance_leaves $sym_target
 
+# The own clk_mac registers follow the own clk_sym registers, but their
+# mean stays 25 ps under the block's clk_mac insertion of 595 ps.
+set own_mac_target [expr {min([register_mean clk_sym], 595.0 - 25.0)}]
 lassign [fit_chain clk_own_mac_pad $own_end_net [list [[$block findInst clk_own_mac_feed] findITerm A]] \
-    $own_at $own_at 0 [register_mean clk_sym] {register_mean clk_mac}] count mac_mean
+    $own_at $own_at 0 $own_mac_target {register_mean clk_mac}] count mac_mean
 puts [format "cts: %d stages on the own clk_mac branch" $count]
 
 if {$sym_target > $lane_target + 10.0} {
