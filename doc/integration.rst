@@ -1,28 +1,623 @@
 Integration notes
 =================
 
-These notes cover the boundary between the top and the lane partition, and
-what chip integration needs to know to place ``ec_top``.
+``ec_top`` is a hard block of 218.376 x 540.540 um in ASAP7. Its eight lane
+partitions stand in four rows of two, port A (lanes 0 to 3) in the two
+south rows and port B (lanes 4 to 7) in the two north rows. A strip of
+input registers runs along the west edge, a strip of output registers
+along the east edge, and a strip along the north edge holds configuration,
+clocking and the eight backup SRAMs (:doc:`spec`, Floorplan). Words come in
+on the west edge and leave on the east edge, each lane's at the height of
+its own row. Configuration, ``sync_pulse``, ``rst_n`` and the test pins are
+on the north edge, and ``clk_mac``, the only clock pin, enters at the
+middle of the west edge. The south edge has no pins. The supplies come in
+on M9 straps that run the full height of the block.
 
-Size parameter
+The block is built at 12 coefficients per cycle (``ec_size_pkg``), and its
+ID register reads ``0xEC00_000C``. It is not signed off. The last whole
+sign-off run of the top passed every check but DRC, which is open on two
+rules of the block's own power grid (``runs/top_c12.rst``). What the pins
+do is specified in :doc:`interface` and is not repeated here. Every figure
+below names the run that made it, and the runs are listed under Figures at
+the end.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 6 16 30
+
+   * - edge
+     - pins
+     - dir
+     - clock
+     - max / min delay outside (ns)
+   * - west
+     - ``west_rx_sample[239:0]``, ``west_tx_symbol[95:0]``,
+       ``west_word_valid[1:0]``
+     - in
+     - clk_sym
+     - input 1.5 / 0
+   * - east
+     - ``east_sample[287:0]``, ``east_valid[7:0]``
+     - out
+     - clk_sym
+     - output 1.9 / 0
+   * - north
+     - ``cfg_in_data[31:0]``, ``cfg_in_valid``, ``cfg_out_ready``
+     - in
+     - clk_sym
+     - input 2.0 / 0
+   * - north
+     - ``cfg_in_ready``, ``cfg_out_data[31:0]``, ``cfg_out_valid``
+     - out
+     - clk_sym
+     - output 2.0 / 0
+   * - north
+     - ``sync_pulse``
+     - in
+     - clk_mac
+     - input 0.40 / 0
+   * - north
+     - ``rst_n``
+     - in
+     - asynchronous
+     - none (Reset, below)
+   * - north
+     - ``test_mode``, ``scan_en``
+     - in
+     - none
+     - constant in each mode
+   * - north
+     - ``scan_in[35:0]``
+     - in
+     - clk_mac in function, scan_clk in shift
+     - input 0.1 / 0 in function, 6.0 / 0 in shift
+   * - north
+     - ``scan_out[35:0]``
+     - out
+     - clk_mac in function, scan_clk in shift
+     - output 0.1 / 0 in function, 6.0 / 0 in shift
+   * - west
+     - ``clk_mac``
+     - in
+     - clock
+     -
+   * - over the block
+     - ``VDD``, ``VSS`` (M9)
+     - supply
+     -
+     -
+
+The delays are the neighbour's share of the cycle, as
+``constraints/ec_top.func.sdc`` and ``ec_top.shift.sdc`` set them. In
+shift every data input and every output gets 6.0 / 0 ns on scan_clk, so the
+tester keeps 60% of the 10 ns period, although only the scan ports carry
+data then. In function the scan ports are timed on clk_mac with 0.1 ns
+outside only so that no port is left untimed.
+
+The SDC measures each budget from the block's own clock arrival. Its
+reference is the clock pin of the register nearest the mean arrival of
+that clock's registers (``data[7]_reg`` for clk_sym and
+``u_clock_pipe.sync_stage2_reg`` for clk_mac in the final constraints). A
+neighbour whose clock reaches its registers at the block's mean arrival
+(Clocks, below) therefore sees the budgets as written, and any difference
+in arrival comes out of its share. The minimum delay of 0 means that an
+input must not change before the clock edge reaches the block's registers.
+
+Every input but ``clk_mac`` is taken as driven by a
+``BUFx4_ASAP7_75t_R``, ``clk_mac`` by a ``BUFx8_ASAP7_75t_R`` (the PLL's
+clock buffer), and every output as loaded with 8 fF, which is about 40 um
+of wire and one gate input. The same drivers and loads hold in both modes.
+
+Pin placement
+~~~~~~~~~~~~~
+
+The west and east pins sit on M4 at the die edge and the north pins on M5,
+at least 0.192 um apart and 2 um clear of the corners. The floorplan
+(``flow/top/floorplan.tcl``) keeps each lane row's west and east pins
+within the height of that row. A port's transmit symbols feed all four of
+its lanes, so they are split over the port's two rows. The placer put them
+as follows (top final, from its DEF):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 14 26 12
+
+   * - row (lanes)
+     - west pins
+     - y (um)
+     - east pins
+     - y (um)
+   * - 0 (0, 1)
+     - ``west_rx_sample[59:0]``, ``west_tx_symbol[23:0]``,
+       ``west_word_valid[0]``
+     - 97.8 to 114.0
+     - ``east_sample[71:0]``, ``east_valid[1:0]``
+     - 99.9 to 114.0
+   * - 1 (2, 3)
+     - ``west_rx_sample[119:60]``, ``west_tx_symbol[47:24]``
+     - 223.0 to 239.0
+     - ``east_sample[143:72]``, ``east_valid[3:2]``
+     - 224.9 to 239.0
+   * - 2 (4, 5)
+     - ``west_rx_sample[179:120]``, ``west_tx_symbol[71:48]``,
+       ``west_word_valid[1]``
+     - 262.2 to 278.3
+     - ``east_sample[215:144]``, ``east_valid[5:4]``
+     - 263.3 to 277.4
+   * - 3 (6, 7)
+     - ``west_rx_sample[239:180]``, ``west_tx_symbol[95:72]``
+     - 377.0 to 392.9
+     - ``east_sample[287:216]``, ``east_valid[7:6]``
+     - 377.0 to 391.0
+
+``clk_mac`` is on the west edge at y = 245.868 um, in the middle row
+channel, where the clock trunk turns east. The north pins, at y = 540.540
+um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - pins
+     - x (um)
+   * - ``cfg_in_*``, ``cfg_out_*``
+     - 102.3 to 116.3
+   * - ``sync_pulse``
+     - 105.7
+   * - ``rst_n``
+     - 114.5
+   * - ``test_mode``, ``scan_en``
+     - 138.5, 138.7
+   * - ``scan_in``, ``scan_out`` of lanes 0, 2, 4 and 6 (west column)
+     - 14.9 to 100.5
+   * - ``scan_in``, ``scan_out`` of lanes 1, 3, 5 and 7 (east column)
+     - 119.9 to 205.5
+   * - ``scan_out[35:32]`` (the top's chains)
+     - 103.8 to 115.7
+   * - ``scan_in[35:32]`` (the top's chains)
+     - 215.7 to 216.3
+
+Clocks
+------
+
+Only ``clk_mac`` enters the block. The other clocks are made inside or
+share its pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 40 34
+
+   * - clock
+     - period
+     - where
+     - what the chip provides
+   * - clk_mac
+     - 0.9375 ns
+     - the ``clk_mac`` pin
+     - 1.067 GHz from the PHY PLL (3.2 GHz divided by three)
+   * - clk_upd
+     - 1.875 ns
+     - one edge in two of clk_mac, gated in each lane only
+     - nothing
+   * - clk_sym
+     - 3.75 ns
+     - one edge in four of clk_mac, gated in each lane and in the top
+     - its phase, through ``sync_pulse``
+   * - scan_clk
+     - 10 ns
+     - the ``clk_mac`` pin in shift
+     - the tester's clock
+
+The periods and uncertainties are those of :doc:`spec` (Clocks and modes)
+and of the SDC. A chip timing run on the block's netlist needs the block's
+clk_sym, a generated clock on the output of the top's divider gate
+(``u_clocks.u_sym_gate.u_cell/GCLK``, clk_mac edges 1, 2 and 9), and the
+multicycle paths to and from the lane pins. ``constraints/ec_top.func.sdc``
+defines them, and the final stage writes them out resolved
+(``build/ec_top/8_final.sdc``).
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+clk_mac runs from the west pin to the middle of the vertical channel,
+along it north and south, and into the row channels to each lane's clock
+pin, and the top builds its own clk_sym leaves to the lanes' arrival. The
+figures are from the top's second ECO build. ``make clock-top`` measures
+at SS only, so the latest arrival at TT and FF was not measured. The sign-off
+run gives the mean arrival at the top's own registers at every corner,
+which is what the port budgets count from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 10 10 10 24
+
+   * - figure (ps)
+     - SS
+     - TT
+     - FF
+     - limit
+     - run
+   * - clk_mac, latest register (lane registers through the lane's view)
+     - 588.0
+     - not measured
+     - not measured
+     - 595
+     - clock-top
+   * - clk_mac at the lanes' clock pins
+     - 345.5 to 382.5
+     - not measured
+     - not measured
+     -
+     - clock-top
+   * - clk_mac, the lane's own tree, latest register
+     - 205.5
+     - not measured
+     - not measured
+     - 350
+     - clock-lane
+   * - clk_mac, mean of the top's own registers
+     - 536.1
+     - 404.6
+     - 327.6
+     -
+     - top sign-off
+   * - clk_sym, latest register
+     - 591.4
+     - not measured
+     - not measured
+     - 714
+     - clock-top
+   * - clk_sym, mean of the top's own registers
+     - 536.2
+     - 403.3
+     - 329.9
+     -
+     - top sign-off
+   * - clk_upd (lanes only), latest register
+     - 555.6
+     - not measured
+     - not measured
+     - 714
+     - clock-top
+   * - clk_sym skew over the block
+     - 84.3
+     - not measured
+     - not measured
+     - 100
+     - clock-top
+   * - clk_mac against clk_sym, worst pair
+     - 54.8
+     - not measured
+     - not measured
+     - 100
+     - clock-top
+   * - clk_sym spread at the port registers
+     - 55.2
+     - 48.7
+     - 44.3
+     -
+     - top sign-off
+
+The top takes more than its planned 245 ps to the lane pin, which the
+lane's short tree leaves room for. The latest-register figures take the
+part inside each lane from the lane's timing model, so they are estimates
+(Views and corners).
+
+clk_sym and the neighbours' words
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block has no clk_sym pin. The top's west registers capture every west
+word, the top's east registers launch every cancelled word, and the
+configuration stream is registered at the north edge, all on the block's
+own clk_sym. Its edges are clk_mac edges, so the chip times the west, east
+and configuration interfaces as single-cycle clk_sym paths of 3.75 ns with
+the budgets above. They hold only when the neighbours' clk_sym and the
+block's fall on the same clk_mac edges, which ``sync_pulse`` arranges:
+the PHY pulses it on one of its clk_sym edges, and from then on the
+block's clk_sym edges are the PHY's (:doc:`interface`, Clocking and cycle
+numbering). Before the first pulse after reset the block's phase is
+arbitrary, but the block then ignores west words and keeps
+``cfg_in_ready`` low.
+
+Inside, nine dividers make clk_sym, one in the top and one in each lane,
+and the top-to-lane paths are timed as one clock. The nine leave reset on
+the same clk_mac edge and see every sync pulse on the same edge, so they
+stay in phase (``tests/divider_phase``, in CI). The chip sees one clk_sym.
+
+Sync pulse
+~~~~~~~~~~
+
+``sync_pulse`` enters at x = 105.7 um on the north edge and is captured
+at once by ``u_clock_pipe.sync_capture_reg`` on clk_mac. It must reach the
+pin within 0.40 ns of the clk_mac edge at the block's registers, so its
+source must be a clk_mac register of the PHY whose clock is balanced to
+the block's arrival (536.1 ps mean at SS) and which sits close to the
+pin. With that budget the path inside had +220.7, +313.8 and +363.4 ps of
+setup slack at SS, TT and FF (top sign-off).
+
+The capture register is the first of a pipeline of four clk_mac stages.
+The lanes take the third stage into their own input register and the top's
+divider takes the fourth, so a pulse sampled at pin edge ``S`` reaches all
+nine dividers on the same edge and makes ``S + 4j`` the clk_sym edges. A
+pulse that disagrees with the current phase stretches one clk_sym cycle
+and flushes every lane, so the PHY normally sends one pulse after each
+reset.
+
+Reset
+-----
+
+``rst_n`` enters at x = 114.5 um on the north edge. It clears the two-flop
+synchronizer (``u_reset_sync``) asynchronously and is released on
+clk_mac. The SDC bounds the wire from the pin to both stages to 0.9375 ns
+and checks no hold on it, so the chip needs no timing relation between
+``rst_n`` and ``clk_mac``. The recovery check had +921.4 ps of slack at SS
+(top sign-off).
+
+Behind the synchronizer, ``u_clock_pipe`` passes the reset on through
+clk_mac registers of equal depth to every divider: three stages and the
+lane's input register for each lane, four stages for the top's own
+divider. The rest of the block therefore enters and leaves reset
+synchronously, and clk_mac must run while ``rst_n`` is low. The tests hold
+it low for at least 20 clk_mac cycles (``tests/divider_phase``), and
+shorter pulses are not tested. In reset both clock gates of every divider
+are open, so every register of the block is clocked at the clk_mac rate,
+while the backup SRAMs stay idle. The clock power in reset was not measured.
+
+After release, each lane zeroes its four SRAMs (64 clk_upd edges) and
+sets its symbol history, and the top zeroes all 256 words of every backup
+SRAM (256 clk_sym cycles). The block then waits for the first
+``sync_pulse``. While all this runs, ``cfg_in_ready``, ``cfg_out_valid``
+and ``east_valid`` are low and west words are ignored. When the pulse comes
+within a few cycles of release, ``cfg_in_ready`` rises just under 1 us after
+release, and :doc:`interface` (Reset and start-up) gives the exact cycle.
+Without a pulse the block never becomes ready. No clock domain can be
+reset alone.
+
+Scan
+----
+
+The block has 36 chains, four in each lane and four in the top's own
+flops, each on its own ``scan_in`` and ``scan_out`` bit. Chain ``4l + i``
+is chain ``i`` of lane ``l``, and chains 32 to 35 are the top's. All scan
+ports are on the north edge. The lengths below were read on
+the top's final netlist (scan-shift-top), and all 36 chains shifted
+without error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - chains
+     - ports
+     - flops per chain
+   * - lane ``l``, chains 0 to 3
+     - ``scan_in[4l+3:4l]``, ``scan_out[4l+3:4l]``
+     - 858, 859, 858, 859
+   * - top, chains 32 to 35
+     - ``scan_in[35:32]``, ``scan_out[35:32]``
+     - 531, 531, 531, 532
+
+The longest chain has 859 flops, so a full load takes 859 scan_clk cycles,
+8.59 us at the 10 ns period of ``signoff/*.limits.toml``. The shift mode
+holds ``test_mode`` and ``scan_en`` at 1 by case analysis, and the function
+mode holds both at 0, so neither is timed. The chip must therefore change
+them only while the clock is quiet. ``test_mode`` opens every divider's
+clock gates, so in shift every register sees scan_clk on the ``clk_mac``
+pin, and ``scan_en`` selects the scan input of every flop. Capture, with
+``test_mode`` high and ``scan_en`` low, is not a timed mode of the block.
+The worst hold in shift was +0.7 ps at FF (top sign-off).
+
+Power
+-----
+
+The block's grid is M1 and M2 rails under its own rows, M5 straps, M8
+straps over the whole block and M9 straps, with via stacks from M8 down
+to the lanes' M5 supply pins (``flow/top/pdn.tcl``). Every M9 strap is a
+supply pin. The straps are 1.6 um wide and 1.0 um apart, a VSS and a VDD
+strap in every 5.4 um, so that the lateral run on M8 stays short. The
+pins of the top final:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 10 30 30
+
+   * - net
+     - layer
+     - straps
+     - width (um)
+     - centres, x (um)
+     - y (um)
+   * - VSS
+     - M9
+     - 40
+     - 1.6
+     - 3.78 + 5.4k, k = 0 to 39
+     - 1.071 to 539.469
+   * - VDD
+     - M9
+     - 40
+     - 1.6
+     - 6.38 + 5.4k, k = 0 to 39
+     - 1.071 to 539.469
+
+The chip's grid must reach every one of the 80 straps. The block's drop
+was judged with ideal supplies on all of them along their whole length,
+so the chip's own drop down to the M9 straps is not part of the block's
+3%.
+
+IR drop
+~~~~~~~
+
+The specification's 3% per rail is divided between the levels, because
+their drops add: 2% for the top, from the M9 pins to the lanes' M5 pins
+and the top's own cells, and 1% for the lane, from its M5 pins down.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 30 26 18
+
+   * - level
+     - share
+     - measured, VDD / VSS
+     - power counted
+     - run
+   * - top
+     - 2.0%
+     - 1.50% / 1.39% (10.5 / 9.7 mV), worst at ``u_lane6``
+     - 313.2 mW, the whole block
+     - top sign-off
+   * - lane
+     - 1.0%
+     - 0.54% / 0.50% (3.8 / 3.5 mV), worst at a coefficient SRAM
+     - 37.4 mW per lane
+     - lane sign-off
+   * - block
+     - 3.0%
+     - at most 2.04% / 1.89% (the sum of the two)
+     -
+     -
+
+Both analyses are static at 0.70 V (TT). The power comes from the
+testbench's ``workload`` run, all eight lanes at 10G with adaptation on.
+At the top each lane counts with the 37.4 mW of its own run, and the
+block's 313.2 mW at 0.70 V is a current of about 447 mA on each rail. The
+activity comes from a simulation without cell delays, so glitch power is
+left out, and the SRAMs count with 1.5 mW for each 64 x 64 and 0.4 mW for
+each 256 x 32. The power and the drops are therefore estimates.
+
+Keep-outs and routing layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top routes signals on M2 to M7 (clocks on M4 to M7), including the
+west inputs of the east column's lanes and the outputs of the west
+column's lanes, which cross the other column on M6 and M7. The lanes route
+on M1 to M5. M8 and M9 carry only the grid. In the top sign-off run no
+signal net ran above M7 and no wire ran on M8 or M9.
+
+The chip must route nothing over the block on any layer from M1 to M9,
+and no feedthrough channel is kept inside it. Chip wires to the pins end
+at the die edge on the pin's layer. The block's rows and rails stop 1.08
+um inside its die edge. No keep-out around the block has been set or
+checked at chip level.
+
+Views and corners
+-----------------
+
+``make views`` writes the hand-off views of both levels into
+``build/ec_lane/views`` and ``build/ec_top/views``. None of them is
+committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - contents
+   * - ``ec_lane.gds``, ``ec_top.gds``
+     - final layout; the top's holds the lane's layout, and the SRAM cells
+       are empty
+   * - ``ec_lane.lef``, ``ec_top.lef``
+     - abstract with the pins and one obstruction over the block on each
+       layer that it uses
+   * - ``ec_*_SS.lib``, ``ec_*_TT.lib``, ``ec_*_FF.lib``
+     - timing model of each corner, every arc against the ``clk_mac`` pin,
+       written from the extracted final without a driving cell on the
+       ports
+   * - ``ec_lane.v``, ``ec_top.v``
+     - final netlists; the top holds ``ec_lane`` eight times
+   * - ``ec_*_slow.spef``, ``ec_*_typical.spef``, ``ec_*_fast.spef``
+     - extracted parasitics of each corner
+   * - ``ec_*.sdc``, ``ec_*.shift.sdc``
+     - function and shift constraints with the port budgets resolved on
+       the final layout
+
+The top's timing model was compared with flat timing of both netlists on
+the west, east, configuration and ``sync_pulse`` paths at SS and FF (see
+``runs/top_views.rst``). Input setup and hold agree, and clock-to-output
+reads up to 5.9 ps early. The models carry only the late clock-to-output
+of the top's outputs, which is 14 to 38 ps later than the early arrival,
+so a chip's hold check on those outputs is optimistic by that much.
+
+The corners are the ASAP7 NLDM libraries that ``flow/common/kit.tcl``
+reads, in their LVT and RVT flavours (no SLVT cell is used):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - corner
+     - voltage
+     - temperature
+     - use
+   * - SS
+     - 0.63 V
+     - 100 C
+     - setup and hold in both modes, clock insertion and skew
+   * - TT
+     - 0.70 V
+     - 25 C
+     - setup and hold in both modes, power, IR drop, clock-pin slew
+   * - FF
+     - 0.77 V
+     - 0 C
+     - setup and hold in both modes
+
+Timing runs with 5% OCV on every cell and net. The kit has one set of
+extraction rules, so the three SPEF files of a level carry the same
+parasitics. Each mode's SDC sources the sign-off
+command's SDC procedures (``/opt/signoff/sdc.tcl``) to find its reference
+register, and a chip flow without them can read the resolved
+``8_final.sdc`` for function instead.
+
+The SRAM macros (``fakeregfile_64x64``, ``fakeram7_256x32``) have one
+typical Liberty view, which is used at every corner with a 10% derate
+(0.90 early, 1.10 late). Every slack on this page rests on them, and the
+top's slacks also rest on the lane's timing model, so all of them are
+estimates. The SRAMs have no layout in the kit. They are empty cells
+in both GDS files, and DRC and LVS do not look inside them. The worst
+slacks of the top were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 28
+
+   * - mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS / TT / FF
+     - run
+   * - function
+     - +115.8 ps
+     - +313.8 ps
+     - +363.4 ps
+     - +20.2 / +11.9 / +1.5 ps
+     - top sign-off
+   * - shift
+     - +921.4 ps
+     - +927.8 ps
+     - +931.0 ps
+     - +20.2 / +11.9 / +0.7 ps
+     - top sign-off
+
+Flat timing of the whole hierarchy on every level's netlist and parasitics
+gave +29.6 ps setup at SS and +20.2 and +1.5 ps hold at SS and FF (flat
+timing).
+
+Lane partition
 --------------
 
-``ec_top`` and ``ec_lane`` both take ``COEFS_PER_CYCLE`` (``C``), 12 by
-default, and ``ec_top`` passes its value to every lane. The design is
-built at 12: 48, 96 and 192 taps per lane at 10G, 5G and 2.5G, 36
-products and three coefficients in each 64-bit lane SRAM row. The RTL also
-works at 16. The ID register reads ``0xEC00_0000`` plus ``C``
-(``0xEC00_000C``), so software can tell which build it talks to. No port
-changes width with ``C``.
+The sections below serve a new hardening of the lane. The lane is built
+from the same ``ec_size_pkg`` as the top, which passes no parameter to its
+lanes. The top is synthesized against the lane's timing model, which has
+no parameters, so nothing but the ID register and the testbench checks
+that both levels were built from the same package.
 
-The top is synthesized against the hardened lane's timing model, which has
-no parameters, so the top's synthesis must read its RTL with slang's
-``undefined-param-override`` diagnostic switched off. The lane must therefore
-be hardened with the same ``C`` as the top's, and nothing checks that but
-the ID register and the testbench.
-
-Lane partition ports
---------------------
+Lane ports
+~~~~~~~~~~
 
 Every lane port is registered on both sides of the boundary. Times are lane
 clk_sym edges: edge ``G`` is the edge at which the lane's input registers
@@ -107,8 +702,16 @@ capture.
      - clk_sym
      - cancelled word, phase ``p`` at ``p*12``
 
+The west edge of the lane carries ``rx_``, ``tx_`` and ``word_valid``, the
+east edge ``out_``, and the north edge the clock and the rest. The lane's
+SDC gives the top's wire 60% of each period: 2.25 ns outside on the
+clk_sym ports and 0.5625 ns on ``rst_n``, ``sync_pulse`` and the scan
+ports in function, 6.0 ns on every port in shift. It takes every input as
+driven by a ``BUFx2_ASAP7_75t_R`` (``clk_mac`` by a ``BUFx4``) and every
+output as loaded with 10 fF.
+
 Lane timing rules
------------------
+~~~~~~~~~~~~~~~~~
 
 - A word captured at edge ``G`` leaves the lane's output register at edge
   ``G + 6`` at every rate.
@@ -142,7 +745,7 @@ Lane timing rules
   row and, when no pass is reading, reads the row itself.
 
 Top-to-lane timing
-------------------
+~~~~~~~~~~~~~~~~~~
 
 A configuration packet whose last beat is on the pins in cycle ``a`` is
 registered by the top at pin edge ``a + 1``, decoded into the register
@@ -151,8 +754,50 @@ and captured by the lane at ``a + 4``. The west word of pin cycle ``a + 2``
 reaches the lane on the same edge, which gives the rule in
 :doc:`interface`.
 
-``rst_n`` and ``sync_pulse`` pass through four clk_mac registers from the
-synchronizer or the north input register to every divider: three in the
-top and the lane's input register, or four in the top for the top's own
-divider. With a pulse sampled at pin edge ``S``, every divider therefore
-makes ``S + 4j`` a clk_sym edge.
+The lane must register ``rst_n`` and ``sync_pulse`` exactly once before
+its divider, because the top's reset and sync pipelines count the lane's
+input register as their fourth stage (Sync pulse, above).
+
+Figures
+-------
+
+Every figure on this page comes from one of these runs. All are at 12
+coefficients per cycle, and none is from a release build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - run
+     - what it is
+     - record
+   * - top sign-off
+     - whole sign-off run (SIGNOFF OPEN, 28 checks pass, DRC open) of the
+       top's second ECO build, 2026-12-21, built by the flow of commit
+       fece305 and run at commit 42fa92a
+     - ``runs/top_c12.rst``, ``runs/signoff.csv``
+   * - top final
+     - the final database and DEF of that build
+     - ``runs/top_c12.rst``
+   * - clock-top
+     - ``make clock-top`` on that final
+     - ``runs/top_c12.rst``
+   * - scan-shift-top
+     - ``make scan-shift-top`` on that final's netlist
+     - ``runs/top_c12.rst``
+   * - flat timing
+     - ``make flat-timing`` on that final and the lane's final
+     - ``runs/top_c12.rst``
+   * - lane sign-off
+     - whole sign-off run (SIGNOFF PASS) of the lane's second build at 12,
+       commit 05f8777, 2026-12-20
+     - ``runs/lane_c12.rst``, ``runs/signoff.csv``
+   * - clock-lane
+     - ``make clock-lane`` on that lane's final
+     - the target table of the README
+
+The block's outline, 218.376 x 540.540 um, is that of ``make
+top-floorplan`` at commit b875660 (:doc:`spec`, Floorplan). The grid fix
+of commit d1452aa (core M8 straps of 0.992 um instead of 1.0 um and a 0.2 um
+halo north of each lane) came after the build above and has not been
+built through the flow. It changes no pin.
