@@ -64,9 +64,9 @@ proc hold_pins {limit} {
 }
 
 # A run of delay buffers ahead of one load pin, beside it
-proc pad_load_pin {iterm count prefix} {
+proc pad_load_pin {iterm count prefix {cell BUFx2}} {
     set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$::kit_main_flavor]
+    set master [[ord::get_db] findMaster ${cell}_ASAP7_75t_$::kit_main_flavor]
     lassign [$iterm getAvgXY] found x y
     set net [$iterm getNet]
     $iterm disconnect
@@ -134,11 +134,8 @@ foreach net [$block getNets] {
 set cells_before [llength [$block getInsts]]
 
 # Block skew
-# The tree's latest clk_sym leaves are the west strip's south end, fed over
-# a run of about 330 um from the clk_sym root, and no repair here can
-# bring them earlier. The earliest sinks of the block are other top
-# leaves, which the tree's balance padded on placement estimates and the
-# route then left up to 115 ps before the latest. On the extracted top,
+# No repair here can bring the latest clock sinks earlier, so on the
+# extracted top,
 # each leaf buffer whose earliest sink lies more than the window below the
 # block's latest arrival gets delay buffers ahead of its input. The
 # block's arrivals are the top's own registers, the backup SRAMs' clock
@@ -233,6 +230,47 @@ if {$corner eq "slow"} {
     }
 }
 
+# Lane input pins
+# The lanes' views set no transition limit on their inputs, so no repair
+# sees the slew at a lane's first cells. Flat timing of the second ECO
+# build found 37 of them over the kit's 320 ps at SS (up to 497 ps), behind
+# lane pins driven over long wires. Every lane input over 200 ps at SS
+# gets a BUFx4 beside its pin, and design repair then takes the net up to
+# that buffer.
+set lane_slew_limit 200.0
+proc lane_pins_over {limit} {
+    set found {}
+    foreach lane [get_cells -filter "ref_name == ec_lane" *] {
+        foreach pin [get_pins -of_objects $lane -filter "direction == input"] {
+            if {[get_property $pin lib_pin_name] eq "clk_mac"} {
+                continue
+            }
+            set slew [get_property $pin slew_max]
+            if {$slew eq ""} {
+                error "eco: no slew at [get_full_name $pin]"
+            }
+            if {$slew > $limit} {
+                lappend found [list $pin $slew]
+            }
+        }
+    }
+    return $found
+}
+set lane_pins {}
+if {$corner eq "slow"} {
+    set lane_pins [lane_pins_over $lane_slew_limit]
+    puts [format "eco: slow %s: %d lane input pins over %.0f ps at SS" $when [llength $lane_pins] $lane_slew_limit]
+    foreach pair [lrange [lsort -real -decreasing -index 1 $lane_pins] 0 4] {
+        puts [format "eco:   %s %.1f ps" [get_full_name [lindex $pair 0]] [lindex $pair 1]]
+    }
+}
+set lane_buffers 0
+if {$when eq "before"} {
+    foreach pair $lane_pins {
+        pad_load_pin [sta::sta_to_db_pin [lindex $pair 0]] 1 eco_lane_input_[incr lane_buffers] BUFx4
+    }
+}
+
 set under [hold_failures $margin]
 puts [format "eco: %s %s: hold WNS %.1f ps, %d endpoints under 0, %d under the %d ps margin" \
     $corner $when [worst_hold] [hold_failures 0] $under $margin]
@@ -241,12 +279,12 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
     > $reports/eco_${when}_$corner.txt
 report_check_types -max_slew -max_capacitance -violators \
     > $reports/eco_${when}_electrical_$corner.txt
-set design_repair [expr {$corner eq "slow" && \
-    [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
+set design_repair [expr {$corner eq "slow" && ($lane_buffers > 0 || \
+    [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0)}]
 if {$when eq "after"} {
     # The round's verdict at this corner, for a further round
     # (a miss, not the margin: the margin alone does not call for a new route)
-    set open [expr {[hold_failures 0] > 0 || \
+    set open [expr {[hold_failures 0] > 0 || [llength $lane_pins] > 0 || \
         [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
     file delete $reports/eco_open_$corner
     if {$open} {
