@@ -167,5 +167,6 @@ ci:
 # The routed lane's timing models read its extracted parasitics
 $(LANE)/views/ec_lane_SS.lib: $(LANE_VIEW_SPEF)
 -include flow/checks.mk
+-include flow/divider.mk
 -include flow/signoff.mk
 -include flow/views.mk

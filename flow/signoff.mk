@@ -12,6 +12,7 @@ signoff-top: signoff-lane top-final
 
 project-checks: lane-final top-final
 	bash tests/divider_phase/run.sh
+	$(MAKE) divider-netlist
 	bash tests/four_state/run.sh
 	$(MAKE) -k checks
 
