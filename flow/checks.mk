@@ -42,38 +42,60 @@ clock-top:
 
 # Flat timing
 # Final netlists and SPEF when both levels have them, else netlists and
-# estimated parasitics from the latest databases
+# estimated parasitics from the latest databases. The kit has one set of
+# extraction rules, so the top's one SPEF serves every corner.
 FLAT_TOP_NETLIST ?= $(TOP)/8_final.v
 FLAT_TOP_SPEF ?= $(TOP)/8_final.spef
+FLAT_TOP_SPEF_SS ?= $(FLAT_TOP_SPEF)
+FLAT_TOP_SPEF_TT ?= $(FLAT_TOP_SPEF)
+FLAT_TOP_SPEF_FF ?= $(FLAT_TOP_SPEF)
 FLAT_LANE_NETLIST ?= $(LANE)/8_final.v
 FLAT_LANE_SPEF_SS ?= $(LANE)/8_final_slow.spef
+FLAT_LANE_SPEF_TT ?= $(LANE)/8_final_typical.spef
 FLAT_LANE_SPEF_FF ?= $(LANE)/8_final_fast.spef
-FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_LANE_NETLIST) $(FLAT_LANE_SPEF_SS) $(FLAT_LANE_SPEF_FF)
+FLAT_CORNERS := SS TT FF
+FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_LANE_NETLIST) \
+	$(foreach corner,$(FLAT_CORNERS),$(FLAT_TOP_SPEF_$(corner)) $(FLAT_LANE_SPEF_$(corner)))
 ifneq ($(filter-out $(wildcard $(FLAT_INPUTS)),$(FLAT_INPUTS)),)
 FLAT_TOP_NETLIST := $(CHECKS)/flat/ec_top.v
-FLAT_TOP_SPEF := $(CHECKS)/flat/ec_top.spef
 FLAT_LANE_NETLIST := $(CHECKS)/flat/ec_lane.v
-FLAT_LANE_SPEF_SS := $(CHECKS)/flat/ec_lane.spef
-FLAT_LANE_SPEF_FF := $(CHECKS)/flat/ec_lane.spef
+$(foreach corner,$(FLAT_CORNERS),$(eval FLAT_TOP_SPEF_$(corner) := $(CHECKS)/flat/ec_top.spef))
+$(foreach corner,$(FLAT_CORNERS),$(eval FLAT_LANE_SPEF_$(corner) := $(CHECKS)/flat/ec_lane.spef))
 FLAT_ESTIMATE := 1
 else
 FLAT_ESTIMATE := 0
 endif
-flat_env = CORNER=$(1) ESTIMATE=$(FLAT_ESTIMATE) TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
-	LANE_NETLIST=$(FLAT_LANE_NETLIST) LANE_SPEF=$(FLAT_LANE_SPEF_$(1))
+
+# The page of slacks is written only when FLAT_TABLE names it
+FLAT_TABLE ?=
+FLAT_LANE_REPORT ?= build/signoff/ec_lane/report.json
+FLAT_DIVIDER_LOG ?= build/divider_phase/run.log
+
+# One session per mode and corner, the two modes of a corner side by side
+flat_session = MODE=$(1) CORNER=$(2) ESTIMATE=$(FLAT_ESTIMATE) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	LANE_NETLIST=$(FLAT_LANE_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) LANE_SPEF=$(FLAT_LANE_SPEF_$(2)) \
+	CSV=$(CHECKS)/flat/slack_$(1)_$(2).csv $(STA) scripts/flat_timing.tcl > $(CHECKS)/logs/flat_timing_$(1)_$(2).log 2>&1
 
 flat-timing:
-	@mkdir -p $(CHECKS)/flat
+	@mkdir -p $(CHECKS)/flat $(CHECKS)/logs
+	@rm -f $(CHECKS)/flat/slack_*.csv $(CHECKS)/flat/inputs.txt
 ifeq ($(FLAT_ESTIMATE),1)
 	$(call check_run,flat_views_lane,DATABASE=$(CHECK_LANE_DB) NETLIST=$(FLAT_LANE_NETLIST) \
 		SPEF=$(FLAT_LANE_SPEF_SS) $(OPENROAD) scripts/estimate_views.tcl)
 	$(call check_run,flat_views_top,DATABASE=$(CHECK_TOP_DB) NETLIST=$(FLAT_TOP_NETLIST) \
-		SPEF=$(FLAT_TOP_SPEF) LANE_LIB=$(LANE_VIEWS)/ec_lane_SS.lib $(OPENROAD) scripts/estimate_views.tcl)
+		SPEF=$(FLAT_TOP_SPEF_SS) LANE_LIB=$(LANE_VIEWS)/ec_lane_SS.lib $(OPENROAD) scripts/estimate_views.tcl)
 endif
+	@{ echo "estimate $(FLAT_ESTIMATE)"; sha256sum $(sort $(FLAT_INPUTS)) 2>&1; } > $(CHECKS)/flat/inputs.txt || true
 	@status=0; \
-	$(call flat_env,SS) $(STA) scripts/flat_timing.tcl > $(CHECKS)/logs/flat_timing_SS.log 2>&1 || status=1; \
-	$(call flat_env,FF) $(STA) scripts/flat_timing.tcl > $(CHECKS)/logs/flat_timing_FF.log 2>&1 || status=1; \
-	grep -h -E '^(note|check|Flat|setup|hold)' $(CHECKS)/logs/flat_timing_SS.log $(CHECKS)/logs/flat_timing_FF.log; \
+	$(foreach corner,$(FLAT_CORNERS),\
+		$(call flat_session,func,$(corner)) & func=$$!; \
+		$(call flat_session,shift,$(corner)) & shift=$$!; \
+		wait $$func || status=1; wait $$shift || status=1;) \
+	grep -h -E '^(note|check)' $(foreach corner,$(FLAT_CORNERS),$(foreach mode,func shift,\
+		$(CHECKS)/logs/flat_timing_$(mode)_$(corner).log)); \
+	echo "flat timing: slack per clock pair in $(CHECKS)/flat/slack_*.csv"; \
+	$(if $(FLAT_TABLE),python3 scripts/slack_table.py --flat $(CHECKS)/flat --lane-report $(FLAT_LANE_REPORT) \
+		--divider-log $(FLAT_DIVIDER_LOG) --out $(FLAT_TABLE) || status=1;) \
 	exit $$status
 
 # Scan shift through every chain

@@ -48,3 +48,22 @@ in a scratch copy, to see it fail. None of the bad inputs is committed.
    * - RAM row assertion in ``ec_coef_store``
      - the condition inverted
      - the lane smoke test stops on "row 3 read and written on one edge"
+   * - ``make flat-timing``, after it learnt both modes and all three
+       corners (2026-12-21)
+     - the top's final netlist of its second ECO build with the SPEF of
+       the routed top before its ECO, at every corner
+     - exit 1 in all six sessions (4 min 25 s): 1,199 loaded drivers
+       without parasitics (``eco_fast_hold_100_0/Y`` first); 3,580
+       unloaded drivers left out (3,571 on the good run)
+   * - ``scripts/flat_timing.tcl``, function mode at FF
+     - the routed top before its ECO with its own SPEF
+     - exit 1: hold -7.3 ps top to lane on clk_sym
+       (``lane_tx_symbol[320]_reg`` to ``u_lane6/tx_symbol_q[32]_reg``)
+       and -5.6 ps within the top; setup +356.9 ps
+   * - ``scripts/flat_timing.tcl``
+     - a lane SPEF name that does not exist
+     - exit 1 before any file is read
+   * - ``scripts/slack_table.py``
+     - a run folder without ``inputs.txt``; a row of slack -5.6 ps marked
+       met; a row with a twelfth field
+     - exit 1 on each, with the file (and line) named
