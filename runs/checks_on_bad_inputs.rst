@@ -67,3 +67,8 @@ in a scratch copy, to see it fail. None of the bad inputs is committed.
      - a run folder without ``inputs.txt``; a row of slack -5.6 ps marked
        met; a row with a twelfth field
      - exit 1 on each, with the file (and line) named
+   * - ``scripts/flat_timing.tcl`` slew check, function mode at SS
+     - the top's final netlist and SPEF of its second ECO build (before
+       the ECO buffered the lanes' inputs), with the current lane
+     - exit 1: 37 lane pins over 320 ps, worst ``u_lane0/hold4482/A`` at
+       497.5 ps; setup +29.6 ps and hold +20.2 ps passed

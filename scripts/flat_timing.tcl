@@ -422,4 +422,14 @@ foreach {check delay} {setup max hold min} {
     puts [format "check: %-4s %s_%s_ps %.1f ps (0)" [expr {$passed ? "ok" : "FAIL"}] $session $check $slack]
     incr failures [expr {!$passed}]
 }
+
+# Slew across the boundary
+# The lanes' views set no transition limit on their inputs, so only the
+# flat design shows the slew at a lane's first cells.
+set slew_over [sta::max_slew_violation_count]
+puts [format "check: %-4s %s_slew_pins %d pins over the limit (0)" [expr {$slew_over ? "FAIL" : "ok"}] $session $slew_over]
+if {$slew_over} {
+    report_check_types -max_slew -violators
+    incr failures
+}
 exit [expr {$failures > 0}]
