@@ -168,5 +168,6 @@ ci:
 $(LANE)/views/ec_lane_SS.lib: $(LANE_VIEW_SPEF)
 -include flow/checks.mk
 -include flow/divider.mk
+-include flow/drc.mk
 -include flow/signoff.mk
 -include flow/views.mk

@@ -2,13 +2,21 @@
 # project's own checks. The lane is signed off first, since the top's
 # 'levels' check reads the lane's report.
 
+# Run as 'make -j3 signoff'. The lane's sign-off then runs beside the
+# top's flow, and the project's checks and the whole-die DRC beside the
+# top's sign-off. The job counts keep those pairs to about the machine's
+# 15 cores: the top's routes use 10 threads, sign-off 4 beside them.
+SIGNOFF_RECORD ?= --record
+SIGNOFF_LANE_JOBS ?= 4
+SIGNOFF_TOP_JOBS ?= 6
+
 .PHONY: signoff signoff-lane signoff-top project-checks
 
 signoff-lane: lane-final lane-views
-	$(SIGNOFF) run signoff/ec_lane.toml -j 8 --out build/signoff/ec_lane
+	$(SIGNOFF) run signoff/ec_lane.toml -j $(SIGNOFF_LANE_JOBS) $(SIGNOFF_RECORD) --out build/signoff/ec_lane
 
 signoff-top: signoff-lane top-final
-	$(SIGNOFF) run signoff/ec_top.toml -j 8 --out build/signoff/ec_top
+	$(SIGNOFF) run signoff/ec_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) --out build/signoff/ec_top
 
 project-checks: lane-final top-final
 	bash tests/divider_phase/run.sh
@@ -16,4 +24,6 @@ project-checks: lane-final top-final
 	bash tests/four_state/run.sh
 	$(MAKE) -k checks
 
-signoff: signoff-lane signoff-top project-checks views
+drc-whole: lane-final top-final
+
+signoff: signoff-lane signoff-top project-checks drc-whole views
