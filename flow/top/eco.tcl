@@ -196,15 +196,15 @@ if {$corner eq "slow"} {
     if {$when eq "before"} {
         set new_cells {}
         # A BUFx2 stage on a leaf's input adds about 16 ps at SS; a second
-        # round, on the new extraction, tops up what the first one left
-        for {set round 0} {$round < 2 && [llength $early]} {incr round} {
+        # pass, on the new extraction, tops up what the first one left
+        for {set pass 0} {$pass < 2 && [llength $early]} {incr pass} {
             foreach pair $early {
                 lassign $pair leaf short
                 if {![string match BUF* [[$leaf getMaster] getName]]} {
                     error "eco: early clock sinks behind [$leaf getName], which is no buffer"
                 }
                 set count [expr {max(1, int(ceil(($short + 4.0) / 16.0)))}]
-                set prefix eco_skew_[incr skew_pads]
+                set prefix eco_skew_${round}_[incr skew_pads]
                 pad_load_pin [$leaf findITerm A] $count $prefix
                 for {set index 0} {$index < $count} {incr index} {
                     lappend new_cells [$block findInst ${prefix}_$index]
@@ -234,15 +234,19 @@ if {$corner eq "slow"} {
 # The lanes' views set no transition limit on their inputs, so no repair
 # sees the slew at a lane's first cells. Flat timing of the second ECO
 # build found 37 of them over the kit's 320 ps at SS (up to 497 ps), behind
-# lane pins driven over long wires. Every lane input over 200 ps at SS
-# gets a BUFx4 beside its pin, and design repair then takes the net up to
-# that buffer.
+# lane pins driven over long wires. A lane input over 200 ps at SS is a
+# miss. Ahead of a route every one over 150 ps gets a BUFx4 beside its
+# pin, since the new route moves some pins past 200 ps, and design repair
+# then takes the net up to that buffer.
 set lane_slew_limit 200.0
+set lane_slew_target 150.0
 proc lane_pins_over {limit} {
     set found {}
     foreach lane [get_cells -filter "ref_name == ec_lane" *] {
+        set inst_name [get_full_name $lane]
         foreach pin [get_pins -of_objects $lane -filter "direction == input"] {
-            if {[get_property $pin lib_pin_name] eq "clk_mac"} {
+            set port [get_property $pin lib_pin_name]
+            if {$port eq "clk_mac"} {
                 continue
             }
             set slew [get_property $pin slew_max]
@@ -250,25 +254,31 @@ proc lane_pins_over {limit} {
                 error "eco: no slew at [get_full_name $pin]"
             }
             if {$slew > $limit} {
-                lappend found [list $pin $slew]
+                lappend found [list $inst_name $port $slew]
             }
         }
     }
-    return $found
+    return [lsort -real -decreasing -index 2 $found]
 }
 set lane_pins {}
 if {$corner eq "slow"} {
     set lane_pins [lane_pins_over $lane_slew_limit]
     puts [format "eco: slow %s: %d lane input pins over %.0f ps at SS" $when [llength $lane_pins] $lane_slew_limit]
-    foreach pair [lrange [lsort -real -decreasing -index 1 $lane_pins] 0 4] {
-        puts [format "eco:   %s %.1f ps" [get_full_name [lindex $pair 0]] [lindex $pair 1]]
+    foreach entry [lrange $lane_pins 0 4] {
+        puts [format "eco:   %s/%s %.1f ps" {*}$entry]
     }
 }
 set lane_buffers 0
-if {$when eq "before"} {
-    foreach pair $lane_pins {
-        pad_load_pin [sta::sta_to_db_pin [lindex $pair 0]] 1 eco_lane_input_[incr lane_buffers] BUFx4
+if {$corner eq "slow" && $when eq "before"} {
+    foreach entry [lane_pins_over $lane_slew_target] {
+        lassign $entry inst_name port
+        set iterm [[$block findInst $inst_name] findITerm $port]
+        if {$iterm eq "NULL"} {
+            error "eco: no pin $port on $inst_name"
+        }
+        pad_load_pin $iterm 1 eco_lane_input_${round}_[incr lane_buffers] BUFx4
     }
+    puts [format "eco: slow: %d lane inputs over %.0f ps buffered" $lane_buffers $lane_slew_target]
 }
 
 set under [hold_failures $margin]
@@ -306,7 +316,8 @@ if {$round > 1} {
 # where a weak driver (SDFHx1 QN, x1 gates) runs over a whole lane to its
 # first repeater. The repair works from the extraction, sizes and buffers
 # with the estimated wire of the next route, and keeps a margin for that
-# route. Cells that it resized or that the legaliser moved lose the wires
+# route. With 15% the nets up to the lane input buffers came out of the
+# new route at up to 366 ps, so slew keeps 30%. Cells that it resized or that the legaliser moved lose the wires
 # of all their nets, so that the extraction that follows does not time
 # stale wires.
 if {$design_repair} {
@@ -315,14 +326,14 @@ if {$design_repair} {
         dict set placed_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
     }
     set cells_before_repair [llength [$block getInsts]]
-    repair_design -slew_margin 15 -cap_margin 15
+    repair_design -slew_margin 30 -cap_margin 15
     # The nets that the repair creates have no wire yet, so the extraction
     # gives them none, and a second pass times every net on placement
     # estimates. Without it, one net of the first ECO'd top at 12 (a BUFx2
     # that the repair added, driving about 195 um to two loads) came out of
     # the new route at 421 ps against 320.
     estimate_parasitics -placement
-    repair_design -slew_margin 15 -cap_margin 15
+    repair_design -slew_margin 30 -cap_margin 15
     detailed_placement
     set touched 0
     foreach inst [$block getInsts] {
@@ -353,7 +364,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-for {set round 0} {$round < 3} {incr round} {
+for {set pass 0} {$pass < 3} {incr pass} {
     set pins [hold_pins $margin]
     if {![llength $pins]} {
         break
@@ -361,13 +372,13 @@ for {set round 0} {$round < 3} {incr round} {
     foreach pair $pins {
         lassign $pair iterm slack
         set count [expr {max(1, int(ceil(($margin - $slack) / 11.0)))}]
-        pad_load_pin $iterm $count eco_${corner}_hold_[incr pads]
+        pad_load_pin $iterm $count eco_${corner}_hold_${round}_[incr pads]
     }
-    puts [format "eco: %s: round %d, %d endpoints padded" $corner $round [llength $pins]]
+    puts [format "eco: %s: pass %d, %d endpoints padded" $corner $pass [llength $pins]]
     extract_top
 }
 if {[llength [hold_pins 0]]} {
-    error "eco: hold misses left after three rounds"
+    error "eco: hold misses left after three passes"
 }
 detailed_placement
 foreach inst $locked {

@@ -92,10 +92,14 @@ $(TOP)/7_route.odb: $(TOP)/6_grt.odb $(call top_stamp,7_route,$(TOP_SESSION) flo
 # again if either added buffers, and both are reported. The slow session
 # repairs slew and capacitance as well as hold, so it runs first and the
 # fast one sees its buffers. A second round repairs what the first round's
-# route left, and does nothing when its checks found no miss. The sessions
-# work on 7_eco_work.odb, which becomes 7_eco.odb only at the end, so a run
-# cut short leaves no target.
-$(TOP)/7_eco.odb: $(TOP)/7_route.odb $(call top_stamp,7_eco,$(TOP_SESSION) $(TOP_SDC) $(TOP_REPAIR) flow/top/eco.tcl flow/top/eco_route.tcl)
+# route left, and does nothing when its checks found no miss. Each round
+# routes the whole top again, so each is a target of its own, and a run
+# that stops resumes at the last finished round. The sessions work on
+# 7_eco_work.odb, which becomes the round's target only at its end. The
+# first round's check sessions leave reports/eco_open_CORNER for the second.
+TOP_ECO := $(TOP_SESSION) $(TOP_SDC) $(TOP_REPAIR) flow/top/eco.tcl flow/top/eco_route.tcl
+
+$(TOP)/7_eco1.odb: $(TOP)/7_route.odb $(call top_stamp,7_eco1,$(TOP_ECO))
 	cp $< $(TOP)/7_eco_work.odb
 	rm -f $(TOP)/reports/eco_open_* $(TOP)/reports/eco_round2_ran
 	$(call top_run,7_eco_slow,CORNER=slow $(OPENROAD) flow/top/eco.tcl)
@@ -103,6 +107,11 @@ $(TOP)/7_eco.odb: $(TOP)/7_route.odb $(call top_stamp,7_eco,$(TOP_SESSION) $(TOP
 	$(call top_run,7_eco_route,$(OPENROAD) flow/top/eco_route.tcl)
 	$(call top_run,7_eco_check_fast,CORNER=fast ECO_CHECK=1 $(OPENROAD) flow/top/eco.tcl)
 	$(call top_run,7_eco_check_slow,CORNER=slow ECO_CHECK=1 $(OPENROAD) flow/top/eco.tcl)
+	mv $(TOP)/7_eco_work.odb $@
+
+$(TOP)/7_eco.odb: $(TOP)/7_eco1.odb $(call top_stamp,7_eco,$(TOP_ECO))
+	cp $< $(TOP)/7_eco_work.odb
+	rm -f $(TOP)/reports/eco_round2_ran
 	$(call top_run,7_eco2_slow,ECO_ROUND=2 CORNER=slow $(OPENROAD) flow/top/eco.tcl)
 	$(call top_run,7_eco2_fast,ECO_ROUND=2 CORNER=fast $(OPENROAD) flow/top/eco.tcl)
 	$(call top_run,7_eco2_route,$(OPENROAD) flow/top/eco_route.tcl)
