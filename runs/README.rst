@@ -341,6 +341,56 @@ estimates until sign-off extracts the routed layout.
      - open: M5.AUX.3 68, V7.M7.EN.1 37 (a fifth of the die)
      - 13,447
      - 1,895
+   * - :doc:`top_clock_spine` (one tree, before)
+     - ec_top
+     - global route on the mended grid (block skew 164.6 ps)
+     - +124.4
+     - 0
+     - +4.3 (SS)
+     - 0
+     -
+     - 12,633
+     - 1,831
+   * - :doc:`top_clock_spine` (spine, try 3)
+     - ec_top
+     - global route, scratch (block skew 92.5 ps)
+     - +164.0
+     - 0
+     - +2.2 (SS)
+     - 0
+     -
+     - 11,361
+     - 1,724
+   * - :doc:`top_spine_build`
+     - ec_top
+     - global route (block skew 93.0 ps)
+     - +164.5
+     - 0
+     - +11.8 (SS)
+     - 0
+     -
+     - 12,033
+     - 1,771
+   * - :doc:`top_spine_build`
+     - ec_top
+     - detailed route (4,937 s, 4 iterations)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+   * - :doc:`top_spine_build` (first ECO)
+     - ec_top
+     - ECO round 1 checks, extracted: misses left (slew 8, lane pins 8); round 2 stopped on a name clash
+     -
+     -
+     - +4.1 (FF)
+     -
+     - 0 (route 4,469 s)
+     -
+     -
 
-Other records: :doc:`rtl_freeze`, :doc:`top_drc_coverage`, :doc:`mutants_part_select` (the mutant check on the RTL as
+Other records: :doc:`top_drc_whole` (the whole-die DRC), :doc:`divider_phase_netlist`, :doc:`top_views` (the top's timing model against flat timing), :doc:`rtl_freeze`, :doc:`top_drc_coverage`, :doc:`mutants_part_select` (the mutant check on the RTL as
 Yosys reads it) and :doc:`checks_on_bad_inputs`.
