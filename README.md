@@ -14,44 +14,40 @@ OpenROAD Tcl, one script per stage, driven by make.
 
 ![ec_top routed](runs/ec_top_final.png) ![ec_lane routed](runs/ec_lane_final.png)
 
-The block (left, routed at 12 coefficients per cycle, after its ECO,
-218.4 x 540.5 um) holds the eight lanes in four rows of two, with the
-backup SRAMs in the north strip. The lane (right, routed at 12, 93.2 x
-113.1 um) has two SRAMs at each side, the symbol history (orange) in the
-north-west, the MAC (green) in the middle, and most cells in grey, where
-synthesis dropped the unit from their names.
+The block (left, 218.4 x 540.5 um) holds the eight lanes in four rows of
+two, with the input stage in the west strip, the output stage in the east
+strip and the backup SRAMs and configuration in the north strip. The lane
+(right, 93.2 x 113.1 um, commit 05f8777) is drawn cell by cell in the
+colour of its RTL unit, with the symbol history in the north-west, the
+products and adder trees in the middle, the LMS update beside the SRAM
+pins and the output stage on the east edge. Registers take their unit
+from the RTL hierarchy by name and logic takes the unit that holds it
+between its nearest registers, while the clock tree, repair buffers, taps
+and fill are drawn in greys.
 
-**Status: not signed off.** The design was resized from 16 to 12
-coefficients per cycle (runs/sizing_c12.rst) and both levels were built
-again from an empty build folder. The lane at 12 is routed, through its
-hold ECO, and its whole sign-off run gives **SIGNOFF PASS** (27 checks,
-commit 05f8777, recorded in [runs/signoff.csv](runs/signoff.csv)). The
-top at 12 is routed with 0 violations and taken through its ECO (early
-clock leaves padded into the block's skew window, slew and hold repaired
-on the extracted layout in two passes, the top routed again). The
-recorded whole sign-off run of that final top (2026-12-21, at commit
-42fa92a, flow as of fece305) gives **SIGNOFF OPEN**: 28 checks pass, slack at every
-corner in both modes (setup +115.8 ps, hold +0.7 ps), max slew and
-capacitance, clocks, IR drop (1.50% / 1.39%), LVS, gate simulation,
-equivalence, the bench and mutants among them. DRC stays open on two
-rules from the top's power grid (M5.AUX.3, V7.M7.EN.1, on a fifth of the
-die). Their causes are in runs/top_c12.rst; the grid fix is committed
-and tried on the floorplan database but not yet built through the flow,
-so the block is not signed off in either mode. The sign-off command
-checks DRC on a fifth of a die's 10 um windows by its design, and no
-setting widens that. A whole-die run of the deck's metal and via rules
-from M4 to M9, made by hand outside the flow, took 863 s on the top and
-found M5.AUX.3 144 times; it is not yet a project check, and the
-front-end rules still do not finish on a whole die
-(runs/top_drc_coverage.rst). Open items, each with its figure, are in
-[signoff/pending](signoff/pending).
+**Status: not signed off.** The lane at 12 coefficients per cycle gives
+**SIGNOFF PASS** in its whole sign-off run (28 checks, recorded again on
+2026-12-21 at commit cb04270 with the same figures as at 05f8777, in
+[runs/signoff.csv](runs/signoff.csv)). The top's last recorded whole run
+(2026-12-21, second ECO build, commit 42fa92a) gives **SIGNOFF OPEN**: 28
+checks pass, and DRC stays open on two rules of the top's power grid. The
+grid is mended (commits d1452aa and a2cb990), the block's clk_sym tree was
+rebuilt as a spine with a tap for each strip and lane row, which met the
+block skew at global route without the ECO's pad buffers (93.0 ps), and the
+ECO now buffers every lane input that the lanes' views cannot limit. That
+build is routed (0 violations), and its ECO, final and whole sign-off run
+had not ended when these figures were written (runs/top_spine_build.rst).
+So the block is not signed off in either mode. Open items, each with its
+figure, are in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
-Figures come from the runs named in the last column, of 2026-12-20 and (for the top after its ECO) 2026-12-21,
-at 12 coefficients per cycle unless the row says otherwise. Runs before
-detailed routing use estimated parasitics, and every timing figure rests
-on the typical-only SRAM views, so all timing figures are estimates.
+Figures come from the runs named in the last column, all at 12
+coefficients per cycle. "Second ECO build" is the top built at fece305
+and signed off at 42fa92a (2026-12-21, runs/top_c12.rst), the last top
+with a whole sign-off run. The lane's figures come from its final at
+05f8777, signed off again at cb04270. Every timing figure rests on the
+typical-only SRAM views, so all timing figures are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -59,32 +55,61 @@ on the typical-only SRAM views, so all timing figures are estimates.
 | latency, receive word to cancelled word | 9 clk_sym cycles at every rate | 9 in every run, every lane | sign-off bench (lane whole run) |
 | RTL coverage, lines and branches | 90% | 100%, 100% | sign-off coverage (lane whole run) |
 | mutants caught, all modules / control | 85% / 70% | 96.7% / 95% | sign-off mutants (lane whole run) |
-| lane cells (planned 24,000) | 72,000 synthesized | 25,409 (32,450 at 16) | `make lane-synth` |
-| top's own cells (planned 14,000) | 42,000 synthesized | 6,690 (6,129 at 16) | `make top-synth` |
+| cells in the block (planned about 206,000) | | 248,343: 29,362 a lane x 8 and 13,447 of the top's own, taps and fill left out | `make slvt-lane` on the lane final; top final report, second ECO build |
+| SRAM macros | 40 | 40: 4 `fakeregfile_64x64` a lane x 8, 8 `fakeram7_256x32` in the top | sign-off macros check (lane whole run, second ECO build) |
 | lane starting utilization | 48% | 48.0% (50.1% placed, 52.5% routed) | `make lane-floorplan`, `lane-check` |
-| lane outline, core / die | 48% of the cells and SRAMs | 90.990 x 110.970 um (10,097.2 um2) / 93.150 x 113.130 um (10,538.1 um2) | `make lane-floorplan` |
-| block outline, west-east to north-south | about 1:2.5 | 1:2.475; core 216.216 x 538.380 um (116,406.4 um2), die 218.376 x 540.540 um (118,041.0 um2) | `make top-floorplan` |
+| die area, lane / top (goals) | at most 10,538.060 / 118,040.964 um2 | 10,538.060 (93.150 x 113.130 um) / 118,040.963 um2 (218.376 x 540.540 um) | `make lane-floorplan`, `make top-floorplan` |
+| block outline, west-east to north-south | about 1:2.5 | 1:2.475 | `make top-floorplan` |
 | channels between lanes | at most 12 um | 11.862 to 11.922 um | `make top-check` on the placed top |
-| routing layers | lane M1-M5, top M1-M7 | lane M2-M5 signals (sign-off routing); top M2-M7 signals on the placed top | lane sign-off, `make top-check` |
-| SLVT share | at most 32% per level | 0% lane (29,362 cells) | `make slvt-lane` |
+| routing layers | lane M1-M5, top M1-M7, M8 and M9 power only | lane M2-M5 signals; top M2-M7 signals | lane sign-off routing, `make top-check` |
+| SLVT share | at most 32% per level | 0% lane, 0% top | `make slvt-lane`, `make slvt-top` (second ECO build) |
 | lane setup WNS, clk_mac / clk_upd / clk_sym (SS) | 0 | +29.6 / +68.7 / +113.1 ps | lane final, extracted; sign-off setup +29.6 ps |
-| lane hold WNS, func SS / TT / FF | 0 | +20.1 / +12.0 / +6.0 ps | lane sign-off slack |
-| lane hold WNS, shift SS / TT / FF | 0 | +20.1 / +12.0 / +6.0 ps | lane sign-off slack |
+| lane hold WNS, func and shift, SS / TT / FF | 0 | +20.1 / +12.0 / +6.0 ps | lane sign-off slack |
 | lane insertion, clk_mac / clk_upd / clk_sym | 350 / 420 / 420 ps | 205.5 / 173.1 / 195.1 ps | `make clock-lane` on the final lane |
 | lane skew per domain, clk_mac / clk_upd / clk_sym | 80 ps | 33.1 / 1.0 / 11.2 ps | `make clock-lane` |
 | lane skew, clk_mac against clk_upd / clk_sym | 100 ps | 13.2 / 20.7 ps | `make clock-lane` |
-| lane static IR drop per rail | 1% | 0.54% VDD, 0.50% VSS at 37.4 mW | lane sign-off ir |
-| top setup WNS, clk_mac / clk_sym (SS) | 0 | +115.8 / +380.6 ps, extracted, after the ECO | top final report, build of 2026-12-21 (commit fece305) |
-| top hold, func and shift, SS / TT / FF | 0 | +20.2 / +11.9 / +0.7 ps (FF in shift; +1.5 in func) | recorded whole sign-off run of 2026-12-21 on that final |
-| top max slew (SS / TT / FF) | 0.32 ns | 0 pins over, worst 0.300 / 0.265 / 0.261 ns (3 pins over on the first ECO build) | sign-off electrical, same run |
-| clock-pin slew at TT | 60 ps | 28.7 ps | sign-off clocks, same run |
-| block skew, clk_sym (SS) | 100 ps | 84.3 ps (114.9 ps before the ECO's skew pads) | `make clock-top` on that final |
-| top static IR drop per rail | 2% | 1.50% VDD, 1.39% VSS | sign-off ir, same run |
-| flat timing, SS setup / SS hold / FF hold | 0 | +29.6 / +20.2 / +1.5 ps | `make flat-timing` on that final |
-| DRC, LVS | no error beyond a stock block's | lane pass (the deck ran on 36 of its 120 windows); top LVS passes; **top DRC fails**: M5.AUX.3 (68) and V7.M7.EN.1 (37) on 242 of 1,210 windows, both from the top's grid | sign-off drc, lvs, same run |
-| scan | 36 chains shift | 36 chains, longest 859, on the top's final netlist | `make scan-shift-top` on that final |
-| nine dividers in phase after reset | in phase | in phase after reset and realignments by 1, 2, 3 edges | `tests/divider_phase` (CI) |
+| block insertion, clk_mac / clk_upd / clk_sym | 595 / 714 / 714 ps | 588.0 / 555.6 / 591.4 ps | `make clock-top`, second ECO build |
+| block skew per domain, clk_mac / clk_upd / clk_sym | 100 ps | 70.1 / 38.0 / 84.3 ps (clk_sym 114.9 ps before the ECO's 105 skew pads) | `make clock-top`, second ECO build |
+| block skew, clk_mac against clk_sym (where they exchange data) | 100 ps | 54.8 ps | `make clock-top`, second ECO build |
+| block clk_sym skew without pads | 100 ps | 93.0 ps at global route with the spine (164.6 ps with one tree) | runs/top_clock_spine.rst |
+| top setup WNS, clk_mac / clk_sym (SS) | 0 | +115.8 / +380.6 ps | top final report, second ECO build |
+| top hold, func and shift, SS / TT / FF | 0 | +20.2 / +11.9 / +0.7 ps (FF in shift; +1.5 in func) | top sign-off, second ECO build |
+| top max slew (SS / TT / FF) | 0.32 ns | 0 pins over, worst 0.300 / 0.265 / 0.261 ns | top sign-off, second ECO build |
+| clock-pin slew at TT | 60 ps | 28.7 ps | top sign-off, second ECO build |
+| static IR drop per rail, lane / top / sum | 1% / 2% / 3% | VDD 0.54% / 1.50% / 2.04%, VSS 0.50% / 1.39% / 1.89% | lane and top sign-off ir |
+| flat timing, func SS setup / SS hold / FF hold | 0 | +29.6 / +20.2 / +1.5 ps | `make flat-timing`, second ECO build |
+| flat slew, lanes' first cells | 0.32 ns | **37 pins over**, up to 0.497 ns, at SS | `make flat-timing`, second ECO build (mended in the ECO since) |
+| DRC, LVS | no error beyond a stock block's | lane pass (36 of its 120 windows); top LVS passes; **top DRC open**: M5.AUX.3 (68) and V7.M7.EN.1 (37) on 242 of 1,210 windows, from the grid mended since | sign-off drc, lvs, second ECO build |
+| DRC of the whole die | no marker of a judged rule | lane: none on all 120 windows; top: M5.AUX.3 144 on the grid of 589caea | `make drc-whole` (runs/top_drc_whole.rst) |
+| scan | 36 chains shift | 36 chains, longest 859 | `make scan-shift-top`, second ECO build |
+| nine dividers in phase after reset | in phase | in phase after reset, first sync and realignments by 1, 2, 3 edges, in the RTL and on the final netlists | `tests/divider_phase` (CI), `make divider-netlist` (second ECO build's top) |
 | no control output unknown after reset | none | none | `tests/four_state` (CI) |
+
+## Known weaknesses
+
+These were found by the project's own probes and are not judged by the
+sign-off command.
+
+- The lanes' timing models set no transition limit on their inputs, and
+  their setup and hold constraints were written for a sharp input edge.
+  The top's hierarchical timing therefore cannot see a slow edge at a
+  lane pin. Flat timing of the second ECO build found 37 lane cells over
+  320 ps behind such pins. The ECO now buffers every lane input over
+  150 ps, and `make flat-timing` fails on any pin over its slew limit.
+- The top's timing models carry only the late clock-to-output of its
+  outputs, 14 to 38 ps later than the early arrival, so a chip's hold
+  check on those outputs is optimistic by that much (runs/top_views.rst).
+- Sign-off checks DRC on a fifth of the die's windows. `make drc-whole`
+  covers the rest, but has not yet run to its end on a top with the
+  mended grid, and its time at eight jobs (about 90 minutes) is an
+  estimate from runs at three jobs.
+- The divider simulation on the final netlists is zero-delay and
+  two-state, so it shows the counters' logic and not the arrival of the
+  clk_sym edges (runs/divider_phase_netlist.rst).
+- A clean `make signoff` has not been run. From the stage times of this
+  session's builds (lane about 75 minutes, top about 3.5 hours with two
+  ECO rounds, sign-off about 50 minutes), it should take about 5.5 to 6
+  hours with `-j3`, which is close to a working session.
 
 RTL freeze: the RTL is frozen again at commit 05f8777, at 12 coefficients
 per cycle, with the lane's core at 90.990 x 110.970 um (10,097.160 um2),
@@ -99,7 +124,8 @@ its die at 93.150 x 113.130 um (10,538.060 um2), the block's core at
 |---|---|
 | [doc/spec.rst](doc/spec.rst) | function, clocks, units, floorplan and budgets |
 | [doc/interface.rst](doc/interface.rst) | pins, packets, registers, flushes, save and restore, meeting points |
-| [doc/integration.rst](doc/integration.rst) | the lane's ports and timing rules, top-to-lane timing |
+| [doc/integration.rst](doc/integration.rst) | what chip integration needs: pins by side, budgets, clocks, reset, scan, power hookup, views and corners, and the lane partition's ports |
+| [doc/slack_table.rst](doc/slack_table.rst) | worst setup and hold slack per clock pair, corner and mode, flat across the block (generated by `scripts/slack_table.py`) |
 | [doc/design_review.rst](doc/design_review.rst) | review findings and the tests that cover them |
 | [runs/](runs/) | the run table and a record of each run that decided something |
 
@@ -112,7 +138,7 @@ its die at 93.150 x 113.130 um (10,538.060 um2), the block's core at
 | `tests/` | lane and top smoke tests, divider phase, four-state and scan shift simulations |
 | `constraints/` | SDC of each level in the `func` and `shift` modes |
 | `flow/` | synthesis, floorplan, power grid, scan, placement, clock tree, routing and final stages |
-| `scripts/` | the project's own checks (floorplan, clocks, SLVT share, flat timing) and pictures |
+| `scripts/` | the project's own checks (floorplan, clocks, SLVT share, flat timing, whole-die DRC, the top's timing model) and pictures |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 
 ## Tools
@@ -120,7 +146,9 @@ its die at 93.150 x 113.130 um (10,538.060 um2), the block's core at
 The flow needs Yosys 0.69 (with `read_slang`), OpenROAD, OpenSTA, KLayout,
 Verilator 5, Icarus Verilog 13, GNU make, the ASAP7 platform of
 OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, and the sign-off
-command `signoff`, which is the project's sign-off.
+command `signoff`, which is the project's sign-off. The divider waveform
+picture (`scripts/divider_wave.py`) also needs matplotlib, which no make
+target installs.
 
 ## Commands
 
@@ -129,7 +157,27 @@ command `signoff`, which is the project's sign-off.
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the project's simulations, the lane's flow through placement with its floorplan and scan check, and `signoff run --early` on both levels |
 | `make lane-place`, `make top-place` | one level through placement |
 | `make lane-final`, `make top-final` | one level to GDS |
-| `make signoff` | every level from a clean checkout to GDS and hand-off views, then the sign-off command and the project's scripts |
+| `make -j3 signoff` | both levels to GDS and hand-off views, the sign-off command on each level (recorded in `runs/signoff.csv`), the whole-die DRC and every project check; the lane's sign-off runs beside the top's flow |
+| `make checks` | the project's checks of the final databases: SLVT share, clock insertion and skew, flat timing, scan shift, floorplans |
+| `make flat-timing FLAT_TABLE=doc/slack_table.rst` | flat timing of both levels in both modes at SS, TT and FF, and the slack table |
+| `make drc-whole` | the deck's back-end rules on the whole top and the full deck on every window of the lane and of the top outside its lanes |
+| `make divider-netlist` | the nine dividers' phases on the final netlists |
+| `make views` | the hand-off views of both levels, and the top's timing model against flat timing |
+| `make pictures` | the layout pictures in `runs/` from the final databases |
 
 `build/` is the build folder. Each stage leaves its database there and
 reruns when the content of its inputs changes.
+
+## Hand-off views
+
+`make views` writes these into `build/ec_lane/views` and
+`build/ec_top/views`. None of them is committed.
+
+| view | contents |
+|---|---|
+| `ec_lane.gds`, `ec_top.gds` | final layout; the top's holds the lane's layout, and the SRAM cells are empty |
+| `ec_lane.lef`, `ec_top.lef` | abstract: pins, and one obstruction over the block on each layer that it uses |
+| `ec_*_SS.lib`, `ec_*_TT.lib`, `ec_*_FF.lib` | timing model of each corner, every arc against the `clk_mac` pin |
+| `ec_lane.v`, `ec_top.v` | final netlists; the top holds `ec_lane` eight times |
+| `ec_*_slow.spef`, `ec_*_typical.spef`, `ec_*_fast.spef` | extracted parasitics of each corner |
+| `ec_*.sdc`, `ec_*.shift.sdc` | function and shift constraints, with the port budgets resolved on the final layout |
