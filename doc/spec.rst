@@ -441,7 +441,14 @@ gates at the root of the tree, because clk_mac and the divided clocks
 exchange data everywhere. Had clk_mac been built to 350 ps and the divided
 clocks to 420 ps, 70 of the 100 ps of cross-domain skew would be spent
 before any spread. The top builds its own clk_sym leaves to the lanes'
-arrival.
+arrival. They hang on a spine of repeaters that leaves the top's divider
+gate at the middle of the array, runs along the vertical channel to every
+row channel, and along each row channel to the west and east strips. Each
+strip segment beside a lane row and each row's channels have a tap of
+their own, and a small tree below each tap. A single tree from the gate
+ran its branches across the lanes, where the top has no M4 or M5, and its
+routed leaves came up to 100 ps later than its estimate
+(runs/top_clock_spine.rst).
 
 A top-to-lane path is registered at both ends, and the lane takes at most
 40% of the clk_sym period at its ports, so the top keeps 60% (2.25 ns) for
