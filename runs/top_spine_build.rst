@@ -89,3 +89,34 @@ Two runs started by hand at that point were stopped and recorded
 nothing: the top's whole sign-off run and ``make drc-whole``, both of
 which found the earlier build's final in build/ec_top (the second one,
 through its new dependency on ``top-final``, also started the ECO again).
+
+Second ECO, with the fixed rounds
+---------------------------------
+
+``make top-final`` started the ECO again from 7_route.odb. The first
+round buffered 191 lane inputs over 150 ps, and design repair with its
+30% margin added 211 cells more (402 in all). Its new route took 4,092 s
+(0 violations), and its checks again left misses::
+
+    eco: fast after: hold WNS 1.9 ps, 0 endpoints under 0, 13 under the 5 ps margin
+    eco: slow after: 1 lane input pins over 200 ps at SS
+    eco: slow after: slew 9, capacitance 0 pins over the limits
+    eco: block clock arrivals 476.2 to 564.7 ps, skew 88.5 ps, 3 leaves more than 85 ps early
+
+The worst slews were the inputs of the lane buffers on ``test_mode``
+(470, 412, 412 and 390 ps at ``eco_lane_input_1_3_0/A`` and the next
+ones), all on one net from ``place5288`` (BUFx6f) that runs 257 um up
+the vertical channel to six of them. The second round's design repair
+left seven of the nine (``slew 7``). The cause is in the constraints
+that the repairs read: function mode holds ``test_mode`` at 0 by case
+analysis, and only the placement stage frees it for its repair, as every
+repair frees ``scan_en``. So from the tree on, no repair buffers the
+``test_mode`` net. The lanes' pins on it were at up to 484 ps before the
+ECO, and flat timing of the second ECO build showed the lanes'
+``test_mode`` buffers at up to 454 ps. Not fixed in this run: the fix is
+to free ``test_mode`` in every repair session (cts.tcl, grt.tcl, hold.tcl
+and eco.tcl), which takes the top back to its tree.
+
+The second round's route was still running when this record was written,
+so this build has no final and no sign-off run yet. Its grid and tree
+are the ones to sign off; the ECO needs the ``test_mode`` fix first.
