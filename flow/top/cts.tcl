@@ -796,7 +796,12 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 source flow/top/shift_ports.tcl
 set_boundary_hold_margin
+
+# The resizer leaves nets under case analysis alone, and test_mode runs
+# to every lane, so it is released for the electrical repair only
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 5
 detailed_placement

@@ -326,6 +326,9 @@ if {$design_repair} {
         dict set placed_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
     }
     set cells_before_repair [llength [$block getInsts]]
+    # test_mode is held by case analysis, which the resizer honours, and
+    # its net runs to every lane, so it is released for the repair
+    unset_case_analysis [get_ports test_mode]
     repair_design -slew_margin 30 -cap_margin 15
     # The nets that the repair creates have no wire yet, so the extraction
     # gives them none, and a second pass times every net on placement
@@ -334,6 +337,7 @@ if {$design_repair} {
     # the new route at 421 ps against 320.
     estimate_parasitics -placement
     repair_design -slew_margin 30 -cap_margin 15
+    set_case_analysis 0 [get_ports test_mode]
     detailed_placement
     set touched 0
     foreach inst [$block getInsts] {

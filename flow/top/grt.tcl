@@ -30,7 +30,9 @@ set_boundary_hold_margin
 # repeater) came out 30 to 45% slower than their estimate here. The routed
 # ECO repairs what is left.
 global_route -start_incremental
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion.rpt
 
