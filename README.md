@@ -35,9 +35,12 @@ grid is mended (commits d1452aa and a2cb990), the block's clk_sym tree was
 rebuilt as a spine with a tap for each strip and lane row, which met the
 block skew at global route without the ECO's pad buffers (93.0 ps), and the
 ECO now buffers every lane input that the lanes' views cannot limit. That
-build is routed (0 violations), and its ECO, final and whole sign-off run
-had not ended when these figures were written (runs/top_spine_build.rst).
-So the block is not signed off in either mode. Open items, each with its
+build is routed (0 violations), but its ECO left slew misses on the
+`test_mode` net to the lanes, which no repair after placement buffered
+since the constraints hold it by case analysis. The flow now releases it
+for every electrical repair (commit of this README, not yet built), and
+no final or sign-off run of the mended grid exists yet
+(runs/top_spine_build.rst). So the block is not signed off in either mode. Open items, each with its
 figure, are in [signoff/pending](signoff/pending).
 
 ## Targets and results
@@ -96,6 +99,11 @@ sign-off command.
   lane pin. Flat timing of the second ECO build found 37 lane cells over
   320 ps behind such pins. The ECO now buffers every lane input over
   150 ps, and `make flat-timing` fails on any pin over its slew limit.
+- From the tree on, the top's repairs read the function constraints, which
+  hold `test_mode` at 0, and the resizer leaves such nets alone. The
+  `test_mode` net to the eight lanes therefore kept slews up to 484 ps at
+  the lane pins. The flow now releases it for every electrical repair, but
+  that has not been built.
 - The top's timing models carry only the late clock-to-output of its
   outputs, 14 to 38 ps later than the early arrival, so a chip's hold
   check on those outputs is optimistic by that much (runs/top_views.rst).
