@@ -38,7 +38,7 @@ ECO now buffers every lane input that the lanes' views cannot limit. That
 build is routed (0 violations), but its ECO left slew misses on the
 `test_mode` net to the lanes, which no repair after placement buffered
 since the constraints hold it by case analysis. The flow now releases it
-for every electrical repair (commit of this README, not yet built), and
+for every electrical repair (commit c336ade, not yet built), and
 no final or sign-off run of the mended grid exists yet
 (runs/top_spine_build.rst). So the block is not signed off in either mode. Open items, each with its
 figure, are in [signoff/pending](signoff/pending).
