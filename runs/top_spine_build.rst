@@ -117,6 +117,7 @@ ECO, and flat timing of the second ECO build showed the lanes'
 to free ``test_mode`` in every repair session (cts.tcl, grt.tcl, hold.tcl
 and eco.tcl), which takes the top back to its tree.
 
-The second round's route was still running when this record was written,
-so this build has no final and no sign-off run yet. Its grid and tree
-are the ones to sign off; the ECO needs the ``test_mode`` fix first.
+The second round's route was stopped, since its design repair had
+already left seven of the slew misses, and the top was started again from
+its tree with the ``test_mode`` fix (commit c336ade). So this build has no
+final and no sign-off run. Its grid and tree are the ones to sign off.
