@@ -121,3 +121,9 @@ The second round's route was stopped, since its design repair had
 already left seven of the slew misses, and the top was started again from
 its tree with the ``test_mode`` fix (commit c336ade). So this build has no
 final and no sign-off run. Its grid and tree are the ones to sign off.
+
+With the fix, the tree and global route came out as before (11,038 and
+12,033 cells, block skew 85.9 and 93.0 ps, 0 slew misses at global
+route), so on placement and global-route estimates the ``test_mode`` net
+needed no repair, and the fix acts in the ECO on the extracted top. The
+route of this restart was running when the session ended.
