@@ -41,7 +41,7 @@ checks=$!
 # Flow through placement of the lane, its checks, and the early sign-off of both levels
 (
     step lane_flow make lane-ci
-    step top_early make top-ci
+    step top_early make top-ci LANE_VIEW_STAGE=place
 ) &
 flow=$!
 

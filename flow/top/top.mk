@@ -5,12 +5,24 @@ TOP_RTL ?= rtl/common/ec_size_pkg.sv rtl/common/ec_clock_gate.sv rtl/common/ec_d
 export TOP_RTL
 export TOP_BUILD = $(TOP)
 
-# The lane's views come from its latest database. Before the lane is
-# routed that is the placed one, with estimated wires; once it is routed,
-# each corner's model reads that corner's extraction.
+# The lane's views come from its final database, each corner's model from
+# that corner's extraction, so the top's flow waits for the routed lane.
+# CI places the lane only and sets LANE_VIEW_STAGE = place for the top's
+# early check, whose views then have estimated wires. The stage is named
+# rather than taken from whichever database exists when make starts: in
+# an empty build folder that was the placed lane, and the top was built
+# against its latency.
 LANE_VIEWS ?= $(LANE)/views
-LANE_VIEW_DB ?= $(firstword $(wildcard $(LANE)/8_final.odb) $(LANE)/4_place.odb)
-LANE_VIEW_ROUTED ?= $(if $(wildcard $(LANE)/8_final.odb),1)
+LANE_VIEW_STAGE ?= final
+ifeq ($(LANE_VIEW_STAGE),final)
+LANE_VIEW_DB ?= $(LANE)/8_final.odb
+LANE_VIEW_ROUTED ?= 1
+else ifeq ($(LANE_VIEW_STAGE),place)
+LANE_VIEW_DB ?= $(LANE)/4_place.odb
+LANE_VIEW_ROUTED ?=
+else
+$(error LANE_VIEW_STAGE is final or place, not '$(LANE_VIEW_STAGE)')
+endif
 LANE_VIEW_SPEF ?= $(if $(LANE_VIEW_ROUTED),$(LANE_SPEFS))
 export LANE_VIEWS
 
