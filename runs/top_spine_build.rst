@@ -127,3 +127,26 @@ With the fix, the tree and global route came out as before (11,038 and
 route), so on placement and global-route estimates the ``test_mode`` net
 needed no repair, and the fix acts in the ECO on the extracted top. The
 route of this restart was running when the session ended.
+
+Back-end rules on the first round's route (2026-12-21)
+------------------------------------------------------
+
+The first ECO round's database of the run before the ``test_mode`` fix
+(``7_eco1.odb``, routed, 0 violations) was filled and streamed by hand
+in a scratch folder, with the steps of final.tcl and flow/top/stream.py,
+and ``scripts/drc_whole.py --parts 1 --jobs 2`` ran the deck's back-end
+rules (M4 to M9, V4 to V8) on the whole GDS in 609 s. It found no marker
+of a judged rule, so none of M5.AUX.3 or V7.M7.EN.1 on the routed top
+with the mended grid. The rules that stock blocks break::
+
+    part 1: not judged (stock): M4.S.3 30, M4.S.4 6, M4.S.5 1138, M5.S.5 104,
+      M8.S.6 4, M8.S.8 4, V4.M5.AUX.2 2, V5.M6.AUX.2 1, V7.M8.AUX.2 29
+
+The script reports such a run as a failure, since it covers one part of
+three. This is a check of the grid only: the ECO rounds after it change
+signal wires, and the database was not the final one.
+
+The restart's route (from the tree with the ``test_mode`` fix) had not
+ended when its session ended, and it was not resumed: the clean
+``make signoff`` of runs/clean_signoff.rst builds the same commit's
+stages from an empty folder.
