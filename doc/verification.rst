@@ -227,6 +227,30 @@ hand-made copies of the mutant that pass every run of the bench.
        and long before ``cfg_in_ready`` rises. A copy with that reset value
        passes all twelve runs.
 
+The lane's own sign-off run (``signoff/ec_lane.toml``, clean build of
+commit 555638c) leaves two survivors. One is the ``realign_pending``
+mutant above. The other is not caught by any check of the bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - mutant
+     - why no pin shows it
+   * - ``u_save.read_request`` with ``!ready`` stuck at 1
+     - the engine also reads its row while a beat waits to leave. These
+       reads rank below the pass and speculative reads and stay off
+       clk_upd edges, so they take no slot and meet no write. Only the next
+       beat of the same row can use one, and it returns a value that the
+       coefficient held during the save. A save with no pass reading then
+       ends sooner (34 instead of 55 clk_sym cycles at 10G, measured with a
+       probe on ``save_valid`` outside the bench), but the interface gives
+       no save length, and the bench's model takes ``saving`` as certain
+       only for the first ``8R`` cycles. A copy with the mutant passes all
+       eleven lane runs. It stays a listed miss: a check on the save length
+       would test an implementation choice that :doc:`interface` leaves
+       open, and the extra reads cost only SRAM read power.
+
 The two survivors of the C = 16 round that pins can show are now caught:
 ``u_reset_sync.stage1`` stuck at 1 by ``reset_mid`` (the release on the
 fourth edge), and ``u_lane4.u_clocks.holding`` stuck at 0 by ``sync`` (its
