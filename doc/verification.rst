@@ -228,8 +228,8 @@ hand-made copies of the mutant that pass every run of the bench.
        passes all twelve runs.
 
 The lane's own sign-off run (``signoff/ec_lane.toml``, clean build of
-commit 555638c) leaves two survivors. One is the ``realign_pending``
-mutant above. The other is not caught by any check of the bench:
+commit 555638c) leaves two survivors, neither caught by any check of the
+bench:
 
 .. list-table::
    :header-rows: 1
@@ -250,6 +250,19 @@ mutant above. The other is not caught by any check of the bench:
        eleven lane runs. It stays a listed miss: a check on the save length
        would test an implementation choice that :doc:`interface` leaves
        open, and the extra reads cost only SRAM read power.
+   * - ``u_ctrl.realign_pending`` with its next value inverted (sign-off
+       mutates the merged next value, ``realign || (realign_pending &&
+       phase != 3)``)
+     - the register then toggles on clk_mac, but only clk_sym flops read
+       it, through ``flush_now``. A realignment clears it, and the next
+       clk_sym edge comes exactly four clk_mac cycles later, where it is
+       high as in the RTL, and at every later edge it is low. It differs
+       only at the first clk_sym edge after a block reset, and that extra
+       flush falls in the 40-cycle reset clear. With ``test_mode`` high the
+       gates pass every clk_mac edge and it would show, but the bench holds
+       ``test_mode`` at 0. A copy with the mutant passes all eleven lane
+       runs, and a probe beside it found the two registers apart at that
+       one edge only.
 
 The two survivors of the C = 16 round that pins can show are now caught:
 ``u_reset_sync.stage1`` stuck at 1 by ``reset_mid`` (the release on the
