@@ -391,6 +391,46 @@ estimates until sign-off extracts the routed layout.
      - 0 (route 4,469 s)
      -
      -
+   * - :doc:`clean_signoff` (clean build)
+     - ec_lane
+     - final, extracted (same as 05f8777)
+     - +29.6
+     - 0
+     - +6.0
+     - 0
+     - 0 (route 1,794 s, ECO route 1,752 s)
+     - 29,362
+     - 4,328
+   * - :doc:`clean_signoff` (clean build)
+     - ec_lane
+     - whole run PASS (28 checks); release run PASS (29 checks, 2,077 s)
+     - +29.6
+     - 0
+     - +6.0
+     -
+     - pass (36 of 120 windows)
+     - 29,362
+     - 4,328
+   * - :doc:`clean_signoff` (clean build)
+     - ec_top
+     - global route (block skew 93.0 ps)
+     - +164.5
+     - 0
+     - +11.8 (SS)
+     - 0
+     -
+     - 12,033
+     - 1,771
+   * - :doc:`clean_signoff` (clean build, first ECO)
+     - ec_top
+     - ECO round 1 checks, extracted: misses left (slew 3, lane pins 1)
+     -
+     -
+     - +2.5 (FF)
+     -
+     - 0 (route 5,277 s, ECO route 4,614 s)
+     -
+     -
 
 Other records: :doc:`top_drc_whole` (the whole-die DRC), :doc:`divider_phase_netlist`, :doc:`top_views` (the top's timing model against flat timing), :doc:`rtl_freeze`, :doc:`top_drc_coverage`, :doc:`mutants_part_select` (the mutant check on the RTL as
 Yosys reads it) and :doc:`checks_on_bad_inputs`.

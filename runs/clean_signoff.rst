@@ -38,3 +38,82 @@ Third attempt
 Commit 555638c (the flow of 8ebf32a; the commit between adds a run record
 only), started 2026-12-21 11:36 UTC on a new machine, in an empty build
 folder.
+
+The lane's flow took 4,831 s, and its sign-off ran beside the top's flow
+and passed with the same figures as the lane final of 05f8777, so the
+record left ``runs/signoff.csv`` unchanged::
+
+    final: clk_mac setup WNS 29.6 ps TNS 0.0 ps (0 endpoints)
+    final: hold at fast WNS 6.0 ps TNS 0.0 ps (0 endpoints)
+    final: 29362 cells (3763 buffers), 4328.0 um2, SLVT 0.0 %, utilization 52.5 % of 10097 um2
+    SIGNOFF PASS ec_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``signoff run signoff/ec_lane.toml --release -j 4`` on the same build
+(own output folder, beside the top's route) passed in 2,077 s::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS ec_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's stages up to global route took 1,139 s and repeat the spine
+build's figures (runs/top_spine_build.rst)::
+
+    grt: lane pins 375.2 to 387.6 ps, block skew 93.0 ps
+    7_route: 5277 s
+    eco: block clock arrivals 472.7 to 557.2 ps, skew 84.5 ps, 0 leaves more than 85 ps early
+    eco: slow before: 117 lane input pins over 200 ps at SS
+    eco: slow: 191 lane inputs over 150 ps buffered
+    eco: fast before: hold WNS -13.4 ps, 37 endpoints under 0, 104 under the 5 ps margin
+    eco: 1486 nets without wires, the top is routed again
+    eco: 0 violations after detailed routing
+    7_eco_route: 4614 s
+    eco: fast after: hold WNS 2.5 ps, 0 endpoints under 0, 15 under the 5 ps margin
+    eco: fast after: slew 1, capacitance 0 pins over the limits
+    eco: slow after: 1 lane input pins over 200 ps at SS
+    eco:   u_lane6/tx_symbol[21] 216.1 ps
+    eco: slow after: slew 3, capacitance 0 pins over the limits
+    eco: slow after round 1: misses left
+
+``u_lane0/test_mode`` was among the pins over 200 ps before the round
+(483.7 ps), and after it only ``tx_symbol[21]`` of lane 6 is, so the
+``test_mode`` release of commit c336ade took effect. The three slew misses
+(``_6260_/A`` 356.4 ps, ``lane_tx_symbol[240]_reg/D`` 351.6 ps,
+``_6312_/A`` 344.2 ps at SS) are on nets that the fresh route of every net
+laid out again, and a second round started at 16:10 UTC.
+
+Wall time
+~~~~~~~~~
+
+At landing the second round's route was running. From the stage times
+above, the make ends at about 19:05 UTC, some 7.5 hours after its start,
+which is not well inside a session. Four full detailed routes make up 4.1
+of those hours:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - threads
+     - time (s)
+   * - lane route
+     - 8
+     - 1,794
+   * - lane ECO, fresh route of every net for 5 hold cells
+     - 8
+     - 1,752
+   * - top route
+     - 10
+     - 5,277
+   * - top ECO round 1, fresh route of every net
+     - 10
+     - 4,614
+   * - top ECO round 2, fresh route of every net
+     - 10
+     - about 4,600
+
+The ECO routes start from nothing because routing only the touched nets
+failed on the lane (runs/lane_hold_eco.rst), and a fresh route moves nets
+that the round did not touch, which is where the first round's slew
+misses came from. The next clean run needs a route of the ECO's nets only,
+which would save about two hours here, and the lane's routes can use the
+cores that sit idle while the lane runs alone. The lane's part of the
+whole-die DRC can run as soon as the lane is final.

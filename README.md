@@ -26,22 +26,22 @@ between its nearest registers, while the clock tree, repair buffers, taps
 and fill are drawn in greys.
 
 **Status: not signed off.** The lane at 12 coefficients per cycle gives
-**SIGNOFF PASS** in its whole sign-off run (28 checks, recorded again on
-2026-12-21 at commit cb04270 with the same figures as at 05f8777, in
-[runs/signoff.csv](runs/signoff.csv)). The top's last recorded whole run
-(2026-12-21, second ECO build, commit 42fa92a) gives **SIGNOFF OPEN**: 28
-checks pass, and DRC stays open on two rules of the top's power grid. The
-grid is mended (commits d1452aa and a2cb990), the block's clk_sym tree was
-rebuilt as a spine with a tap for each strip and lane row, which met the
-block skew at global route without the ECO's pad buffers (93.0 ps), and the
-ECO now buffers every lane input that the lanes' views cannot limit. That
-build is routed (0 violations), but its ECO left slew misses on the
-`test_mode` net to the lanes, which no repair after placement buffered
-since the constraints hold it by case analysis. The flow now releases it
-for every electrical repair (commit c336ade, not yet built), and
-no final or sign-off run of the mended grid exists yet
-(runs/top_spine_build.rst). So the block is not signed off in either mode. Open items, each with its
-figure, are in [signoff/pending](signoff/pending).
+**SIGNOFF PASS** in its whole sign-off run (28 checks) and in its release
+run (29 checks), both on the clean build of commit 555638c, with the same
+figures as at 05f8777 ([runs/signoff.csv](runs/signoff.csv),
+[runs/clean_signoff.rst](runs/clean_signoff.rst)). The top's last recorded
+whole run (2026-12-21, second ECO build, commit 42fa92a) gives **SIGNOFF
+OPEN**: 28 checks pass, and DRC stays open on two rules of the top's power
+grid. The grid is mended (commits d1452aa and a2cb990), and the deck's
+back-end rules find no judged marker on the routed top with that grid
+(runs/top_spine_build.rst), but no sign-off run of a final with it has
+ended yet. The clean `make -j3 signoff` of commit 555638c built the lane
+and routed the top, whose first ECO round left three slew misses and one
+slow lane pin, so a second round was routing when this was written. Its
+four full detailed routes take about four hours, so the clean run takes
+about 7.5 hours, more than a session. So the block is not signed off in
+either mode. Open items, each with its figure, are in
+[signoff/pending](signoff/pending).
 
 ## Targets and results
 
@@ -102,8 +102,9 @@ sign-off command.
 - From the tree on, the top's repairs read the function constraints, which
   hold `test_mode` at 0, and the resizer leaves such nets alone. The
   `test_mode` net to the eight lanes therefore kept slews up to 484 ps at
-  the lane pins. The flow now releases it for every electrical repair, but
-  that has not been built.
+  the lane pins. The flow now releases it for every electrical repair, and
+  in the clean build the first ECO round left no `test_mode` pin over
+  200 ps (483.7 ps before it).
 - The top's timing models carry only the late clock-to-output of its
   outputs, 14 to 38 ps later than the early arrival, so a chip's hold
   check on those outputs is optimistic by that much (runs/top_views.rst).
@@ -114,10 +115,10 @@ sign-off command.
 - The divider simulation on the final netlists is zero-delay and
   two-state, so it shows the counters' logic and not the arrival of the
   clk_sym edges (runs/divider_phase_netlist.rst).
-- A clean `make signoff` has not been run. From the stage times of this
-  session's builds (lane about 75 minutes, top about 3.5 hours with two
-  ECO rounds, sign-off about 50 minutes), it should take about 5.5 to 6
-  hours with `-j3`, which is close to a working session.
+- A clean `make -j3 signoff` takes about 7.5 hours, since every ECO
+  round routes every net again (runs/clean_signoff.rst). A fresh route
+  also moves nets that the round did not touch, which is where the first
+  round's slew misses of the clean build came from.
 
 RTL freeze: the RTL is frozen again at commit 05f8777, at 12 coefficients
 per cycle, with the lane's core at 90.990 x 110.970 um (10,097.160 um2),
