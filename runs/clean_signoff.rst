@@ -23,7 +23,12 @@ one or else the placed one, and in an empty build folder that was the
 placed lane, with estimated wires and a shorter clock latency. The run
 was stopped. Since commit 8ebf32a the views come from the final lane
 unless ``LANE_VIEW_STAGE=place`` is given, as CI does for the top's
-early check, and the top's synthesis waits for the routed lane.
+early check, and the top's synthesis waits for the routed lane. ``.ci/run`` at commit 555638c, with an empty ``HOME`` and its own
+build folder, ran beside the third attempt below at the lowest priority
+and passed::
+
+    PASS  top_early (160 s)
+    ci: 7 passed, 0 failed, 693 s
 
 Second attempt: cut by the machine's restart
 --------------------------------------------
