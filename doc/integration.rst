@@ -491,11 +491,14 @@ each 256 x 32. The power and the drops are therefore estimates.
 Keep-outs and routing layers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top routes signals on M2 to M7 (clocks on M4 to M7), including the
+The top routes signals on M2 to M7, including the
 west inputs of the east column's lanes and the outputs of the west
 column's lanes, which cross the other column on M6 and M7. The lanes route
 on M1 to M5. M8 and M9 carry only the grid. In the top sign-off run no
-signal net ran above M7 and no wire ran on M8 or M9.
+signal net ran above M7 and no wire ran on M8 or M9. The global route
+gives the clock nets M4 to M7, but their leaves reach the flops on M2 and
+M3, which held about 40% of the clock wiring in the clean build's routed
+top (runs/clean_signoff.rst).
 
 The chip must route nothing over the block on any layer from M1 to M9,
 and no feedthrough channel is kept inside it. Chip wires to the pins end

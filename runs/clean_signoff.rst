@@ -122,3 +122,33 @@ misses came from. The next clean run needs a route of the ECO's nets only,
 which would save about two hours here, and the lane's routes can use the
 cores that sit idle while the lane runs alone. The lane's part of the
 whole-die DRC can run as soon as the lane is final.
+
+Routing only the ECO's nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A copy of the second round's database before its route (171 of 14,004
+signal nets without wires) was tried in a scratch folder at four threads:
+
+- ``global_route -start_incremental`` / ``-end_incremental`` around the
+  round's nets rerouted nothing (``GRT-0009 rerouting 0 nets``).
+- A plain ``global_route`` on the routed database routed only the 171
+  nets in 7 s, with overflow 0, and left the guides and wires of the other
+  13,833 nets unchanged (compared net by net).
+- ``detailed_route`` in a fresh session keeps the wires of routed nets
+  and routes only the others, but its first pass still visits every
+  router window. It reached 10% of that pass in 8.5 minutes and was
+  stopped at 13 minutes with memory near the experiment's 16 GB bound,
+  so its violation count and run time were not measured. At ten threads
+  the first pass would take about 35 minutes, against 77 for a fresh route
+  of every net, if it ends clean.
+
+The same global route logged ``Found 0 clock nets``: the ECO's route
+session (``flow/top/eco_route.tcl``) reads no SDC, so its global route
+treats the clock nets as signals and does not apply ``-clock M4-M7``.
+The clock nets' wires measured on the routed top are much the same
+before and after the first round's fresh route (M2 1,751 / 1,744 um, M3
+2,269 / 2,270 um, M4 to M7 5,841 / 5,841 um, segments up to the first via
+of each path, from ``7_route.odb`` and ``7_eco1.odb``), so in both
+routes about 40% of the clock wiring lies on M2 and M3, where the leaves
+reach their flops.
+

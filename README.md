@@ -105,6 +105,10 @@ sign-off command.
   the lane pins. The flow now releases it for every electrical repair, and
   in the clean build the first ECO round left no `test_mode` pin over
   200 ps (483.7 ps before it).
+- The ECO's route session reads no SDC, so its global route does not
+  keep the clock nets on M4 to M7 (runs/clean_signoff.rst). The clock
+  wiring measured before and after the ECO's route is much the same, with
+  about 40% of it on M2 and M3 at the leaves.
 - The top's timing models carry only the late clock-to-output of its
   outputs, 14 to 38 ps later than the early arrival, so a chip's hold
   check on those outputs is optimistic by that much (runs/top_views.rst).
