@@ -85,11 +85,34 @@ build's figures (runs/top_spine_build.rst)::
 ``_6312_/A`` 344.2 ps at SS) are on nets that the fresh route of every net
 laid out again, and a second round started at 16:10 UTC.
 
+The second round::
+
+    eco: slow: design repair added 47 cells, 89 wires removed, slew 1, capacitance 0 pins over the limits (unrouted nets carry no wire)
+    eco: 171 nets without wires, the top is routed again
+    eco: 0 violations after detailed routing
+    7_eco2_route: 4726 s
+    eco: fast after: hold WNS 5.0 ps, 0 endpoints under 0, 1 under the 5 ps margin
+    eco: slow after: 0 lane input pins over 200 ps at SS
+    eco: slow after: slew 1, capacitance 0 pins over the limits
+    eco: slow after round 2: misses left
+    final: clk_mac WNS 31.3 ps, TNS 0.0 ps, hold 41.1 ps at SS
+    final: over the limits: slew 1, capacitance 0 pins
+    final: lane pins 346.3 to 381.8 ps, block skew 80.9 ps
+
+One slew miss is left after both rounds, at ``lane_tx_symbol[240]_reg/D``
+(337.9 ps at FF after the second round, 351.6 ps at SS before it). The
+first round's design repair already saw it on the extracted wires, and
+the second round's repair on estimates still left it over the limit, so
+its cause is not in the route. The sign-off run of this final will fail
+on it. The top's clk_mac setup WNS at SS fell from 115.8 ps (second ECO
+build) to 31.3 ps, which is not yet explained either. The final was
+written at 17:28 UTC, and the make went on with the top's sign-off, the
+whole-die DRC, the views and the project's checks after landing.
+
 Wall time
 ~~~~~~~~~
 
-At landing the second round's route was running. From the stage times
-above, the make ends at about 19:05 UTC, some 7.5 hours after its start,
+From the stage times above, the make ends at about 19:15 UTC, some 7.5 hours after its start,
 which is not well inside a session. Four full detailed routes make up 4.1
 of those hours:
 
@@ -113,7 +136,7 @@ of those hours:
      - 4,614
    * - top ECO round 2, fresh route of every net
      - 10
-     - about 4,600
+     - 4,726
 
 The ECO routes start from nothing because routing only the touched nets
 failed on the lane (runs/lane_hold_eco.rst), and a fresh route moves nets

@@ -36,8 +36,10 @@ grid. The grid is mended (commits d1452aa and a2cb990), and the deck's
 back-end rules find no judged marker on the routed top with that grid
 (runs/top_spine_build.rst), but no sign-off run of a final with it has
 ended yet. The clean `make -j3 signoff` of commit 555638c built the lane
-and routed the top, whose first ECO round left three slew misses and one
-slow lane pin, so a second round was routing when this was written. Its
+and the top's final, but two ECO rounds left one slew miss at a top
+register (`lane_tx_symbol[240]_reg/D`, 337.9 ps at FF against 320 ps), on
+which the top's sign-off will fail, and the top's clk_mac setup WNS at SS
+fell to +31.3 ps (+115.8 ps in the second ECO build). Its
 four full detailed routes take about four hours, so the clean run takes
 about 7.5 hours, more than a session. So the block is not signed off in
 either mode. Open items, each with its figure, are in
