@@ -100,10 +100,9 @@ The second round::
     final: lane pins 346.3 to 381.8 ps, block skew 80.9 ps
 
 One slew miss is left after both rounds, at ``lane_tx_symbol[240]_reg/D``
-(337.9 ps at FF after the second round, 351.6 ps at SS before it). The
-first round's design repair already saw it on the extracted wires, and
-the second round's repair on estimates still left it over the limit, so
-its cause is not in the route. The sign-off run of this final will fail
+(351.6 ps at SS after the first round's route, 337.9 ps at FF after the
+second's). The second round's design repair still counted it over the
+limit on its own estimates, so the repair itself, not the route, left it. The sign-off run of this final will fail
 on it. The top's clk_mac setup WNS at SS fell from 115.8 ps (second ECO
 build) to 31.3 ps, which is not yet explained either. The final was
 written at 17:28 UTC, and the make went on with the top's sign-off, the
