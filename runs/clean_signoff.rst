@@ -101,8 +101,9 @@ The second round::
 
 One slew miss is left after both rounds, at ``lane_tx_symbol[240]_reg/D``
 (351.6 ps at SS after the first round's route, 337.9 ps at FF after the
-second's). The second round's design repair still counted it over the
-limit on its own estimates, so the repair itself, not the route, left it. The sign-off run of this final will fail
+second's). The second round's design repair ended with one pin still
+over the limit on its own estimates, which was not traced to this pin,
+so the repair and not the route may have left it. The sign-off run of this final will fail
 on it. The top's clk_mac setup WNS at SS fell from 115.8 ps (second ECO
 build) to 31.3 ps, which is not yet explained either. The final was
 written at 17:28 UTC, and the make went on with the top's sign-off, the
