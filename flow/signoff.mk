@@ -2,10 +2,13 @@
 # project's own checks. The lane is signed off first, since the top's
 # 'levels' check reads the lane's report.
 
-# Run as 'make -j3 signoff'. The lane's sign-off then runs beside the
-# top's flow, and the project's checks and the whole-die DRC beside the
-# top's sign-off. The job counts keep those pairs to about the machine's
-# 15 cores: the top's routes use 10 threads, sign-off 4 beside them.
+# Run as 'make -j3 signoff'. The lane's routes take 14 threads, since
+# nothing else can run before the lane's views exist. The lane's
+# sign-off (4 jobs) and then the lane's whole-die DRC windows (4 jobs,
+# flow/drc.mk) run beside the top's flow, whose first route takes 10
+# threads; the top's ECO route runs alone on 14. The project's checks,
+# the views and the rest of the whole-die DRC (8 jobs) run beside the
+# top's sign-off (6 jobs).
 SIGNOFF_RECORD ?= --record
 SIGNOFF_LANE_JOBS ?= 4
 SIGNOFF_TOP_JOBS ?= 6

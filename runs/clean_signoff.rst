@@ -175,3 +175,95 @@ of each path, from ``7_route.odb`` and ``7_eco1.odb``), so in both
 routes about 40% of the clock wiring lies on M2 and M3, where the leaves
 reach their flops.
 
+
+The same experiment was run again on 2026-12-21 at six threads beside
+other work: its first pass reached 10% in 6 minutes 50 seconds, which is
+41 thread-minutes against 30 for the first 10% of the top's fresh route
+(``7_route``, 3 minutes at ten threads). It was stopped there. Keeping
+the wires does not make the first pass cheaper, so the ECO still routes
+every net again, and the time is saved instead by needing fewer ECO
+routes (below).
+
+Sign-off of the third attempt's final
+-------------------------------------
+
+The third attempt's make was cut with the session at 17:28 UTC, while it
+wrote the top's GDS: ``8_final.gds`` was left at 6.3 MB and ended inside
+the lane cell. The build folder was kept. The GDS was written again from
+the same final (``make build/ec_top/8_final.gds``, 23 s, 94 MB), and the
+sign-off command was run on the top by hand, without ``--record``, as
+``signoff run signoff/ec_top.toml -j 6`` (every check but DRC and LVS,
+which met the cut GDS first) and ``--only drc,lvs -j 5``, each with its
+own output folder. Sign-off 1.6d::
+
+    PASS  size         2 of 2 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  design       14 of 14 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    3 of 3 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  parasitics   3 of 3 items passed
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst lane_tx_symbol[240]_reg/D 0.3482 ns (at most 0.32)
+            (the same pin in both modes at SS, TT 0.3409 ns and FF 0.3379 ns)
+    PASS  corners      11 of 11 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  power        3 of 3 items passed
+    PASS  sdc          20 of 20 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          7 of 7 items passed, 705 s
+
+The electrical check fails on the one slew miss that the second ECO
+round left. The clocks check fails on clock-pin slew, which the kit
+holds to 60 ps at TT: 59 of 2,127 register clock pins are over, the worst
+``lane_tx_symbol[44]_reg/CLK`` at 190.5 ps. ``record`` fails because the
+top's setup slack (31.3 ps) differs from the recorded 115.8 ps, which a
+run with ``--record`` renews. DRC is given below.
+
+Causes, read on the third attempt's databases
+---------------------------------------------
+
+Scratch sessions on copies of ``6_grt.odb`` (global route estimates, as
+the stage repairs on them) and ``7_route.odb`` (extracted as the ECO does)
+compared the same pins and endpoints:
+
+- **Lane inputs.** Global route already estimated 109 to 117 lane input
+  pins over 200 ps (up to 622 ps at SS), and none was repaired before the
+  route, because the lane's timing model gives its inputs no transition
+  limit, so the resizer does not see them. The ECO found 117 over 200 ps
+  after the route and buffered 191, which is what made its first round
+  large (409 cells of design repair) and its new route move other nets.
+  With a 200 ps limit written into a copy of the lane's views, one
+  ``repair_design -slew_margin 20`` on the same global route left 3 of
+  them over 200 ps (the lane ``scan_in`` nets from the port buffers, up to
+  368 ps) and added 325 buffers.
+- **Hold.** From the global route estimate to the routed extraction, the
+  fast-corner hold slack of the endpoints under 40 ps moved by -29 to +28
+  ps (5th and 95th percentiles -9.5 and +10.9 ps). With the flow's 5 ps
+  margin at global route, 89 endpoints came out under 5 ps and 27 under 0.
+  A margin of 15 ps would have left 15 and 3, at the price of padding 871
+  endpoints instead of 6. One ECO round for hold stays, and the aim is to
+  need only one.
+- **The remaining slew miss.** ``lane_tx_symbol[240]_reg/D`` and its
+  neighbours are fed by a BUFx16f in the west strip over about 100 um and
+  more to registers at x = 107 um. On ``lane_tx_symbol[251]_reg/D`` global
+  route estimated 153 ps over guides mostly on M6 and M7 (34.7 fF of wire),
+  and the extraction gave 377 ps with 43.9 fF and 5.46 kOhm of wire, about
+  twice the resistance that the guides' layers give. The design repair of
+  each ECO round sees these nets on the extraction, but then lets the
+  legaliser move every routed cell (up to 49 um in the second round) and
+  the new route lays such nets out again.
+- **The clock-pin slews.** Four leaf nets of the tap middle0 tree
+  (``clknet_3_2_0``, ``3_3_0``, ``3_6_0``, ``3_7_0``) drive 13 to 19
+  registers in the row channel at y = 115 um from BUFx12f buffers near
+  (107 to 113, 150) um, 70 to 100 um from their registers: 81 to 171 ps at
+  SS on the first route already. The tree builder kept those buffers at
+  its branch points in the vertical channel.
+- **The clk_mac setup drop.** The worst clk_mac path of the final runs
+  from ``lane_sync_reg`` to ``u_lane1/sync_pulse``: the broadcast to the
+  lanes crosses the die through five buffers of 78 to 110 ps each, the last
+  one the ECO's lane input buffer, behind a long wire. Its slack is met
+  (+31.3 ps).

@@ -3,6 +3,8 @@
 
 import argparse
 import concurrent.futures
+import hashlib
+import json
 import math
 import os
 import re
@@ -493,15 +495,67 @@ def write_results(folder, tally_by_part, record, notes, deck):
     return passed
 
 
+# Part 2 ahead of the top
+# The lane's windows need only the lane's GDS, so make signoff runs them
+# while the top is still being built, and the whole run then reads them
+# back. The saved part names the lane GDS and the full deck by content
+# hash, and a run whose lane GDS or deck differs fails rather than use it.
+def sha256(path):
+    return hashlib.sha256(Path(path).read_bytes()).hexdigest()
+
+
+def save_lane_part(path, lane_gds, full, tally, record, notes):
+    """Writes part 2's markers and runs; 0 when every window ran."""
+    data = {
+        "lane_gds": str(lane_gds), "lane_gds_sha256": sha256(lane_gds), "deck_sha256": sha256(full),
+        "notes": notes,
+        "record": [list(entry) for entry in record],
+        "tally": {kind: {rule: sorted(map(list, boxes)) for rule, boxes in getattr(tally, kind).items()}
+                  for kind in ("judged", "stock", "unknown")},
+    }
+    Path(path).write_text(json.dumps(data, indent=1) + "\n")
+    failures = [failure for *_, part_failures in record for failure in part_failures]
+    judged = sum(len(boxes) for boxes in tally.judged.values())
+    for failure in failures:
+        print(f"error: {failure}", flush=True)
+    print(f"DRC WHOLE part 2 saved to {path}: {judged} judged markers, {len(failures)} runs failed;"
+          f" the whole run judges them", flush=True)
+    return 1 if failures else 0
+
+
+def load_lane_part(path, lane_gds, full, tally, record):
+    """Reads a saved part 2 into tally and record; fails on another lane GDS or deck."""
+    if not Path(path).is_file():
+        raise CheckError(f"no saved part 2 {path}")
+    try:
+        data = json.loads(Path(path).read_text())
+        if data["lane_gds_sha256"] != sha256(lane_gds):
+            raise CheckError(f"saved part 2 {path} was run on another lane GDS than {lane_gds}")
+        if data["deck_sha256"] != sha256(full):
+            raise CheckError(f"saved part 2 {path} was run with another deck")
+        for kind in ("judged", "stock", "unknown"):
+            for rule, boxes in data["tally"][kind].items():
+                getattr(tally, kind)[rule] = {tuple(box) for box in boxes}
+        for name, scope, wall, busy, failures in data["record"]:
+            record.append((name, f"{scope}, saved before this run", wall, busy, failures))
+        return f"part 2: read from {path}; " + "; ".join(note for note in data["notes"] if note.startswith("part 2"))
+    except (KeyError, TypeError, ValueError) as error:
+        raise CheckError(f"saved part 2 {path} cannot be read: {error}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--top-gds", type=Path, required=True)
+    parser.add_argument("--top-gds", type=Path, default=None, help="needed except with --lane-part-out")
     parser.add_argument("--lane-gds", type=Path, required=True)
     parser.add_argument("--lane-cell", default="ec_lane")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--parts", default="1,2,3", help="a subset runs while working, and never passes")
     parser.add_argument("--windows", default=None, help="START:STOP[:STEP] of each windowed part, while working")
+    parser.add_argument("--lane-part-out", type=Path, default=None,
+                        help="run part 2 alone and save it to this JSON file, for a later run's --lane-part")
+    parser.add_argument("--lane-part", type=Path, default=None,
+                        help="part 2 as saved by --lane-part-out, used in place of running it again")
     parser.add_argument("--window-timeout", type=int, default=1800)
     parser.add_argument("--die-timeout", type=int, default=4 * 3600)
     arguments = parser.parse_args()
@@ -520,12 +574,16 @@ def main():
             raise CheckError(f"the deck has rules that are neither stock nor judged here: {' '.join(sorted(unknown))}")
         if not deck.rules(BACK_END):
             raise CheckError("the deck has no sections M4 to M9, V4 to V8")
-        for path in (arguments.top_gds, arguments.lane_gds):
+        if arguments.top_gds is None and not arguments.lane_part_out:
+            raise CheckError("no --top-gds given")
+        for path in (arguments.lane_gds,) if arguments.lane_part_out else (arguments.top_gds, arguments.lane_gds):
             if not path.is_file():
                 raise CheckError(f"no file {path}")
         notes, record, tally_by_part = [], [], {}
         if parts - {"1", "2", "3"}:
             raise CheckError(f"unknown parts {arguments.parts}")
+        if arguments.lane_part_out and (parts != {"2"} or arguments.windows or arguments.lane_part):
+            raise CheckError("--lane-part-out runs part 2 alone, over every window")
         span = slice(*(int(value) if value else None for value in arguments.windows.split(":"))) if arguments.windows else slice(None)
 
         if "1" in parts:
@@ -533,7 +591,10 @@ def main():
             whole_die(arguments, deck, folder / "part1", tally_by_part["part 1"], record)
 
         full = deck.write(folder / "full.drc", ["flat"])
-        if "2" in parts:
+        if arguments.lane_part and "2" in parts:
+            tally_by_part["part 2"] = Tally()
+            notes.append(load_lane_part(arguments.lane_part, arguments.lane_gds, full, tally_by_part["part 2"], record))
+        elif "2" in parts:
             lane = db.Layout()
             lane.read(str(arguments.lane_gds))
             windows = [(number, window, [window]) for number, window in enumerate(grid(lane.top_cell().dbbox()))]
@@ -549,6 +610,8 @@ def main():
             run_windows("part 3", arguments.top_gds, windows[span], full, deck, folder / "part3",
                         arguments.jobs, arguments.window_timeout, tally_by_part["part 3"], record)
 
+        if arguments.lane_part_out:
+            return save_lane_part(arguments.lane_part_out, arguments.lane_gds, full, tally_by_part["part 2"], record, notes)
         if parts != {"1", "2", "3"} or arguments.windows:
             notes.append(f"partial run: parts {arguments.parts}, windows {arguments.windows or 'all'}")
             record.append(("coverage", "partial", 0, 0, ["a partial run is never a pass"]))

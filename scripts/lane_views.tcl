@@ -62,6 +62,37 @@ set file [open $model]
 set text [read $file]
 close $file
 regsub -all {\n *pin\("(VDD|VSS)"\) \{[^\}]*\}} $text {} text
+
+# Each data and test input gets the lane's input transition limit of
+# 200 ps. Past the pin the wire runs on inside the lane to its first
+# cells, and the kit's 320 ps holds there only with the pin at 200 ps or
+# less (flat timing of the second ECO build found 37 first cells over 320
+# ps, behind lane pins at up to 497 ps). write_timing_model gives the pins
+# no limit, so without this line no repair of the top sees them: global
+# route estimated 117 lane pins of the third clean build over 200 ps, and
+# none was repaired before the routed ECO. clk_mac is left out, since its
+# slew belongs to the top's clock tree.
+set lane_input_slew_limit 200.0
+set lines {}
+set pin_name ""
+foreach line [split $text "\n"] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+        set pin_name $name
+    } elseif {[regexp {^\s*bus\(} $line]} {
+        set pin_name ""
+    }
+    lappend lines $line
+    if {$pin_name ne "" && $pin_name ne "clk_mac" &&
+            [regexp {^(\s*)direction : input;$} $line -> indent]} {
+        lappend lines "${indent}max_transition : $lane_input_slew_limit;"
+    }
+}
+set text [join $lines "\n"]
+set limited [regexp -all {max_transition : } $text]
+if {$limited == 0} {
+    error "lane views: no input pin took the transition limit"
+}
+puts "lane views: $limited input pins limited to $lane_input_slew_limit ps"
 set file [open $model w]
 puts -nonewline $file $text
 close $file

@@ -12,6 +12,10 @@
 
 set session_corners slow
 source flow/common/session.tcl
+
+# As the first route (flow/lane/route.tcl), this route runs alone and
+# takes 14 threads.
+set_thread_count 14
 source flow/common/reports.tcl
 
 set design ec_lane

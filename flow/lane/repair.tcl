@@ -37,8 +37,15 @@ source flow/lane/shift_ports.tcl
 # the step from estimated to extracted parasitics. Buffer removal is left
 # out at the slow corner, since it would undo the fast corner's hold
 # buffers, which this session cannot see.
+#
+# At global route the fast corner keeps 12 ps of hold, since the routed
+# ECO (flow/lane/eco.tcl) pads every endpoint under its 6 ps margin and
+# then routes the whole lane again. In the third clean build the fast WNS
+# fell from 9.3 ps at global route to 3.2 ps on the routed extraction, and
+# five endpoints under 6 ps cost a second route of 1,752 s.
+set fast_hold_margin [expr {$step eq "grt" ? 12 : 8}]
 if {$corner eq "fast"} {
-    repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+    repair_timing -hold -hold_margin $fast_hold_margin -max_buffer_percent 10
 } else {
     repair_timing -setup -setup_margin 15 -skip_buffer_removal
     repair_timing -hold -hold_margin 8 -max_buffer_percent 10

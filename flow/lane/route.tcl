@@ -1,6 +1,11 @@
 set session_corners slow
 source flow/common/session.tcl
 
+# The lane is routed while nothing else of make signoff can run (the top
+# waits for the lane's views), so the route takes 14 of the 15 cores, a
+# count pinned here so that it repeats exactly.
+set_thread_count 14
+
 set design ec_lane
 set build build/$design
 set reports $build/reports

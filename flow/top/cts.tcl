@@ -504,6 +504,68 @@ foreach iterm $sram_pins x $sram_xs y $sram_ys {
     lappend sram_buffers [[$sram_net getFirstOutput] getInst]
 }
 
+# Far leaf buffers
+# The builder keeps its branch buffers in the channels, and a few leaf
+# buffers stand far from the registers they drive. In the third clean
+# build four leaf nets of the tap middle0 tree drove 13 to 19 registers in
+# the row channel at y = 115 um from buffers near (110, 150), 70 to 100 um
+# away: their clock pins came out of the route at 81 to 171 ps at SS, and
+# sign-off measured 190 ps at TT against the kit's 60 ps for a clock pin.
+# Each leaf buffer more than 60 um from the centre of its sinks moves to
+# that centre, so that the long wire runs to one buffer input and the
+# registers hang on a short net (the four were 67 to 106 um away; two
+# leaves 51 um away measured 49 and 59 ps at SS). The legaliser places
+# the moved buffers with every other cell held, and the steps below see
+# the new arrivals.
+# A procedure, so that its names stay local: the trunk's centre_y and the
+# like are globals of this script.
+proc move_far_leaves {roots limit} {
+    set moved {}
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach root $roots {
+        foreach leaf [leaf_buffers $root] {
+            set sinks [net_sinks [[$leaf findITerm Y] getNet]]
+            if {![llength $sinks]} {
+                continue
+            }
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach sink $sinks {
+                lassign [pin_location $sink] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            set sink_x [expr {$sum_x / [llength $sinks]}]
+            set sink_y [expr {$sum_y / [llength $sinks]}]
+            lassign [inst_location $leaf] x y
+            set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+            if {$distance > $limit} {
+                $leaf setLocation [expr {round($sink_x * $dbu)}] [expr {round($sink_y * $dbu)}]
+                $leaf setPlacementStatus PLACED
+                lappend moved $leaf
+                puts [format "cts: leaf %s moved %.1f um to the centre of its %d sinks at (%.1f, %.1f)" \
+                    [$leaf getName] $distance [llength $sinks] $sink_x $sink_y]
+            }
+        }
+    }
+    return $moved
+}
+set far_moved [move_far_leaves [list $sym_net $own_mac_net] 60.0]
+puts "cts: [llength $far_moved] far leaf buffers moved to their sinks"
+if {[llength $far_moved]} {
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $far_moved} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 # Far leaves
 # The builder hangs some leaves 100 um or more from their drivers, often
 # over a lane: the east strip's, fed from the vertical channel, and the

@@ -63,23 +63,6 @@ proc hold_pins {limit} {
     return $found
 }
 
-# A run of delay buffers ahead of one load pin, beside it
-proc pad_load_pin {iterm count prefix {cell BUFx2}} {
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster ${cell}_ASAP7_75t_$::kit_main_flavor]
-    lassign [$iterm getAvgXY] found x y
-    set net [$iterm getNet]
-    $iterm disconnect
-    for {set index 0} {$index < $count} {incr index} {
-        set inst [odb::dbInst_create $block $master ${prefix}_$index]
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        [$inst findITerm A] connect $net
-        set net [odb::dbNet_create $block ${prefix}_${index}_net]
-        [$inst findITerm Y] connect $net
-    }
-    $iterm connect $net
-}
 
 # Neither the kit nor the constraints set a fanout limit, and OpenSTA's
 # fanout count crashes without one, so only slew and capacitance are counted
@@ -132,6 +115,10 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
 }
 set cells_before [llength [$block getInsts]]
+set routed_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set routed_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
 
 # Block skew
 # No repair here can bring the latest clock sinks earlier, so on the
@@ -231,35 +218,15 @@ if {$corner eq "slow"} {
 }
 
 # Lane input pins
-# The lanes' views set no transition limit on their inputs, so no repair
-# sees the slew at a lane's first cells. Flat timing of the second ECO
-# build found 37 of them over the kit's 320 ps at SS (up to 497 ps), behind
-# lane pins driven over long wires. A lane input over 200 ps at SS is a
-# miss. Ahead of a route every one over 150 ps gets a BUFx4 beside its
+# The lanes' views limit each input to 200 ps (scripts/lane_views.tcl),
+# which keeps the kit's 320 ps at the lane's first cells, so a lane input
+# over 200 ps at SS is a miss, counted with the slew figures too. Global
+# route repairs them on estimates (flow/top/grt.tcl). Where this repair
+# runs at all, every lane input over 150 ps also gets a BUFx4 beside its
 # pin, since the new route moves some pins past 200 ps, and design repair
 # then takes the net up to that buffer.
 set lane_slew_limit 200.0
 set lane_slew_target 150.0
-proc lane_pins_over {limit} {
-    set found {}
-    foreach lane [get_cells -filter "ref_name == ec_lane" *] {
-        set inst_name [get_full_name $lane]
-        foreach pin [get_pins -of_objects $lane -filter "direction == input"] {
-            set port [get_property $pin lib_pin_name]
-            if {$port eq "clk_mac"} {
-                continue
-            }
-            set slew [get_property $pin slew_max]
-            if {$slew eq ""} {
-                error "eco: no slew at [get_full_name $pin]"
-            }
-            if {$slew > $limit} {
-                lappend found [list $inst_name $port $slew]
-            }
-        }
-    }
-    return [lsort -real -decreasing -index 2 $found]
-}
 set lane_pins {}
 if {$corner eq "slow"} {
     set lane_pins [lane_pins_over $lane_slew_limit]
@@ -268,8 +235,10 @@ if {$corner eq "slow"} {
         puts [format "eco:   %s/%s %.1f ps" {*}$entry]
     }
 }
+set design_repair [expr {$corner eq "slow" && ([llength $lane_pins] > 0 || \
+    [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0)}]
 set lane_buffers 0
-if {$corner eq "slow" && $when eq "before"} {
+if {$design_repair && $when eq "before"} {
     foreach entry [lane_pins_over $lane_slew_target] {
         lassign $entry inst_name port
         set iterm [[$block findInst $inst_name] findITerm $port]
@@ -289,8 +258,6 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
     > $reports/eco_${when}_$corner.txt
 report_check_types -max_slew -max_capacitance -violators \
     > $reports/eco_${when}_electrical_$corner.txt
-set design_repair [expr {$corner eq "slow" && ($lane_buffers > 0 || \
-    [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0)}]
 if {$when eq "after"} {
     # The round's verdict at this corner, for a further round
     # (a miss, not the margin: the margin alone does not call for a new route)
@@ -338,7 +305,24 @@ if {$design_repair} {
     estimate_parasitics -placement
     repair_design -slew_margin 30 -cap_margin 15
     set_case_analysis 0 [get_ports test_mode]
+    # Only new and resized cells move: the routed cells that this session
+    # has not changed are locked. With every cell free, the legaliser of
+    # the third clean build's second round moved routed cells by up to 49
+    # um around the new buffers, and each moved cell's nets lost their
+    # wires.
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $routed_cells $name] &&
+            [dict get $routed_cells $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
     detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
     set touched 0
     foreach inst [$block getInsts] {
         set name [$inst getName]

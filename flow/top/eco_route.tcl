@@ -5,7 +5,11 @@
 # since routing only the touched nets failed on the lane.
 
 source flow/top/session.tcl
-set_thread_count 10
+
+# Nothing else of make signoff runs beside the ECO's route (the lane's
+# sign-off and its DRC windows have ended by then), so it takes 14
+# threads, pinned here.
+set_thread_count 14
 read_db $build/7_eco_work.odb
 
 proc routed_signal {net} {
@@ -29,6 +33,11 @@ if {$unrouted == 0} {
 }
 puts "eco: $unrouted nets without wires, the top is routed again"
 
+# The constraints name the clocks, so that global route finds the clock
+# nets and keeps them on M4 to M7, as at the first global route
+# (flow/top/grt.tcl). Without them it found no clock net.
+set ::clock_tree_built 1
+source constraints/ec_top.func.sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/eco_congestion.rpt

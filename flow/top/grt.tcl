@@ -29,12 +29,46 @@ set_boundary_hold_margin
 # the worst nets (a weak driver running over a whole lane to its first
 # repeater) came out 30 to 45% slower than their estimate here. The routed
 # ECO repairs what is left.
+#
+# The lanes' views limit their inputs to 200 ps, so this repair also
+# buffers the nets into the lanes. It left three lane scan inputs of the
+# third clean build's global route over 200 ps (up to 368 ps, nets from
+# the scan_in port buffers), so a lane input still over the limit gets a
+# BUFx4 beside its pin, as in the routed ECO, and the repair then takes
+# the net up to that buffer.
 global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion.rpt
+
+estimate_parasitics -global_routing
+set lane_pins [lane_pins_over 200.0]
+if {[llength $lane_pins]} {
+    # The buffers go in through the resizer (insert_buffer), inside the
+    # router's incremental mode: added by odb, they left the parasitics
+    # inconsistent (EST-0104) for the next route.
+    global_route -start_incremental
+    set lane_buffers 0
+    foreach entry $lane_pins {
+        lassign $entry inst_name port
+        set pin [get_pins $inst_name/$port]
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_$::kit_main_flavor -load_pins $pin \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name grt_lane_input_[incr lane_buffers]
+    }
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin 20 -cap_margin 20
+    set_case_analysis 0 [get_ports test_mode]
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build/reports/grt_congestion.rpt
+    estimate_parasitics -global_routing
+}
+puts [format "grt: %d lane inputs over 200 ps after design repair buffered, %d left" \
+    [llength $lane_pins] [llength [lane_pins_over 200.0]]]
 
 global_route -start_incremental
 repair_timing -setup -setup_margin 10 -repair_tns 100

@@ -166,3 +166,44 @@ proc set_boundary_hold_margin {} {
     set_clock_uncertainty -hold 20 -from [get_clocks clk_sym] -to [get_clocks clk_mac]
     set_clock_uncertainty -hold 20 -from [get_clocks clk_mac] -to [get_clocks clk_sym]
 }
+
+# A run of delay buffers ahead of one load pin, beside it
+proc pad_load_pin {iterm count prefix {cell BUFx2}} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster ${cell}_ASAP7_75t_$::kit_main_flavor]
+    lassign [$iterm getAvgXY] found x y
+    set net [$iterm getNet]
+    $iterm disconnect
+    for {set index 0} {$index < $count} {incr index} {
+        set inst [odb::dbInst_create $block $master ${prefix}_$index]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $net
+        set net [odb::dbNet_create $block ${prefix}_${index}_net]
+        [$inst findITerm Y] connect $net
+    }
+    $iterm connect $net
+}
+
+# Lane input pins over a slew limit (clk_mac left out), as
+# {instance pin ps} lists, worst first
+proc lane_pins_over {limit} {
+    set found {}
+    foreach lane [get_cells -filter "ref_name == ec_lane" *] {
+        set inst_name [get_full_name $lane]
+        foreach pin [get_pins -of_objects $lane -filter "direction == input"] {
+            set port [get_property $pin lib_pin_name]
+            if {$port eq "clk_mac"} {
+                continue
+            }
+            set slew [get_property $pin slew_max]
+            if {$slew eq ""} {
+                error "no slew at [get_full_name $pin]"
+            }
+            if {$slew > $limit} {
+                lappend found [list $inst_name $port $slew]
+            }
+        }
+    }
+    return [lsort -real -decreasing -index 2 $found]
+}
