@@ -432,5 +432,26 @@ estimates until sign-off extracts the routed layout.
      -
      -
 
+   * - :doc:`clean_signoff` (clean build, second ECO)
+     - ec_top
+     - final, extracted: slew 1 (``lane_tx_symbol[240]_reg/D``), lane pins 346.3 to 381.8 ps, block skew 80.9 ps
+     - +31.3
+     - 0
+     - +5.6 (FF)
+     -
+     - 0 (ECO route 4,726 s)
+     - 12,894
+     - 1,869
+   * - :doc:`clean_signoff` (clean build, sign-off by hand)
+     - ec_top
+     - FAIL: electrical (slew 1 pin, 0.348 ns at SS), clocks (59 clock pins over 60 ps at TT, worst 190.5 ps), record; DRC and LVS pass
+     - +31.3
+     - 0
+     - +5.0 (FF)
+     -
+     - pass (242 of 1,210 windows, 3,115 s)
+     - 12,894
+     - 1,869
+
 Other records: :doc:`top_drc_whole` (the whole-die DRC), :doc:`divider_phase_netlist`, :doc:`top_views` (the top's timing model against flat timing), :doc:`rtl_freeze`, :doc:`top_drc_coverage`, :doc:`mutants_part_select` (the mutant check on the RTL as
 Yosys reads it) and :doc:`checks_on_bad_inputs`.

@@ -72,3 +72,15 @@ in a scratch copy, to see it fail. None of the bad inputs is committed.
        the ECO buffered the lanes' inputs), with the current lane
      - exit 1: 37 lane pins over 320 ps, worst ``u_lane0/hold4482/A`` at
        497.5 ps; setup +29.6 ps and hold +20.2 ps passed
+   * - ``scripts/drc_whole.py --lane-part`` (saved lane windows, 2026-12-21)
+     - a saved part 2 read back against the top's GDS in place of the
+       lane GDS it was run on; and ``--lane-part-out`` with ``--windows
+       0:2``
+     - CheckError "was run on another lane GDS"; "runs part 2 alone, over
+       every window", ``DRC WHOLE FAIL``, exit 1
+   * - ``scripts/lane_views.tcl`` input transition limit
+     - the lane's SS model with every ``direction : input`` line taken
+       out, through the script's post-processing lines in tclsh
+     - error "no input pin took the transition limit", exit 1; on the
+       third clean build's views the same lines wrote 141 limits (one for
+       each input pin but ``clk_mac``)

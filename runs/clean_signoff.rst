@@ -221,7 +221,19 @@ round left. The clocks check fails on clock-pin slew, which the kit
 holds to 60 ps at TT: 59 of 2,127 register clock pins are over, the worst
 ``lane_tx_symbol[44]_reg/CLK`` at 190.5 ps. ``record`` fails because the
 top's setup slack (31.3 ps) differs from the recorded 115.8 ps, which a
-run with ``--record`` renews. DRC is given below.
+run with ``--record`` renews.
+
+DRC, the check that was open on the second ECO build's grid, ran on the
+top with the mended grid for the first time (``--only drc,lvs -j 5``,
+3,119 s)::
+
+    FAIL  drc          3 of 4 items passed, 3115 s
+            fail pending/*: nothing fails under the pending row ec_top:drc: remove the row
+            note: the deck ran on 242 of the die's 1210 windows; --seed draws others
+            note: 86346 markers lie in 20 rules that stock blocks break too, and are not judged
+
+No judged marker is left in the drawn windows, so the pending row
+``ec_top:drc`` was removed (commit 34d4021).
 
 Causes, read on the third attempt's databases
 ---------------------------------------------
@@ -267,3 +279,56 @@ compared the same pins and endpoints:
   lanes crosses the die through five buffers of 78 to 110 ps each, the last
   one the ECO's lane input buffer, behind a long wire. Its slack is met
   (+31.3 ps).
+
+Changes for the fourth attempt (commit cfb9c44)
+-----------------------------------------------
+
+Each change answers one of the causes above. Where a change could be
+tried short of a route, it was tried on a copy of the third attempt's
+databases, with a copy of its lane views to which the new transition
+limit had been added:
+
+- **Lane input limit.** ``scripts/lane_views.tcl`` writes
+  ``max_transition : 200`` on every input pin of the lane's models but
+  ``clk_mac`` (141 pins), so that every repair of the top sees the lane
+  inputs. Where global route's design repair still leaves a lane input
+  over 200 ps, ``flow/top/grt.tcl`` puts a BUFx4 beside the pin with
+  ``insert_buffer`` and repairs again. On the third attempt's clock tree
+  database: 4 such pins were buffered, none was left, 12,320 cells at
+  global route (12,033 before), clk_mac WNS +164.5 ps.
+- **Far clock leaves.** ``flow/top/cts.tcl`` moves each leaf buffer that
+  stands more than 60 um from the centre of its registers to that centre,
+  with every other cell held, ahead of the balancing steps. On the third
+  attempt's placed top it moved the four buffers (67 to 106 um), and the
+  stage figures matched the third attempt's (5 stages on the own clk_mac
+  branch, lane pins at 367.2 ps, block skew 86.2 ps at the tree). After
+  global route the estimated clock-pin slews of the four nets were 28.9 to
+  44.2 ps at SS, against 104.8 to 266.3 ps on the third attempt's global
+  route; the worst clock net left is ``clknet_3_4_0`` at 68.6 ps (58.1 ps
+  on the third attempt's route). Global route: clk_mac WNS +143.9 ps,
+  block skew 90.8 ps, 12,332 cells.
+  A first version of this step wrote to the script's global
+  ``centre_y``, which moved the trunk's pad chains and put the lane pins
+  at 423.6 ps; it was caught in this trial and the step is now a
+  procedure.
+- **The ECO's design repair** locks every routed cell that the session
+  has not changed around the legaliser, so that only new and resized
+  cells move. On the third attempt's routed top, the slow ECO session
+  then added 672 cells and rewired 364 nets, and the fast one padded 91
+  endpoints and added 107 cells. The lane input buffers and the design
+  repair now run only when a miss calls for them (a lane input over 200
+  ps, a slew or capacitance violation), not on lane inputs between 150
+  and 200 ps alone.
+- **The ECO's route** reads the function constraints, so that global
+  route finds the 431 clock nets and keeps them on M4 to M7.
+- **Lane.** The fast-corner hold margin at global route is 12 ps (8 ps
+  before), against the 9.3 to 3.2 ps fall of the lane's hold WNS from
+  global route to the routed extraction, so that the lane's ECO, which
+  pads every endpoint under 6 ps and routes the lane again, is more
+  likely to find nothing to do. The lane's routes take 14 threads, since
+  nothing else of ``make signoff`` can run beside them.
+- **Whole-die DRC.** The lane's 120 windows run as soon as the lane's
+  sign-off has ended, beside the top's flow, into a saved part that the
+  whole run reads back (``drc_whole.py --lane-part-out`` / ``--lane-part``,
+  which fails on a saved part of another lane GDS or deck).
+- The top's ECO route takes 14 threads, since nothing else runs by then.
