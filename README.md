@@ -29,21 +29,23 @@ and fill are drawn in greys.
 **SIGNOFF PASS** in its whole sign-off run (28 checks) and in its release
 run (29 checks), both on the clean build of commit 555638c, with the same
 figures as at 05f8777 ([runs/signoff.csv](runs/signoff.csv),
-[runs/clean_signoff.rst](runs/clean_signoff.rst)). The top's last recorded
-whole run (2026-12-21, second ECO build, commit 42fa92a) gives **SIGNOFF
-OPEN**: 28 checks pass, and DRC stays open on two rules of the top's power
-grid. The grid is mended (commits d1452aa and a2cb990), and the deck's
-back-end rules find no judged marker on the routed top with that grid
-(runs/top_spine_build.rst), but no sign-off run of a final with it has
-ended yet. The clean `make -j3 signoff` of commit 555638c built the lane
-and the top's final, but two ECO rounds left one slew miss at a top
-register (`lane_tx_symbol[240]_reg/D`, 337.9 ps at FF against 320 ps), on
-which the top's sign-off will fail, and the top's clk_mac setup WNS at SS
-fell to +31.3 ps (+115.8 ps in the second ECO build). Its
-four full detailed routes take about four hours, so the clean run takes
-about 7.5 hours, more than a session. So the block is not signed off in
-either mode. Open items, each with its figure, are in
-[signoff/pending](signoff/pending).
+[runs/clean_signoff.rst](runs/clean_signoff.rst)). The top of that clean
+build (third attempt of `make -j3 signoff`) was signed off by hand after
+the session that ran it ended: DRC now passes on the mended grid (242 of
+1,210 windows) and LVS passes, but **electrical** fails on one slew miss
+(`lane_tx_symbol[240]_reg/D`, 0.348 ns at SS against 0.32 ns) and
+**clocks** on 59 register clock pins over the kit's 60 ps at TT (worst
+190.5 ps), so the block is not signed off in either mode. The causes were
+read on that build's databases and fixed in the flow at commit cfb9c44
+(lane inputs without a transition limit in the lane's views, four clock
+leaf buffers 67 to 106 um from their registers, an ECO legaliser that
+moved routed cells, an ECO route without clocks). A fourth clean run, at
+commit 34d4021, started at 18:40 UTC on 2026-12-21; its result is not in
+this commit. The third run took about 7.5 hours, more than a session; the
+fourth has its lane routes on 14 threads, the lane's whole-die DRC
+windows beside the top's flow, and, with the causes above removed, should
+need one ECO round instead of two. Open items, each with its figure, are
+in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
