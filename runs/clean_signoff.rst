@@ -332,3 +332,55 @@ limit had been added:
   whole run reads back (``drc_whole.py --lane-part-out`` / ``--lane-part``,
   which fails on a saved part of another lane GDS or deck).
 - The top's ECO route takes 14 threads, since nothing else runs by then.
+
+Fourth attempt
+--------------
+
+Commit 34d4021 (the flow of cfb9c44; the commit between drops the top's
+DRC pending row), started 2026-12-21 18:40 UTC in a fresh worktree with
+an empty build folder, ``make -j3 signoff`` as before. A first start at
+cfb9c44 two minutes earlier was stopped during the lane's power grid,
+since its pending row ``ec_top:drc`` would have failed the top's DRC
+check once it passed.
+
+``.ci/run`` at commit 8d69762 (the same flow), with an empty ``HOME`` and
+its own build folder, ran beside it at the lowest priority and passed::
+
+    ci: 7 passed, 0 failed, 1608 s
+
+The lane
+~~~~~~~~
+
+The lane's flow took about 61 minutes (18:40 to 19:41 UTC), against 81
+in the third attempt. Global route left the fast-corner hold WNS at 12.0
+ps, and the route at 5.3 ps with one endpoint under the ECO's 6 ps
+margin, so the ECO padded it and routed the lane again::
+
+    7_route: 1237 s
+    eco: fast before: hold WNS 5.3 ps, 0 endpoints under 0, 1 under the 6 ps margin
+    eco: 2 nets without wires, the lane is routed again
+    7_eco_route: 1140 s
+    eco: fast after: hold WNS 7.3 ps, 0 endpoints under 0, 0 under the 6 ps margin
+    final: clk_mac setup WNS 29.6 ps TNS 0.0 ps (0 endpoints)
+    final: clk_upd setup WNS 68.4 ps TNS 0.0 ps (0 endpoints)
+    final: clk_sym setup WNS 111.4 ps TNS 0.0 ps (0 endpoints)
+    final: hold at fast WNS 7.5 ps TNS 0.0 ps (0 endpoints)
+    final: 29719 cells (4120 buffers), 4354.0 um2, SLVT 0.0 %, utilization 52.8 % of 10097 um2
+    lane views: 141 input pins limited to 200.0 ps
+
+The two routes on 14 threads took 1,237 and 1,140 s, against 1,794 and
+1,752 s on 8. The 12 ps hold margin at global route did not spare the
+ECO's route; one endpoint still fell by 6.7 ps.
+
+The lane's sign-off (``-j 4 --record``) ran beside the top's flow from
+19:41 to 20:15 UTC and passed::
+
+    SIGNOFF PASS ec_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... cell_area_um2=4354 ... power_mw=37.427 period_ns=0.9375 setup_slack_ns=0.029648 hold_slack_ns=0.007294 timed_endpoints=15026 ...
+
+Its mutant check kept the two known survivors (27, ``read_request`` in
+``ec_save.sv``, and 107, ``realign_pending`` in ``ec_lane_ctrl.sv``;
+doc/verification.rst). The record renewed the lane's rows of
+``runs/signoff.csv`` (cell area 4,328.0 to 4,354.0 um2, hold +6.0 to +7.3
+ps, power 37.40 to 37.43 mW, setup +29.6 ps as before). The lane's
+whole-die DRC windows started after it, at 20:15 UTC, on 4 jobs.

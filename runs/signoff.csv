@@ -1,18 +1,18 @@
 name,figure,value
 ec_lane,bench_latency_sym_cycles,9
 ec_lane,bench_samples_per_sym_cycle,24
-ec_lane,cell_area_um2,4328.01
+ec_lane,cell_area_um2,4354.04
 ec_lane,core_area_um2,10097.2
 ec_lane,die_area_um2,10538.1
 ec_lane,excepted_endpoints,0
 ec_lane,exceptions,4
-ec_lane,hold_slack_ns,0.006035
+ec_lane,hold_slack_ns,0.007294
 ec_lane,period_ns,0.9375
-ec_lane,power_mw,37.3969
-ec_lane,setup_slack_ns,0.029589
+ec_lane,power_mw,37.4267
+ec_lane,setup_slack_ns,0.029648
 ec_lane,synth_cells,25409
 ec_lane,timed_endpoints,15026
-ec_lane,wire_length_um,133888
+ec_lane,wire_length_um,134814
 ec_top,bench_latency_sym_cycles,9
 ec_top,bench_samples_per_sym_cycle,24
 ec_top,cell_area_um2,1895.11
