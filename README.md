@@ -52,8 +52,10 @@ in [signoff/pending](signoff/pending).
 Figures come from the runs named in the last column, all at 12
 coefficients per cycle. "Second ECO build" is the top built at fece305
 and signed off at 42fa92a (2026-12-21, runs/top_c12.rst), the last top
-with a whole sign-off run. The lane's figures come from its final at
-05f8777, signed off again at cb04270. Every timing figure rests on the
+with a whole sign-off run. The lane's figures come from the lane of the
+fourth clean build (commit 34d4021, 2026-12-21, runs/clean_signoff.rst),
+whose whole sign-off run passed; "lane whole run" names that run. Every
+timing figure rests on the
 typical-only SRAM views, so all timing figures are estimates.
 
 | target | limit | measured | run |
@@ -64,17 +66,17 @@ typical-only SRAM views, so all timing figures are estimates.
 | mutants caught, all modules / control | 85% / 70% | 96.7% / 95% | sign-off mutants (lane whole run) |
 | cells in the block (planned about 206,000) | | 248,343: 29,362 a lane x 8 and 13,447 of the top's own, taps and fill left out | `make slvt-lane` on the lane final; top final report, second ECO build |
 | SRAM macros | 40 | 40: 4 `fakeregfile_64x64` a lane x 8, 8 `fakeram7_256x32` in the top | sign-off macros check (lane whole run, second ECO build) |
-| lane starting utilization | 48% | 48.0% (50.1% placed, 52.5% routed) | `make lane-floorplan`, `lane-check` |
+| lane starting utilization | 48% | 48.0% (50.1% placed, 52.8% routed) | `make lane-floorplan`, `lane-check`; lane sign-off, fourth clean build |
 | die area, lane / top (goals) | at most 10,538.060 / 118,040.964 um2 | 10,538.060 (93.150 x 113.130 um) / 118,040.963 um2 (218.376 x 540.540 um) | `make lane-floorplan`, `make top-floorplan` |
 | block outline, west-east to north-south | about 1:2.5 | 1:2.475 | `make top-floorplan` |
 | channels between lanes | at most 12 um | 11.862 to 11.922 um | `make top-check` on the placed top |
 | routing layers | lane M1-M5, top M1-M7, M8 and M9 power only | lane M2-M5 signals; top M2-M7 signals | lane sign-off routing, `make top-check` |
 | SLVT share | at most 32% per level | 0% lane, 0% top | `make slvt-lane`, `make slvt-top` (second ECO build) |
-| lane setup WNS, clk_mac / clk_upd / clk_sym (SS) | 0 | +29.6 / +68.7 / +113.1 ps | lane final, extracted; sign-off setup +29.6 ps |
-| lane hold WNS, func and shift, SS / TT / FF | 0 | +20.1 / +12.0 / +6.0 ps | lane sign-off slack |
-| lane insertion, clk_mac / clk_upd / clk_sym | 350 / 420 / 420 ps | 205.5 / 173.1 / 195.1 ps | `make clock-lane` on the final lane |
-| lane skew per domain, clk_mac / clk_upd / clk_sym | 80 ps | 33.1 / 1.0 / 11.2 ps | `make clock-lane` |
-| lane skew, clk_mac against clk_upd / clk_sym | 100 ps | 13.2 / 20.7 ps | `make clock-lane` |
+| lane setup WNS, clk_mac / clk_upd / clk_sym (SS) | 0 | +29.6 / +68.4 / +111.4 ps | lane final of the fourth clean build (34d4021), extracted; sign-off setup +29.6 ps |
+| lane hold WNS, func and shift, SS / TT / FF | 0 | +23.1 / +15.3 / +7.3 ps | lane sign-off slack, fourth clean build |
+| lane insertion, clk_mac / clk_upd / clk_sym | 350 / 420 / 420 ps | 204.8 / 174.7 / 195.6 ps | `make clock-lane`, fourth clean build's lane |
+| lane skew per domain, clk_mac / clk_upd / clk_sym | 80 ps | 31.7 / 1.0 / 10.7 ps | `make clock-lane`, fourth clean build's lane |
+| lane skew, clk_mac against clk_upd / clk_sym | 100 ps | 10.7 / 20.2 ps | `make clock-lane`, fourth clean build's lane |
 | block insertion, clk_mac / clk_upd / clk_sym | 595 / 714 / 714 ps | 588.0 / 555.6 / 591.4 ps | `make clock-top`, second ECO build |
 | block skew per domain, clk_mac / clk_upd / clk_sym | 100 ps | 70.1 / 38.0 / 84.3 ps (clk_sym 114.9 ps before the ECO's 105 skew pads) | `make clock-top`, second ECO build |
 | block skew, clk_mac against clk_sym (where they exchange data) | 100 ps | 54.8 ps | `make clock-top`, second ECO build |
@@ -97,12 +99,13 @@ typical-only SRAM views, so all timing figures are estimates.
 These were found by the project's own probes and are not judged by the
 sign-off command.
 
-- The lanes' timing models set no transition limit on their inputs, and
-  their setup and hold constraints were written for a sharp input edge.
-  The top's hierarchical timing therefore cannot see a slow edge at a
-  lane pin. Flat timing of the second ECO build found 37 lane cells over
-  320 ps behind such pins. The ECO now buffers every lane input over
-  150 ps, and `make flat-timing` fails on any pin over its slew limit.
+- The lanes' timing models' setup and hold constraints were written for a
+  sharp input edge, so the top's hierarchical timing reads a lane pin's
+  slew only against the limit. Since commit cfb9c44 the models limit each
+  lane input to 200 ps (`scripts/lane_views.tcl`), so that every repair
+  of the top sees these pins; before, flat timing of the second ECO build
+  found 37 lane cells over 320 ps behind slow lane pins. `make
+  flat-timing` fails on any pin over its slew limit.
 - From the tree on, the top's repairs read the function constraints, which
   hold `test_mode` at 0, and the resizer leaves such nets alone. The
   `test_mode` net to the eight lanes therefore kept slews up to 484 ps at
