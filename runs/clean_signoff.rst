@@ -384,3 +384,42 @@ doc/verification.rst). The record renewed the lane's rows of
 ``runs/signoff.csv`` (cell area 4,328.0 to 4,354.0 um2, hold +6.0 to +7.3
 ps, power 37.40 to 37.43 mW, setup +29.6 ps as before). The lane's
 whole-die DRC windows started after it, at 20:15 UTC, on 4 jobs.
+
+The top
+~~~~~~~
+
+The top's flow started at 19:41 UTC, when the lane's views were written
+(141 input pins limited to 200 ps in each corner's model). Its tree kept
+the third attempt's balance, and the far-leaf step found no leaf buffer
+more than 60 um from its registers on this placement::
+
+    cts: 0 far leaf buffers moved to their sinks
+    cts: 2 stages ahead of the lanes, lane pins at 367.3 ps
+    cts: lane pins 365.5 to 366.7 ps, block skew 89.1 ps
+    cts: 12302 cells, 1769.6 um2
+    grt: 0 lane inputs over 200 ps after design repair buffered, 0 left
+    grt: clk_mac WNS 130.8 ps, TNS 0.0 ps, hold 31.6 ps at SS
+    grt: lane pins 375.7 to 384.7 ps, block skew 93.0 ps
+    grt: 12617 cells, 1817.7 um2
+    7_route: 4910 s
+
+The route took 4,910 s on ten threads beside the lane's sign-off and DRC
+windows (5,277 s in the third attempt). On the routed top, extracted in a
+scratch session, the worst register clock net is ``clknet_2_3_0`` of the
+tap middle1 tree at 60.3 ps at SS, and the backup SRAMs' clock pins are at
+63.7 ps; the far leaves of the third attempt did not recur.
+
+The ECO's first round then found::
+
+    eco: block clock arrivals 471.9 to 574.0 ps, skew 102.1 ps, 8 leaves more than 85 ps early
+    eco: slow: 16 clock pad cells on 13 leaves
+    eco: slow before: 6 lane input pins over 200 ps at SS
+    eco: slow: 30 lane inputs over 150 ps buffered
+    eco: slow before: hold WNS -3.5 ps, 1 endpoints under 0, 2 under the 5 ps margin
+    eco: slow before: slew 8, capacitance 0 pins over the limits
+    eco: slow: design repair added 365 cells, 350 wires removed, slew 0, capacitance 0 pins over the limits (unrouted nets carry no wire)
+    eco: fast before: hold WNS -11.4 ps, 17 endpoints under 0, 44 under the 5 ps margin
+    eco: fast: 57 cells added, 45 nets rewired
+
+against 117 lane pins over 200 ps, 191 lane buffers and 104 hold
+endpoints under the margin in the third attempt.
