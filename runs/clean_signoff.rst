@@ -423,3 +423,13 @@ The ECO's first round then found::
 
 against 117 lane pins over 200 ps, 191 lane buffers and 104 hold
 endpoints under the margin in the third attempt.
+
+The lane's release run
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ec_lane.toml --release -j 4`` on the fourth
+attempt's lane (own output folder ``build/signoff/ec_lane_release``), run
+by hand beside the top's first route and ECO from 21:02 UTC, passed in
+1,987 s::
+
+    SIGNOFF PASS ec_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
