@@ -30,3 +30,11 @@ project-checks: lane-final top-final
 drc-whole: lane-final top-final
 
 signoff: signoff-lane signoff-top project-checks drc-whole views
+
+# Release: the command's release bars on both levels of a finished build,
+# each into its own folder. Nothing is built here, so a missing final
+# fails the command rather than starting the flow.
+.PHONY: release
+release:
+	$(SIGNOFF) run signoff/ec_lane.toml --release -j $(SIGNOFF_LANE_JOBS) --out build/signoff/ec_lane_release
+	$(SIGNOFF) run signoff/ec_top.toml --release -j $(SIGNOFF_TOP_JOBS) --out build/signoff/ec_top_release
