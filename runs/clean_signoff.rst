@@ -433,3 +433,36 @@ by hand beside the top's first route and ECO from 21:02 UTC, passed in
 1,987 s::
 
     SIGNOFF PASS ec_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The first round's route of every net took 4,472 s on 14 threads (4,614 s
+on ten in the third attempt; its first pass 26.5 minutes, its second 40.5).
+It left the slow corner clean and the fast corner short of hold::
+
+    eco: 863 nets without wires, the top is routed again
+    7_eco_route: 4472 s
+    eco: fast after: hold WNS -5.6 ps, 13 endpoints under 0, 64 under the 5 ps margin
+    eco: fast after: slew 0, capacitance 0 pins over the limits
+    eco: block clock arrivals 505.0 to 573.0 ps, skew 68.0 ps, 0 leaves more than 85 ps early
+    eco: slow after: 0 lane input pins over 200 ps at SS
+    eco: slow after: hold WNS 11.5 ps, 0 endpoints under 0, 0 under the 5 ps margin
+    eco: slow after: slew 0, capacitance 0 pins over the limits
+    eco: slow after round 1: clean
+
+So the lane inputs, the slews and the block skew were closed in one round,
+and only hold at FF called for the second, which started at 22:48 UTC
+(66 cells on 64 endpoints). The first round padded 44 endpoints and left
+13 others under 0: the route of every net moves the hold of endpoints
+that the round did not touch, as it moved them from global route to the
+first route (-29 to +28 ps). The second round's route ends at about 00:10
+UTC, after this record was written, and the make goes on to the top's
+sign-off, the whole-die DRC, the views and the project's checks within
+the session's last hours.
+
+Wall time so far: the lane's flow 61 minutes, the top's stages to the
+first route 21 minutes, its route 82 minutes, and each ECO round about 80
+minutes. With two ECO rounds the make reaches the top's final at about
+5.5 hours and ends at about 6.5 hours, still more than the session's six.
+A round whose new route keeps the other nets' wires, or a hold repair that
+needs no new route (swapping a cell of the hold path for its slower
+flavour, which has the same footprint and pins), would save the second
+round; neither has been tried on this build yet.
