@@ -466,3 +466,24 @@ A round whose new route keeps the other nets' wires, or a hold repair that
 needs no new route (swapping a cell of the hold path for its slower
 flavour, which has the same footprint and pins), would save the second
 round; neither has been tried on this build yet.
+
+Hold repair without a new route: a trial
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a copy of the first round's database (``7_eco1.odb``), extracted at
+FF in a scratch session as the ECO does, each hold endpoint under the 5
+ps margin had the LVT cell nearest to it on its data path swapped for the
+RVT cell of the same function (``replace_cell``; the two flavours share
+footprint and pins, so no wire changes), pass after pass until no
+endpoint had an LVT cell left to swap::
+
+    vt: before hold WNS -5.6, under 0: 13, under 5: 64
+    vt: pass 0, 55 swaps, hold WNS -5.6, under 0: 6, under 5: 30
+    vt: pass 1, 16 swaps, hold WNS -5.6, under 0: 1, under 5: 15
+    vt: pass 2, 0 swaps, hold WNS -5.6, under 0: 1, under 5: 15
+
+At SS with the same 71 swaps, setup WNS stayed at +19.5 ps (+19.5 ps
+without them) and slew at 0. One endpoint at -5.6 ps has no LVT cell on
+its path and still needs a buffer. So swaps would cut the second round to
+a handful of buffers, but not to none; the script is a scratch
+experiment, not part of the flow.
