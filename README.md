@@ -27,25 +27,23 @@ and fill are drawn in greys.
 
 **Status: not signed off.** The lane at 12 coefficients per cycle gives
 **SIGNOFF PASS** in its whole sign-off run (28 checks) and in its release
-run (29 checks), both on the clean build of commit 555638c, with the same
-figures as at 05f8777 ([runs/signoff.csv](runs/signoff.csv),
-[runs/clean_signoff.rst](runs/clean_signoff.rst)). The top of that clean
-build (third attempt of `make -j3 signoff`) was signed off by hand after
-the session that ran it ended: DRC now passes on the mended grid (242 of
-1,210 windows) and LVS passes, but **electrical** fails on one slew miss
-(`lane_tx_symbol[240]_reg/D`, 0.348 ns at SS against 0.32 ns) and
-**clocks** on 59 register clock pins over the kit's 60 ps at TT (worst
-190.5 ps), so the block is not signed off in either mode. The causes were
-read on that build's databases and fixed in the flow at commit cfb9c44
-(lane inputs without a transition limit in the lane's views, four clock
-leaf buffers 67 to 106 um from their registers, an ECO legaliser that
-moved routed cells, an ECO route without clocks). A fourth clean run, at
-commit 34d4021, started at 18:40 UTC on 2026-12-21; its result is not in
-this commit. The third run took about 7.5 hours, more than a session; the
-fourth has its lane routes on 14 threads, the lane's whole-die DRC
-windows beside the top's flow, and, with the causes above removed, should
-need one ECO round instead of two. Open items, each with its figure, are
-in [signoff/pending](signoff/pending).
+run (29 checks), both on the fourth clean build (commit 34d4021,
+2026-12-21; [runs/signoff.csv](runs/signoff.csv),
+[runs/clean_signoff.rst](runs/clean_signoff.rst)). The top of the third
+clean build (commit 555638c), signed off by hand, passes DRC on the
+mended grid (242 of 1,210 windows) and LVS, but **electrical** fails on
+one slew miss (`lane_tx_symbol[240]_reg/D`, 0.348 ns at SS against 0.32
+ns) and **clocks** on 59 register clock pins over the kit's 60 ps at TT
+(worst 190.5 ps). Their causes were fixed in the flow at commit cfb9c44,
+and the fourth clean build's top came out of its first ECO round with no
+slew miss, no lane input over 200 ps, block skew 68.0 ps and its worst
+register clock net at 60.3 ps at SS, but 13 hold endpoints under 0 at FF
+(-5.6 ps), so a second round was running when this commit was made; the
+top's sign-off of that build has not run yet. So the block is not signed
+off in either mode. The fourth `make -j3 signoff` reaches the top's
+final at about 5.5 hours and ends at about 6.5, still more than a
+session, because each ECO round routes every net again. Open items, each
+with its figure, are in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
