@@ -487,3 +487,18 @@ without them) and slew at 0. One endpoint at -5.6 ps has no LVT cell on
 its path and still needs a buffer. So swaps would cut the second round to
 a handful of buffers, but not to none; the script is a scratch
 experiment, not part of the flow.
+
+The swap then went into the ECO's fast session (``flow/top/eco.tcl``,
+after the fourth clean build had started, so that build does not use it):
+the slow session writes the SS setup slack through each LVT cell, and the
+fast session swaps only cells with more than 50 ps of it, before any
+delay buffer. Run as the second round's fast session on a copy of
+``7_eco1.odb`` (after its slow session, which found nothing to repair)::
+
+    eco: fast before: hold WNS -5.6 ps, 13 endpoints under 0, 64 under the 5 ps margin
+    eco: fast: 71 LVT cells swapped to RVT for hold, WNS -5.6 ps, 1 endpoints under 0, 15 under the margin
+    eco: fast: 17 cells added, 17 nets rewired
+
+against 66 cells added in the fourth clean build's own second round. A
+round that adds any cell still routes every net again; the swaps only
+spare that route where no buffer is left to add.

@@ -64,6 +64,30 @@ proc hold_pins {limit} {
 }
 
 
+# Setup slack at SS through the output of each LVT cell, written by the
+# slow session for the fast one, which cannot time SS
+proc write_setup_slacks {file} {
+    set out [open $file w]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match *_ASAP7_75t_L [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+                set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+                if {$pin eq ""} {
+                    continue
+                }
+                set slack [get_property $pin slack_max]
+                if {$slack ne "" && $slack < 1e9} {
+                    puts $out "[$inst getName] $slack"
+                }
+            }
+        }
+    }
+    close $out
+}
+
 # Neither the kit nor the constraints set a fanout limit, and OpenSTA's
 # fanout count crashes without one, so only slew and capacitance are counted
 proc electrical_figures {} {
@@ -270,6 +294,9 @@ if {$when eq "after"} {
     puts "eco: $corner after round $round: [expr {$open ? "misses left" : "clean"}]"
     exit
 }
+if {$corner eq "slow"} {
+    write_setup_slacks $reports/eco_setup_slack.txt
+}
 if {$under == 0 && !$design_repair && !$skew_pads} {
     exit
 }
@@ -341,6 +368,71 @@ if {$design_repair} {
     extract_top
     puts "eco: $corner: design repair added [expr {[llength [$block getInsts]] - $cells_before_repair}] cells,\
         $touched wires removed, [electrical_figures] (unrouted nets carry no wire)"
+}
+
+# Hold by flavour
+# Each route of every net moves the hold of endpoints that the round did
+# not touch: in the fourth clean build the first round padded 44 and its
+# route left 13 others under 0 at FF. An LVT cell swapped for its RVT twin
+# keeps its footprint, pins and wires, so no route follows. Each endpoint
+# under the margin first gets the LVT cell nearest to it on its data path
+# swapped, where the slow session measured more than 50 ps of setup slack
+# through it, pass after pass; only what is left gets delay buffers. On a
+# copy of that round's database, 71 swaps took the endpoints under 0 from
+# 13 to 1 and left setup at SS unchanged.
+if {$corner eq "fast"} {
+    set slack_file $reports/eco_setup_slack.txt
+    if {![file exists $slack_file]} {
+        error "eco: no setup slacks from the slow session ($slack_file)"
+    }
+    set setup_slack [dict create]
+    set file [open $slack_file]
+    foreach line [split [read $file] "\n"] {
+        if {[llength $line] == 2} {
+            dict set setup_slack {*}$line
+        }
+    }
+    close $file
+    set swapped [dict create]
+    for {set pass 0} {$pass < 6} {incr pass} {
+        set count 0
+        foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 \
+                -endpoint_path_count 1 -slack_max $margin] {
+            set pins {}
+            foreach point [get_property $path_end points] {
+                lappend pins [get_property $point pin]
+            }
+            foreach pin [lreverse $pins] {
+                if {[get_property $pin direction] ne "output"} {
+                    continue
+                }
+                set inst [get_cells -quiet -of_objects $pin]
+                if {$inst eq ""} {
+                    continue
+                }
+                set name [get_full_name $inst]
+                if {[dict exists $swapped $name] || ![dict exists $setup_slack $name] ||
+                    [dict get $setup_slack $name] < 50.0 ||
+                    ![regexp {^(.*)_ASAP7_75t_L$} [get_property $inst ref_name] -> base]} {
+                    continue
+                }
+                set twin [get_lib_cells -quiet */${base}_ASAP7_75t_R]
+                if {$twin eq ""} {
+                    continue
+                }
+                replace_cell $inst [lindex $twin 0]
+                dict set swapped $name $base
+                incr count
+                break
+            }
+        }
+        if {$count == 0} {
+            break
+        }
+    }
+    set under [hold_failures $margin]
+    puts [format "eco: fast: %d LVT cells swapped to RVT for hold, WNS %.1f ps, %d endpoints under 0, %d under the margin" \
+        [dict size $swapped] [worst_hold] [hold_failures 0] $under]
 }
 
 # Only new cells move: the routed ones are locked around the legaliser
