@@ -452,6 +452,36 @@ estimates until sign-off extracts the routed layout.
      - pass (242 of 1,210 windows, 3,115 s)
      - 12,894
      - 1,869
+   * - :doc:`clean_signoff` (fourth clean build)
+     - ec_lane
+     - final, extracted; whole run PASS (28 checks, recorded); release run PASS (29 checks, 1,987 s)
+     - +29.6
+     - 0
+     - +7.3
+     - 0
+     - 0 (route 1,237 s, ECO route 1,140 s, 14 threads); pass (36 of 120 windows)
+     - 29,719
+     - 4,354
+   * - :doc:`clean_signoff` (fourth clean build)
+     - ec_top
+     - global route (block skew 93.0 ps, 0 lane inputs over 200 ps)
+     - +130.8
+     - 0
+     - +5.1 (FF)
+     - 0
+     -
+     - 12,617
+     - 1,818
+   * - :doc:`clean_signoff` (fourth clean build, first ECO)
+     - ec_top
+     - ECO round 1 checks, extracted: slew 0, lane pins 0, block skew 68.0 ps; FF hold -5.6 ps (13 endpoints), so round 2
+     -
+     -
+     - -5.6 (FF)
+     -
+     - 0 (route 4,910 s on 10 threads, ECO route 4,472 s on 14)
+     -
+     -
 
 Other records: :doc:`top_drc_whole` (the whole-die DRC), :doc:`divider_phase_netlist`, :doc:`top_views` (the top's timing model against flat timing), :doc:`rtl_freeze`, :doc:`top_drc_coverage`, :doc:`mutants_part_select` (the mutant check on the RTL as
 Yosys reads it) and :doc:`checks_on_bad_inputs`.

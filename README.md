@@ -104,6 +104,13 @@ sign-off command.
   of the top sees these pins; before, flat timing of the second ECO build
   found 37 lane cells over 320 ps behind slow lane pins. `make
   flat-timing` fails on any pin over its slew limit.
+- Each ECO round of the top routes every net again, which moves the hold
+  of endpoints that the round did not touch by up to about 30 ps either
+  way. In the fourth clean build the first round closed slew, lane pins
+  and skew but left 13 hold endpoints under 0 at FF, so a second round of
+  about 80 minutes followed. The ECO now swaps LVT cells on hold paths for
+  their RVT twins before adding buffers (commit b89e775, not yet in a
+  clean build), which spares the route only when no buffer is left to add.
 - From the tree on, the top's repairs read the function constraints, which
   hold `test_mode` at 0, and the resizer leaves such nets alone. The
   `test_mode` net to the eight lanes therefore kept slews up to 484 ps at
