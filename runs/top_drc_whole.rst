@@ -159,6 +159,23 @@ are neither stock nor judged here: M5.AUX.9``), a missing GDS stops it
 likewise, and a lane window given 20 s ends as ``error: window 55 (40,
 70) um: timed out after 20 s`` and ``DRC WHOLE FAIL``.
 
+Lane windows ahead of the top
+-----------------------------
+
+Since commit cfb9c44 part 2 can run alone as soon as the lane's GDS
+exists (``make drc-lane-part``: ``--parts 2 --lane-part-out``), and the
+whole run reads the saved part back (``--lane-part``), after checking that
+it was run on the same lane GDS and deck (content hashes); a saved part of
+another lane GDS fails the run (runs/checks_on_bad_inputs.rst). In the
+fourth clean build (commit 34d4021) it ran beside the top's route on four
+jobs::
+
+    part 2: 2415 s wall, 78.3 s per window per job
+    DRC WHOLE part 2 saved to build/checks/drc_whole_lane/part2.json.tmp: 0 judged markers, 0 runs failed; the whole run judges them
+
+The whole run of that build (parts 1 and 3 on its top, part 2 read back)
+had not ended when this record was written.
+
 What is left out
 ----------------
 
