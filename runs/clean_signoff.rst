@@ -467,6 +467,77 @@ needs no new route (swapping a cell of the hold path for its slower
 flavour, which has the same footprint and pins), would save the second
 round; neither has been tried on this build yet.
 
+Why the first round left hold misses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fast-corner hold slack of every endpoint under 40 ps was dumped from
+``7_route.odb``, from a copy of the first round's database after its slow
+session (what the fast session timed), and from ``7_eco1.odb`` after the
+round's route, each extracted at FF and timed as the ECO times it, in
+scratch sessions. Outside the backup SRAMs, the route moved 31 of 3,042
+endpoints down by more than 5 ps and 5 by more than 7 ps. The 13 misses
+had two causes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - fast session
+     - after the route
+     - cause
+   * - 12 ``wd_in`` pins of ``u_backup7``
+     - +8.8 to +14.2 ps
+     - -5.3 to -0.3 ps
+     - the skew pads took two leaves of the backup SRAMs' clock net
+       ``clk_sym_sram_out``, whose wire the slow session then removed,
+       so the fast session timed that clock with no wire and 16 ps early
+   * - ``lane_tx_symbol[275]_reg/D``
+     - over +40 ps
+     - -5.6 ps
+     - its net also fed a padded pin, so it was routed again, and the new
+       route is 13.2 fF against the old 32.6 fF, with 60 ps less delay
+
+A scratch session on ``7_route.odb`` also showed that ``read_spef`` keeps
+the parasitics of a net that the new file leaves out: a net whose wire
+was removed in the session kept its old 32.6 fF after the next
+extraction, with or without a new ``-name``. So the fast session's later
+passes, and the slow session's figures after design repair, timed every
+net that they had just rewired on its old wire.
+
+Three changes to ``flow/top/eco.tcl`` and ``flow/top/eco_route.tcl``
+follow:
+
+- Each extraction writes an entry with no wire for every net that has
+  none, so that a rewired net is timed at its earliest arrival and never
+  on its old wire. On the same scratch database the net above went from
+  32.6 fF to 0 and its endpoint from +79.2 to -7.0 ps (function mode
+  only).
+- A clock net that the skew pads rewire keeps its old wire until the ECO's
+  route, which removes it first (``reports/eco_rewire.txt``), since the
+  pads stand beside the leaves that they took over. With the old wire the
+  fast session read the worst ``wd_in`` pin at +5.6 ps instead of +8.9 ps,
+  still 11 ps above the routed figure, because the first pad of each
+  chain sees its driver's edge rather than the slow one at the end of the
+  wire.
+- So the endpoints of registers and SRAMs behind the round's skew pads
+  take 15 ps more hold margin at FF.
+
+The first round's two sessions with these changes, run again on a copy of
+``7_route.odb``, gave::
+
+    eco: slow: design repair added 365 cells, 350 wires removed, slew 0, capacitance 0 pins over the limits (unrouted nets carry no wire)
+    eco: slow: 425 cells added, 326 nets rewired
+    eco: fast before: hold WNS -11.4 ps, 17 endpoints under 0, 44 under the 5 ps margin
+    eco: fast: 17 LVT cells swapped to RVT for hold, WNS -11.4 ps, 15 endpoints under 0, 28 under the margin
+    eco: fast: 8 registers and SRAMs behind this round's skew pads
+    eco: fast: pass 0, 56 endpoints padded
+    eco: fast: pass 1, 36 endpoints padded
+    eco: fast: pass 2, 4 endpoints padded
+    eco: fast: 114 cells added, 59 nets rewired
+
+against 57 cells in the build's own first round. Every one of the 13
+misses of that round is now padded or timed below its margin.
+
 Hold repair without a new route: a trial
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -28,13 +28,58 @@ set margin 5
 
 # Timing reads the extraction back from a SPEF, as final.tcl and sign-off
 # do: on the lane, timing straight from extract_parasitics put the clocks
-# about 36 ps early at FF.
-define_process_corner -ext_model_index 0 X
+# about 36 ps early at FF. A net that lost its wire in this session is
+# left out of the new SPEF,
+# and read_spef keeps the parasitics of every net that a file leaves out,
+# so such a net would still be timed on its old wire. Each net without a
+# wire therefore gets an entry of its own with no wire and no capacitance.
 proc extract_top {} {
     extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
     set spef $::reports/eco_$::corner.spef
     write_spef $spef
+    spef_unrouted_nets $spef
     read_spef $spef
+}
+
+proc spef_unrouted_nets {spef} {
+    set out [open $spef a]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL" || [$net getSigType] ni {SIGNAL CLOCK RESET}} {
+            continue
+        }
+        set driver ""
+        set loads {}
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set name "[[$iterm getInst] getName]:[[$iterm getMTerm] getName]"
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                set driver $name
+                lappend pins "*I $name O"
+            } else {
+                lappend loads $name
+                lappend pins "*I $name I"
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                set driver [$bterm getName]
+                lappend pins "*P [$bterm getName] I"
+            } else {
+                lappend loads [$bterm getName]
+                lappend pins "*P [$bterm getName] O"
+            }
+        }
+        if {$driver eq "" || ![llength $loads]} {
+            continue
+        }
+        puts $out "\n*D_NET [$net getName] 0\n*CONN\n[join $pins \n]\n*RES"
+        set index 0
+        foreach load $loads {
+            puts $out "[incr index] $driver $load 0.001"
+        }
+        puts $out "*END"
+    }
+    close $out
 }
 
 proc hold_failures {limit} {
@@ -50,14 +95,23 @@ proc worst_hold {} {
     return $worst
 }
 
-# Hold endpoints on instance pins under a limit, as {iterm slack} pairs
-proc hold_pins {limit} {
+# Hold endpoints on instance pins under a limit, as {iterm slack limit}
+# lists; the instances in the dict 'raised' take the limit plus 'extra'
+proc hold_pins {limit {extra 0} {raised {}}} {
     set found {}
     foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 \
-            -endpoint_path_count 1 -slack_max $limit] {
+            -endpoint_path_count 1 -slack_max [expr {$limit + $extra}]] {
         set iterm [sta::sta_to_db_pin [get_property $path_end endpoint]]
-        if {$iterm ne "NULL"} {
-            lappend found [list $iterm [get_property $path_end slack]]
+        if {$iterm eq "NULL"} {
+            continue
+        }
+        set slack [get_property $path_end slack]
+        set own_limit $limit
+        if {[dict exists $raised [[$iterm getInst] getName]]} {
+            set own_limit [expr {$limit + $extra}]
+        }
+        if {$slack < $own_limit} {
+            lappend found [list $iterm $slack $own_limit]
         }
     }
     return $found
@@ -444,15 +498,53 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+
+# Registers behind this round's skew pads
+# The pads' own nets carry no wire until the route, and the first pad of
+# each chain sees its driver's edge instead of the slower one at the end
+# of the old wire, so the clocks behind them read early at FF. In the
+# fourth clean build the backup SRAMs' write data behind two pads came out
+# of the route 11 to 14 ps below this session's figure, so their
+# endpoints take 15 ps more margin.
+set skew_extra 15.0
+set behind_pads [dict create]
+if {$corner eq "fast"} {
+    foreach inst [$block getInsts] {
+        if {![string match eco_skew_${round}_* [$inst getName]]} {
+            continue
+        }
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            set leaf [$iterm getInst]
+            if {[$iterm getIoType] ne "INPUT" || [string match eco_skew_* [$leaf getName]]} {
+                continue
+            }
+            foreach sink [[[$leaf findITerm Y] getNet] getITerms] {
+                if {[$sink getIoType] eq "INPUT"} {
+                    dict set behind_pads [[$sink getInst] getName] 1
+                }
+            }
+        }
+    }
+    puts "eco: fast: [dict size $behind_pads] registers and SRAMs behind this round's skew pads"
+}
+
 for {set pass 0} {$pass < 3} {incr pass} {
-    set pins [hold_pins $margin]
+    set pins [hold_pins $margin $skew_extra $behind_pads]
     if {![llength $pins]} {
         break
     }
+    # The padded pin's old net is routed again, which can move its other
+    # loads either way (one lost 70 ps of hold at FF in the fourth clean
+    # build), so from the next pass on it is timed with no wire, its
+    # earliest arrival
     foreach pair $pins {
-        lassign $pair iterm slack
-        set count [expr {max(1, int(ceil(($margin - $slack) / 11.0)))}]
+        lassign $pair iterm slack limit
+        set net [$iterm getNet]
+        set count [expr {max(1, int(ceil(($limit - $slack) / 11.0)))}]
         pad_load_pin $iterm $count eco_${corner}_hold_${round}_[incr pads]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
     puts [format "eco: %s: pass %d, %d endpoints padded" $corner $pass [llength $pins]]
     extract_top
@@ -467,17 +559,28 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# Nets whose pins changed lose their wires, and new nets have none
+# Rewired nets
+# A data net whose pins changed loses its wire here. A clock net keeps its
+# old wire until the route (flow/top/eco_route.tcl removes the wires of the
+# nets listed), since the skew pads stand beside the leaves that they took
+# over and the old wire is much closer to the new route than none. In the
+# fourth clean build the fast session timed the backup SRAMs' clock net
+# with no wire after two of its leaves were padded, saw that clock 16 ps
+# early, and 12 write-data pins came out of the route under 0 at FF.
 set changed 0
+set file [open $reports/eco_rewire.txt a]
 foreach net [$block getNets] {
     set name [$net getName]
     if {[dict exists $pins_before $name] && [net_pins $net] ne [dict get $pins_before $name]} {
-        if {[$net getWire] ne "NULL"} {
+        incr changed
+        if {[$net getSigType] eq "CLOCK"} {
+            puts $file $name
+        } elseif {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
-        incr changed
     }
 }
+close $file
 puts "eco: $corner: [expr {[llength [$block getInsts]] - $cells_before}] cells added, $changed nets rewired"
 
 write_db $build/7_eco_work.odb

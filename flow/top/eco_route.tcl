@@ -17,6 +17,23 @@ proc routed_signal {net} {
 }
 
 set block [ord::get_db_block]
+
+# Old wires of the clock nets that the ECO sessions rewired
+set rewired 0
+set rewire_file $build/reports/eco_rewire.txt
+if {[file exists $rewire_file]} {
+    set file [open $rewire_file]
+    foreach name [lsort -unique [split [string trim [read $file]] "\n"]] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rewired
+        }
+    }
+    close $file
+}
+puts "eco: $rewired old clock wires removed"
+
 set unrouted 0
 foreach net [$block getNets] {
     if {![routed_signal $net]} {

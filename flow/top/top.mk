@@ -113,7 +113,7 @@ TOP_ECO := $(TOP_SESSION) $(TOP_SDC) $(TOP_REPAIR) flow/top/eco.tcl flow/top/eco
 
 $(TOP)/7_eco1.odb: $(TOP)/7_route.odb $(call top_stamp,7_eco1,$(TOP_ECO))
 	cp $< $(TOP)/7_eco_work.odb
-	rm -f $(TOP)/reports/eco_open_* $(TOP)/reports/eco_round2_ran
+	rm -f $(TOP)/reports/eco_open_* $(TOP)/reports/eco_round2_ran $(TOP)/reports/eco_rewire.txt
 	$(call top_run,7_eco_slow,CORNER=slow $(OPENROAD) flow/top/eco.tcl)
 	$(call top_run,7_eco_fast,CORNER=fast $(OPENROAD) flow/top/eco.tcl)
 	$(call top_run,7_eco_route,$(OPENROAD) flow/top/eco_route.tcl)
@@ -123,7 +123,7 @@ $(TOP)/7_eco1.odb: $(TOP)/7_route.odb $(call top_stamp,7_eco1,$(TOP_ECO))
 
 $(TOP)/7_eco.odb: $(TOP)/7_eco1.odb $(call top_stamp,7_eco,$(TOP_ECO))
 	cp $< $(TOP)/7_eco_work.odb
-	rm -f $(TOP)/reports/eco_round2_ran
+	rm -f $(TOP)/reports/eco_round2_ran $(TOP)/reports/eco_rewire.txt
 	$(call top_run,7_eco2_slow,ECO_ROUND=2 CORNER=slow $(OPENROAD) flow/top/eco.tcl)
 	$(call top_run,7_eco2_fast,ECO_ROUND=2 CORNER=fast $(OPENROAD) flow/top/eco.tcl)
 	$(call top_run,7_eco2_route,$(OPENROAD) flow/top/eco_route.tcl)
