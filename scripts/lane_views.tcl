@@ -55,12 +55,60 @@ set views $::env(VIEWS_DIR)
 set model $views/ec_lane_$corner.lib
 write_timing_model -library_name ec_lane_$corner -cell_name ec_lane $model
 
+# Setup and hold against the input edge
+# write_timing_model gives each input's setup and hold for one input edge,
+# a sharp one unless a transition is set. At the top the lane pins come in
+# at up to the 200 ps limit below, and the lane's first cells are slower
+# on such an edge: flat timing of the fourth clean build missed setup by
+# 38.4 ps on u_lane0's sync_pulse (145 ps at the pin, a BUFx2 of 64 ps
+# behind it), where the sharp-edge model had the top clean. So a second
+# model is written with every input but clk_mac at 200 ps, and each
+# constraint becomes a table over the pin's transition from the two.
+set lane_input_slew_limit 200.0
+set_input_transition $lane_input_slew_limit [all_inputs -no_clocks]
+set slow_edge_model $views/ec_lane_${corner}_slow_edge.lib
+write_timing_model -library_name ec_lane_$corner -cell_name ec_lane $slow_edge_model
+set_input_transition 0 [all_inputs]
+
+proc read_text {name} {
+    set file [open $name]
+    set text [read $file]
+    close $file
+    return $text
+}
+set text [read_text $model]
+set slow_text [read_text $slow_edge_model]
+file delete $slow_edge_model
+
+set constraint {(_constraint)\(scalar\) \{\s*values\("([-0-9.eE+]+)"\);}
+set sharp_values [regexp -all -inline $constraint $text]
+set slow_values [regexp -all -inline $constraint $slow_text]
+if {![llength $sharp_values] || [llength $sharp_values] != [llength $slow_values]} {
+    error "lane views: [expr {[llength $sharp_values] / 3}] constraints at a sharp edge,\
+        [expr {[llength $slow_values] / 3}] at $lane_input_slew_limit ps"
+}
+set merged ""
+set start 0
+set tables 0
+foreach {whole suffix sharp} $sharp_values {slow_whole slow_suffix slow} $slow_values {
+    regexp -start $start -indices -- $constraint $text span
+    lassign $span first last
+    append merged [string range $text $start [expr {$first - 1}]]
+    append merged "_constraint(lane_input_edge) \{\n          index_1(\"0.0, $lane_input_slew_limit\");\n          values(\"$sharp, $slow\");"
+    set start [expr {$last + 1}]
+    incr tables
+}
+append merged [string range $text $start end]
+set text $merged
+set template "\n  lu_table_template(lane_input_edge) \{\n    variable_1 : constrained_pin_transition;\n    index_1(\"0.0, $lane_input_slew_limit\");\n  \}"
+if {![regsub {(\n  lu_table_template\()} $text "$template\\1" text]} {
+    error "lane views: no table template in $model"
+}
+puts "lane views: $tables setup and hold constraints over the input edge"
+
 # write_timing_model lists the supply ports as signal inputs. They are
 # taken out, since the top joins them through its grid and its netlist
 # must not show them as open inputs.
-set file [open $model]
-set text [read $file]
-close $file
 regsub -all {\n *pin\("(VDD|VSS)"\) \{[^\}]*\}} $text {} text
 
 # Each data and test input gets the lane's input transition limit of
@@ -72,7 +120,6 @@ regsub -all {\n *pin\("(VDD|VSS)"\) \{[^\}]*\}} $text {} text
 # route estimated 117 lane pins of the third clean build over 200 ps, and
 # none was repaired before the routed ECO. clk_mac is left out, since its
 # slew belongs to the top's clock tree.
-set lane_input_slew_limit 200.0
 set lines {}
 set pin_name ""
 foreach line [split $text "\n"] {

@@ -348,10 +348,59 @@ if {$when eq "after"} {
     puts "eco: $corner after round $round: [expr {$open ? "misses left" : "clean"}]"
     exit
 }
+# Setup by flavour
+# Flat timing reads the paths into the lanes worse than the lanes' views
+# do: on the fourth clean build's final, u_lane0/sync_pulse was at -38.4
+# ps flat against -20.5 ps on the views' input-edge tables. So each
+# endpoint under this margin at SS gets the slowest RVT cell of its path
+# swapped for its LVT twin, pass after pass. The twins share footprint,
+# pins and wires, so no route follows, and the fast session sees the
+# swaps before it repairs hold.
+set setup_margin 30.0
+set setup_swaps 0
+if {$corner eq "slow" && $when eq "before"} {
+    for {set pass 0} {$pass < 10} {incr pass} {
+        set count 0
+        foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 \
+                -endpoint_path_count 1 -slack_max $setup_margin] {
+            set slowest ""
+            set slowest_delay -1.0
+            set previous ""
+            foreach point [get_property $path_end points] {
+                set pin [get_property $point pin]
+                set arrival [get_property $point arrival]
+                if {$previous ne "" && [get_property $pin direction] eq "output"} {
+                    set inst [get_cells -quiet -of_objects $pin]
+                    if {$inst ne "" && [regexp {^(.*)_ASAP7_75t_R$} [get_property $inst ref_name] -> base] &&
+                        [get_lib_cells -quiet */${base}_ASAP7_75t_L] ne "" && $arrival - $previous > $slowest_delay} {
+                        set slowest $inst
+                        set slowest_base $base
+                        set slowest_delay [expr {$arrival - $previous}]
+                    }
+                }
+                set previous $arrival
+            }
+            if {$slowest ne ""} {
+                replace_cell $slowest [lindex [get_lib_cells */${slowest_base}_ASAP7_75t_L] 0]
+                incr count
+            }
+        }
+        if {$count == 0} {
+            break
+        }
+        incr setup_swaps $count
+    }
+    set worst_setup inf
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+        set worst_setup [expr {min($worst_setup, [get_property $path_end slack])}]
+    }
+    puts [format "eco: slow: %d RVT cells swapped to LVT for setup, WNS %.1f ps" $setup_swaps $worst_setup]
+}
+
 if {$corner eq "slow"} {
     write_setup_slacks $reports/eco_setup_slack.txt
 }
-if {$under == 0 && !$design_repair && !$skew_pads} {
+if {$under == 0 && !$design_repair && !$skew_pads && !$setup_swaps} {
     exit
 }
 if {$round > 1} {
