@@ -358,6 +358,7 @@ if {$when eq "after"} {
 # swaps before it repairs hold.
 set setup_margin 30.0
 set setup_swaps 0
+set master_swaps {}
 if {$corner eq "slow" && $when eq "before"} {
     for {set pass 0} {$pass < 10} {incr pass} {
         set count 0
@@ -382,6 +383,7 @@ if {$corner eq "slow" && $when eq "before"} {
             }
             if {$slowest ne ""} {
                 replace_cell $slowest [lindex [get_lib_cells */${slowest_base}_ASAP7_75t_L] 0]
+                lappend master_swaps [[sta::sta_to_db_inst $slowest] getName] ${slowest_base}_ASAP7_75t_L
                 incr count
             }
         }
@@ -524,6 +526,7 @@ if {$corner eq "fast"} {
                     continue
                 }
                 replace_cell $inst [lindex $twin 0]
+                lappend master_swaps [[sta::sta_to_db_inst $inst] getName] ${base}_ASAP7_75t_R
                 dict set swapped $name $base
                 incr count
                 break
@@ -630,6 +633,26 @@ foreach net [$block getNets] {
     }
 }
 close $file
-puts "eco: $corner: [expr {[llength [$block getInsts]] - $cells_before}] cells added, $changed nets rewired"
+set added [expr {[llength [$block getInsts]] - $cells_before}]
+puts "eco: $corner: $added cells added, $changed nets rewired"
 
+# Sessions that only swapped masters
+# The extraction reorders the wires of every net in memory, and where no
+# route follows, those wires reach the final: on the fourth clean build
+# two M2 stubs of 3 nm that the reordering wrote were lost when the DEF
+# was streamed to GDS, and sign-off's LVS failed. So a session whose only
+# changes are masters applies them to a fresh read of its input.
+if {$added == 0 && $changed == 0 && !$design_repair && [llength $master_swaps]} {
+    set fresh [odb::dbDatabase_create]
+    odb::read_db $fresh $build/7_eco_work.odb
+    set fresh_block [[$fresh getChip] getBlock]
+    foreach {name master} $master_swaps {
+        if {![[$fresh_block findInst $name] swapMaster [$fresh findMaster $master]]} {
+            error "eco: $name cannot take $master"
+        }
+    }
+    odb::write_db $fresh $build/7_eco_work.odb
+    puts "eco: $corner: [expr {[llength $master_swaps] / 2}] swaps written to the routed database as read"
+    exit
+}
 write_db $build/7_eco_work.odb
