@@ -225,7 +225,7 @@ Insertion delay
 clk_mac runs from the west pin to the middle of the vertical channel,
 along it north and south, and into the row channels to each lane's clock
 pin, and the top builds its own clk_sym leaves to the lanes' arrival. The
-figures are from the top's second ECO build. ``make clock-top`` measures
+figures are from the fourth clean build's final top. ``make clock-top`` measures
 at SS only, so the latest arrival at TT and FF was not measured. The sign-off
 run gives the mean arrival at the top's own registers at every corner,
 which is what the port budgets count from.
@@ -241,19 +241,19 @@ which is what the port budgets count from.
      - limit
      - run
    * - clk_mac, latest register (lane registers through the lane's view)
-     - 588.0
+     - 582.0
      - not measured
      - not measured
      - 595
      - clock-top
    * - clk_mac at the lanes' clock pins
-     - 345.5 to 382.5
+     - 346.2 to 377.2
      - not measured
      - not measured
      -
      - clock-top
    * - clk_mac, the lane's own tree, latest register
-     - 205.5
+     - 204.8
      - not measured
      - not measured
      - 350
@@ -265,7 +265,7 @@ which is what the port budgets count from.
      -
      - top sign-off
    * - clk_sym, latest register
-     - 591.4
+     - 573.1
      - not measured
      - not measured
      - 714
@@ -277,19 +277,19 @@ which is what the port budgets count from.
      -
      - top sign-off
    * - clk_upd (lanes only), latest register
-     - 555.6
+     - 551.9
      - not measured
      - not measured
      - 714
      - clock-top
    * - clk_sym skew over the block
-     - 84.3
+     - 68.3
      - not measured
      - not measured
      - 100
      - clock-top
    * - clk_mac against clk_sym, worst pair
-     - 54.8
+     - 42.7
      - not measured
      - not measured
      - 100
@@ -537,6 +537,15 @@ committed.
      - function and shift constraints with the port budgets resolved on
        the final layout
 
+The lane's models give each input's setup and hold as a table over the
+pin's transition, at 0 and 200 ps, since a lane pin at the top arrives
+with up to 200 ps and the lane's first cells are slower on such an edge
+(``scripts/lane_views.tcl``, from commit 799bd2f). The views of the
+fourth clean build were written before that, with one figure for a sharp
+edge each, which read the sync path into ``u_lane0`` 52 ps better than
+flat timing did (runs/clean_signoff.rst). The top's own model still gives
+one figure per input.
+
 The top's timing model was compared with flat timing of both netlists on
 the west, east, configuration and ``sync_pulse`` paths at SS and FF (see
 ``runs/top_views.rst``). Input setup and hold agree, and clock-to-output
@@ -765,7 +774,8 @@ Figures
 -------
 
 Every figure on this page comes from one of these runs. All are at 12
-coefficients per cycle, and none is from a release build.
+coefficients per cycle, from the fourth clean build (2026-12-21 and 22,
+runs/clean_signoff.rst), and none is from a release run.
 
 .. list-table::
    :header-rows: 1
@@ -775,32 +785,30 @@ coefficients per cycle, and none is from a release build.
      - what it is
      - record
    * - top sign-off
-     - whole sign-off run (SIGNOFF OPEN, 28 checks pass, DRC open) of the
-       top's second ECO build, 2026-12-21, built by the flow of commit
-       fece305 and run at commit 42fa92a
-     - ``runs/top_c12.rst``, ``runs/signoff.csv``
+     - whole sign-off run (SIGNOFF PASS) of the top of the fourth clean
+       build, built by the flow of commit 34d4021, with the setup ECO of
+       commit 657675e on its routed database
+     - ``runs/clean_signoff.rst``, ``runs/signoff.csv``
    * - top final
      - the final database and DEF of that build
-     - ``runs/top_c12.rst``
+     - ``runs/clean_signoff.rst``
    * - clock-top
      - ``make clock-top`` on that final
-     - ``runs/top_c12.rst``
+     - ``runs/clean_signoff.rst``
    * - scan-shift-top
      - ``make scan-shift-top`` on that final's netlist
-     - ``runs/top_c12.rst``
+     - ``runs/clean_signoff.rst``
    * - flat timing
      - ``make flat-timing`` on that final and the lane's final
-     - ``runs/top_c12.rst``
+     - ``runs/clean_signoff.rst``, :doc:`slack_table`
    * - lane sign-off
-     - whole sign-off run (SIGNOFF PASS) of the lane's second build at 12,
-       commit 05f8777, 2026-12-20
-     - ``runs/lane_c12.rst``, ``runs/signoff.csv``
+     - whole sign-off run (SIGNOFF PASS) of that build's lane
+     - ``runs/clean_signoff.rst``, ``runs/signoff.csv``
    * - clock-lane
      - ``make clock-lane`` on that lane's final
      - the target table of the README
 
 The block's outline, 218.376 x 540.540 um, is that of ``make
-top-floorplan`` at commit b875660 (:doc:`spec`, Floorplan). The grid fix
-of commit d1452aa (core M8 straps of 0.992 um instead of 1.0 um and a 0.2 um
-halo north of each lane) came after the build above and has not been
-built through the flow. It changes no pin.
+top-floorplan`` at commit b875660 (:doc:`spec`, Floorplan), with the grid
+of commit d1452aa (core M8 straps of 0.992 um and a 0.2 um halo north of
+each lane).

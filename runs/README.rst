@@ -482,6 +482,36 @@ estimates until sign-off extracts the routed layout.
      - 0 (route 4,910 s on 10 threads, ECO route 4,472 s on 14)
      -
      -
+   * - :doc:`clean_signoff` (fourth clean build, second ECO)
+     - ec_top
+     - ECO round 2 checks, extracted: FF hold clean, slow clean, block skew 68.3 ps; made after the session cut, from the round's first session again
+     -
+     -
+     - +4.8 (FF)
+     -
+     - 0 (ECO route 5,144 s on 14 threads)
+     - 13,165
+     - 1,881
+   * - :doc:`clean_signoff` (fourth clean build, final)
+     - ec_top
+     - whole sign-off run PASS (29 checks, recorded); whole-die DRC PASS; flat timing FAIL, setup -38.4 ps at SS into u_lane0/sync_pulse
+     - +13.4
+     - 0
+     - +4.8 (FF)
+     -
+     - pass (sign-off 3,806 s; whole die 921 + 3,310 s at 8 jobs)
+     - 13,165
+     - 1,881
+   * - :doc:`clean_signoff` (fourth clean build, setup ECO)
+     - ec_top
+     - five RVT-to-LVT swaps, no route; flat timing passes (setup +12.5 ps at SS); first try FAIL on LVS (two M2 stubs lost in the GDS), see the record for the second
+     - +59.6 (old lane views), +30.5 (new)
+     - 0
+     - +4.8 (FF)
+     -
+     -
+     - 13,165
+     - 1,881
 
 Other records: :doc:`top_drc_whole` (the whole-die DRC), :doc:`divider_phase_netlist`, :doc:`top_views` (the top's timing model against flat timing), :doc:`rtl_freeze`, :doc:`top_drc_coverage`, :doc:`mutants_part_select` (the mutant check on the RTL as
 Yosys reads it) and :doc:`checks_on_bad_inputs`.

@@ -573,3 +573,112 @@ delay buffer. Run as the second round's fast session on a copy of
 against 66 cells added in the fourth clean build's own second round. A
 round that adds any cell still routes every net again; the swaps only
 spare that route where no buffer is left to add.
+
+The fourth attempt, resumed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The session ended during the second round's route, after its fast
+session (22:47 UTC). In the next session the make was started again in
+the same worktree and build folder, at 23:23 UTC, as ``make -j3
+signoff``. It ran the lane's sign-off again, since that target is phony
+(PASS, 28 checks, recorded a second time), and the second ECO round
+from its first session, which gave the same 66 cells. The round's route
+took 5,144 s on 14 threads, with the lane's sign-off beside it for its
+first 40 minutes, and its checks were clean::
+
+    7_eco2_route: 5144 s
+    eco: fast after: hold WNS 4.8 ps, 0 endpoints under 0, 2 under the 5 ps margin
+    eco: block clock arrivals 504.7 to 573.1 ps, skew 68.3 ps, 0 leaves more than 85 ps early
+    eco: slow after: hold WNS 25.9 ps, 0 endpoints under 0, 0 under the 5 ps margin
+    eco: slow after: slew 0, capacitance 0 pins over the limits
+    final: clk_mac WNS 13.4 ps, TNS 0.0 ps, hold 42.1 ps at SS
+    final: clk_sym WNS 380.8 ps, TNS 0.0 ps, hold 25.9 ps at SS
+    final: clk_mac hold 15.9 ps at FF
+    final: clk_sym hold 5.4 ps at FF
+    final: 13165 cells, 1880.6 um2
+
+The top's sign-off then passed, with electrical and clocks closed at
+their causes (no slew miss, every register clock pin within 60 ps at
+TT)::
+
+    PASS  electrical   13 of 13 items passed, 507 s
+    PASS  slack        42 of 42 items passed, 508 s
+    PASS  lvs          7 of 7 items passed, 703 s
+    PASS  clocks       13 of 13 items passed, 719 s
+    PASS  drc          3 of 3 items passed, 3806 s
+    SIGNOFF PASS ec_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The whole-die DRC passed on the mended grid (runs/top_drc_whole.rst),
+and so did every project check but one. Flat timing of both netlists
+missed setup at SS in function by 38.4 ps, on one path::
+
+    setup  clk_mac top        clk_mac lane            -38.4  lane_sync_reg/QN -> u_lane0/sync_registered_reg/D
+    check: FAIL flat_timing_func_ss_setup_ps -38.4 ps (0)
+
+The make ended at 02:12 UTC with that failure (10,122 s after the
+resume).
+
+Flat against the lanes' views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The path runs from the top's ``lane_sync_reg`` through eight RVT buffers
+of the sync distribution (670 ps at SS) to u_lane0's ``sync_pulse`` pin,
+where it arrives with a 145 ps edge, and inside the lane through four hold
+buffers to the first register. The first of them, a BUFx2, takes 63.6 ps
+on that edge. The lane's timing model gave each input one setup and
+one hold figure, for a sharp edge, so the top's own timing read the path
+at +13.4 ps.
+
+``scripts/lane_views.tcl`` now writes a second model with every input
+but ``clk_mac`` at 200 ps and turns each setup and hold figure into a
+table over the pin's transition (0 and 200 ps). For ``sync_pulse`` at SS
+the setup goes from -24.8 ps (sharp) to +22.0 ps (200 ps) and the hold
+from 60.0 to 13.2 ps. On the same final, extracted, the top read the
+path at -20.5 ps with the new model. The 18 ps left between that and
+flat timing is covered by a setup margin in the ECO (below).
+
+The ECO's slow session (``flow/top/eco.tcl``) now swaps the slowest RVT
+cell on each SS setup path under 30 ps for its LVT twin, pass after pass,
+which needs no new route. Run on a copy of this build's ``7_eco.odb``
+with the new lane model at SS, it swapped five cells::
+
+    eco: slow: 5 RVT cells swapped to LVT for setup, WNS 30.5 ps
+    eco: slow: 0 cells added, 0 nets rewired
+
+and flat timing of its final, in six scratch sessions, passed every
+check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS / TT / FF
+     - hold SS / TT / FF
+   * - func
+     - +12.5 / +204.3 / +306.0 ps
+     - +20.3 / +13.4 / +5.4 ps
+   * - shift
+     - +922.0 / +928.4 / +931.1 ps
+     - +8.0 / +8.2 / +0.2 ps
+
+That database went into the build as ``7_eco.odb`` (the second round's
+is kept as ``7_eco_round2.odb``), and the top's final, its sign-off and
+the project's checks were run again (``make -j3 top-final``, then the
+sign-off command as ``make signoff`` calls it, beside ``make -k
+drc-whole views project-checks``). The final read clk_mac setup at +59.6
+ps on the old lane model, but sign-off's LVS failed::
+
+    FAIL  lvs          6 of 7 items passed, 1028 s
+            fail gds/wires: 2 wires, vias or pins of the database are missing from the GDS: on M2 at 2.856 95.697 um, on M2 at 214.314 293.337 um
+
+The ECO session had written its database after extracting it, and the
+extraction reorders the wires of every net in memory. Written out, the
+routing of the top went from 749,321 to 490,764 DEF segment lines, with
+the same wires, but with some 3 nm M2 stubs of extension 0 (for example
+``( 214320 * ) ( 214317 * 0 )``) that the stream to GDS dropped. Until
+now each ECO session was followed by a new route, which wrote the wires
+afresh. The ECO now writes a session whose only changes are cell masters
+into a fresh read of its input database, and the swapped database of its
+second run differs from the second round's in the five masters alone
+(DEF compared line by line). The run was stopped and started again from
+the top's final on that database.

@@ -10,29 +10,17 @@ Here we repeat the same stimulus on the final netlists: the ``ec_top``
 netlist with the ``ec_lane`` netlist at each of its eight places, simulated
 in Verilator with the kit's ASAP7 cell models.
 
-The lines below were printed on 2026-12-21 by ``run_netlist.sh``, with the
-checkout at commit ``3614663`` and the runner, testbench and make file that
-come with this record, run as::
-
-    TOP_NETLIST=/var/cache/changde-ec/snap_589caea/8_final.v \
-    LANE_NETLIST=build/ec_lane/8_final.v \
-    tests/divider_phase/run_netlist.sh [--skew-lane 5]
-
-with ``DIVIDER_NETLIST_DIR`` set to a scratch folder outside ``build/``.
-The same two runs made earlier that day through the ``divider-netlist``
-target of ``flow/divider.mk`` (with ``DIVIDER_TOP_NETLIST``,
-``DIVIDER_LANE_NETLIST`` and ``DIVIDER_NETLIST_ARGS``) printed the same
-lines. Each variant takes
-about 13 minutes to build on four threads, and a simulation takes under a
-second.
+The lines below were printed on 2026-12-22 by ``run_netlist.sh`` on the
+final netlists of the fourth clean build (flow of commit 34d4021, with
+the top's setup ECO of runs/clean_signoff.rst), the unskewed run through
+``make divider-netlist`` within the resumed ``make signoff`` and the
+skewed one as ``make divider-netlist
+DIVIDER_NETLIST_DIR=build/checks/divider_netlist_skew
+DIVIDER_NETLIST_ARGS="--skew-lane 5"``. Each variant takes about 13
+minutes to build on four threads, and a simulation takes under a second.
 
 Inputs
 ------
-
-The top is not from the current build. It is the final netlist of an
-earlier top build, made at commit ``589caea``, and the lane is the current
-final lane. No RTL file has changed between ``589caea`` and the commit of
-this run, so the two levels have the same ports.
 
 .. list-table::
    :header-rows: 1
@@ -42,13 +30,13 @@ this run, so the two levels have the same ports.
      - netlist
      - origin
    * - ``ec_top``
-     - ``/var/cache/changde-ec/snap_589caea/8_final.v``
-       (sha256 ``56f7db4f40ccf1a3``...)
-     - earlier build's final top (commit ``589caea``)
+     - ``build/ec_top/8_final.v``, written 2026-12-22 02:56
+       (sha256 ``317ae7fc25af4027``...)
+     - final top after the setup ECO
    * - ``ec_lane``
-     - ``build/ec_lane/8_final.v``, written 2026-12-20 19:52
-       (sha256 ``db98f1cdd2eb2ecc``...)
-     - current final lane
+     - ``build/ec_lane/8_final.v``, written 2026-12-21 19:37
+       (sha256 ``35832d9e45d1937a``...)
+     - final lane
 
 Each ``8_final.v`` holds the same cell instances as the netlist written
 from its ``8_final.odb`` (``tests/scan_shift/netlist.tcl``), less the
@@ -94,7 +82,7 @@ Results
 The nine dividers agree after reset, after the first sync pulse and after
 each realignment::
 
-    divider netlist: top /var/cache/changde-ec/snap_589caea/8_final.v
+    divider netlist: top build/ec_top/8_final.v
     divider netlist: lane build/ec_lane/8_final.v
     divider netlist: dut.\u_clocks.count[0]_reg
     divider netlist: dut.\u_clocks.count[1]_reg
@@ -110,10 +98,11 @@ each realignment::
     end                    3 3 3 3 3 3 3 3 3
     DIVIDER NETLIST PASS
 
-Seeds 2 to 5 (``DIVIDER_SEED``) print the same lines and pass. The first
-pulse disagrees with the counters, and the picture further down shows it
-stretching one clk_sym cycle to five clk_mac cycles (clk_sym edges 62, 66
-and 71) in all nine dividers at once.
+Seeds 2 to 5 (``DIVIDER_SEED``) printed the same lines and passed on an
+earlier top build's netlist (commit 589caea); on the release netlists
+only seed 1 was run. The first pulse disagrees with the counters, and the
+picture further down shows it stretching one clk_sym cycle to five clk_mac
+cycles (clk_sym edges 62, 66 and 71) in all nine dividers at once.
 
 A skewed lane
 -------------
@@ -125,7 +114,7 @@ cycle late. Its counter then lags the others by one edge, and every later
 pulse reaches it just as late, so no realignment puts it back. The run
 fails with exit 1::
 
-    divider netlist: top /var/cache/changde-ec/snap_589caea/8_final.v
+    divider netlist: top build/ec_top/8_final.v
     divider netlist: lane build/ec_lane/8_final.v
     divider netlist: sync_pulse of u_lane5 delayed by one clk_mac cycle
     divider netlist: dut.\u_clocks.count[0]_reg
@@ -156,7 +145,8 @@ fails with exit 1::
 
 The picture shows the clk_sym gate outputs around the first sync pulse in
 both runs, drawn by ``scripts/divider_wave.py`` from the samples that the
-testbench prints with ``+trace`` (seed 1). A lane whose counter leaves the
+testbench prints with ``+trace`` (seed 1), on the earlier top build's
+netlist; it was not drawn again. A lane whose counter leaves the
 top's is drawn in orange.
 
 The runner also stops with exit 1, before it builds anything, on a missing
@@ -166,9 +156,6 @@ netlist, on the lane netlist given as the top, on a lane netlist without
 Not checked
 -----------
 
-- The release build. The top here is an earlier build's, so the run must be
-  repeated with ``make divider-netlist`` on the release netlists of both
-  levels.
 - Timing. Verilator ignores the cells' specify blocks, so the run is zero
   delay. It checks the logic of the netlists (reset and sync pipeline
   depths, counters, gates), not when the nine clk_sym edges arrive, which is

@@ -173,14 +173,28 @@ jobs::
     part 2: 2415 s wall, 78.3 s per window per job
     DRC WHOLE part 2 saved to build/checks/drc_whole_lane/part2.json.tmp: 0 judged markers, 0 runs failed; the whole run judges them
 
-The whole run of that build (parts 1 and 3 on its top, part 2 read back)
-had not ended when this record was written.
+The whole run of that build (parts 1 and 3 on its top at 8 jobs, part 2
+read back) ran beside the top's sign-off and passed, with no marker of a
+judged rule in any part::
+
+    part 1: whole die, back-end rules, 8 threads, 921 s wall, 921 s of deck runs, ran
+    part 2: 120 windows, 4 jobs, saved before this run, 2415 s wall, 9402 s of deck runs, ran
+    part 3: 570 windows, 8 jobs, 3310 s wall, 25286 s of deck runs, ran
+    DRC WHOLE PASS: 0 markers of 0 judged rules, 0 runs failed
+
+At eight jobs the three parts come to about 90 minutes: 921 s for part
+1, 3,310 s for part 3, and about 1,175 s for part 2's 9,402 s of deck runs.
+That is at the limit, so nothing was narrowed, but a slower part 3 would
+call for it. Part 3 came to 44 s a window a job here, beside the top's
+sign-off.
 
 What is left out
 ----------------
 
-- Part 3 was run on 73 of its 570 windows only. No run covered all three
-  parts at once.
+- The run above judged the top of the second ECO round. The five cells
+  that the setup ECO swapped afterwards (runs/clean_signoff.rst) change
+  only the cells' masters, not their footprints, and the run on that
+  final is recorded in runs/clean_signoff.rst.
 - In the lanes' inside, the rules below M4 (and V3.M4.EN.2, V3.M4.AUX.2)
   are checked on the lane alone. A shape of the top's own below M4 inside
   a lane pulls its window into part 3, and none lies in a window wholly
