@@ -259,9 +259,9 @@ which is what the port budgets count from.
      - 350
      - clock-lane
    * - clk_mac, mean of the top's own registers
-     - 536.1
-     - 404.6
-     - 327.6
+     - 552.1
+     - 418.4
+     - 340.0
      -
      - top sign-off
    * - clk_sym, latest register
@@ -271,9 +271,9 @@ which is what the port budgets count from.
      - 714
      - clock-top
    * - clk_sym, mean of the top's own registers
-     - 536.2
-     - 403.3
-     - 329.9
+     - 541.9
+     - 409.8
+     - 334.2
      -
      - top sign-off
    * - clk_upd (lanes only), latest register
@@ -295,9 +295,9 @@ which is what the port budgets count from.
      - 100
      - clock-top
    * - clk_sym spread at the port registers
-     - 55.2
-     - 48.7
-     - 44.3
+     - 37.1
+     - 29.6
+     - 25.6
      -
      - top sign-off
 
@@ -334,9 +334,9 @@ Sync pulse
 at once by ``u_clock_pipe.sync_capture_reg`` on clk_mac. It must reach the
 pin within 0.40 ns of the clk_mac edge at the block's registers, so its
 source must be a clk_mac register of the PHY whose clock is balanced to
-the block's arrival (536.1 ps mean at SS) and which sits close to the
-pin. With that budget the path inside had +220.7, +313.8 and +363.4 ps of
-setup slack at SS, TT and FF (top sign-off).
+the block's arrival (552.1 ps mean at SS) and which sits close to the
+pin. With that budget the path inside had +254.6, +334.5 and +375.2 ps of
+setup slack at SS, TT and FF (flat timing).
 
 The capture register is the first of a pipeline of four clk_mac stages.
 The lanes take the third stage into their own input register and the top's
@@ -353,8 +353,8 @@ Reset
 synchronizer (``u_reset_sync``) asynchronously and is released on
 clk_mac. The SDC bounds the wire from the pin to both stages to 0.9375 ns
 and checks no hold on it, so the chip needs no timing relation between
-``rst_n`` and ``clk_mac``. The recovery check had +921.4 ps of slack at SS
-(top sign-off).
+``rst_n`` and ``clk_mac``. The recovery check had +922.0 ps of slack at SS
+(flat timing).
 
 Behind the synchronizer, ``u_clock_pipe`` passes the reset on through
 clk_mac registers of equal depth to every divider: three stages and the
@@ -408,7 +408,8 @@ them only while the clock is quiet. ``test_mode`` opens every divider's
 clock gates, so in shift every register sees scan_clk on the ``clk_mac``
 pin, and ``scan_en`` selects the scan input of every flop. Capture, with
 ``test_mode`` high and ``scan_en`` low, is not a timed mode of the block.
-The worst hold in shift was +0.7 ps at FF (top sign-off).
+The worst hold in shift was +4.8 ps at FF in the top sign-off and +0.2 ps
+in flat timing.
 
 Power
 -----
@@ -466,8 +467,8 @@ and the top's own cells, and 1% for the lane, from its M5 pins down.
      - run
    * - top
      - 2.0%
-     - 1.50% / 1.39% (10.5 / 9.7 mV), worst at ``u_lane6``
-     - 313.2 mW, the whole block
+     - 1.50% / 1.39% (10.5 / 9.7 mV), worst at ``u_lane4`` and ``u_lane6``
+     - 313.1 mW, the whole block
      - top sign-off
    * - lane
      - 1.0%
@@ -483,7 +484,7 @@ and the top's own cells, and 1% for the lane, from its M5 pins down.
 Both analyses are static at 0.70 V (TT). The power comes from the
 testbench's ``workload`` run, all eight lanes at 10G with adaptation on.
 At the top each lane counts with the 37.4 mW of its own run, and the
-block's 313.2 mW at 0.70 V is a current of about 447 mA on each rail. The
+block's 313.1 mW at 0.70 V is a current of about 447 mA on each rail. The
 activity comes from a simulation without cell delays, so glitch power is
 left out, and the SRAMs count with 1.5 mW for each 64 x 64 and 0.4 mW for
 each 256 x 32. The power and the drops are therefore estimates.
@@ -603,21 +604,24 @@ slacks of the top were:
      - hold SS / TT / FF
      - run
    * - function
-     - +115.8 ps
-     - +313.8 ps
-     - +363.4 ps
-     - +20.2 / +11.9 / +1.5 ps
+     - +59.6 ps
+     - +281.8 ps
+     - +366.4 ps
+     - +25.9 / +13.4 / +5.4 ps
      - top sign-off
    * - shift
-     - +921.4 ps
-     - +927.8 ps
-     - +931.0 ps
-     - +20.2 / +11.9 / +0.7 ps
+     - +922.0 ps
+     - +928.4 ps
+     - +931.1 ps
+     - +25.9 / +13.4 / +4.8 ps
      - top sign-off
 
-Flat timing of the whole hierarchy on every level's netlist and parasitics
-gave +29.6 ps setup at SS and +20.2 and +1.5 ps hold at SS and FF (flat
-timing).
+The top sign-off reads the lanes through their models of the build, with
+one setup figure per input for a sharp edge. Flat timing of the whole
+hierarchy on every level's netlist and parasitics gave +12.5 ps setup at
+SS (into ``u_lane0``'s ``sync_pulse``) and +20.3, +13.4 and +5.4 ps hold
+at SS, TT and FF in function, and +0.2 ps hold at FF in shift (flat
+timing, :doc:`slack_table`).
 
 Lane partition
 --------------

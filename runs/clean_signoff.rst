@@ -682,3 +682,74 @@ into a fresh read of its input database, and the swapped database of its
 second run differs from the second round's in the five masters alone
 (DEF compared line by line). The run was stopped and started again from
 the top's final on that database.
+
+The fourth attempt's sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the swapped database the top's final, its views and its sign-off ran
+again from 02:56 UTC (``make -j3 top-final``, then ``signoff run
+signoff/ec_top.toml -j 6 --record`` beside ``make -j2 -k DRC_AFTER=
+drc-whole views project-checks``). The lane's report, which the top's
+``levels`` check reads, had been emptied by the stopped run, so the lane's
+sign-off ran again beside them and passed for the third time on the same
+lane (28 checks, recorded). The top passed::
+
+    final: clk_mac WNS 59.6 ps, TNS 0.0 ps, hold 42.1 ps at SS
+    PASS  slack        42 of 42 items passed, 311 s
+    PASS  lvs          7 of 7 items passed, 1160 s
+    PASS  drc          3 of 3 items passed, 4902 s
+    SIGNOFF PASS ec_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second round's final
+     - after the setup ECO
+   * - setup, func SS (top's own timing on the build's lane models)
+     - +13.4 ps
+     - +59.6 ps
+   * - setup, func SS, flat
+     - -38.4 ps
+     - +12.5 ps
+   * - hold, func SS / TT / FF (sign-off)
+     - +25.9 / +13.4 / +5.4 ps
+     - +25.9 / +13.4 / +5.4 ps
+   * - hold, shift FF (sign-off / flat)
+     - +4.8 / +0.2 ps
+     - +4.8 / +0.2 ps
+   * - clock-pin slew at TT, worst
+     - within 60 ps
+     - 56.1 ps
+   * - IR drop, VDD / VSS
+     -
+     - 1.50% / 1.39%
+   * - power, workload at TT
+     - 313.1 mW
+     - 313.1 mW
+
+The project's checks on that final all passed: flat timing in both
+modes at SS, TT and FF (the slack table, doc/slack_table.rst, was written
+from these files by ``scripts/slack_table.py``), the clock report (block
+insertion 582.0 / 551.9 / 573.1 ps for clk_mac, clk_upd and clk_sym, skew
+62.9 / 32.0 / 68.3 ps, clk_mac against clk_sym 42.7 ps), SLVT 0% at both
+levels, scan shift on all 36 chains, the divider phases on the final
+netlists (runs/divider_phase_netlist.rst), the four-state test, the
+floorplan checks, and the top's timing model against flat timing (within
+the check's bounds, clock-to-output -4.6 ps at SS and -2.6 ps at FF).
+
+What this build does not show
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- It is not one uninterrupted ``make signoff``: the make was resumed
+  after the session's cut, the setup ECO was run by hand from a later
+  commit's ``flow/top/eco.tcl`` with the lane's SS model of a later
+  ``scripts/lane_views.tcl`` (written in a scratch folder from the build's
+  lane), and the hand-off lane views in the build are still the
+  sharp-edge ones.
+- No ``make signoff`` has run at the commits that carry these changes,
+  so the changed lane models (which change every stage of the top) and the
+  ECO's first-round fixes are judged on this build's databases only.
+- The top's release run (``signoff run --release``) was not made. The lane's
+  release run of 21:02 UTC on 2026-12-21 is on the same lane database.
+- Without the cut, the make would have taken about 7 hours.

@@ -149,3 +149,23 @@ tree path arcs. For a rising clock they give 333 to 598 ps at SS, 256 to
 457 ps at TT and 300 to 379 ps at FF, and the FF minimum above the TT
 one is not explained. No chip-level tool has read the abstract or the GDS. The
 ``make views`` default paths, which write into build/, were not run.
+
+The fourth clean build
+----------------------
+
+``make views`` ran within the fourth clean build's resumed ``make
+signoff`` on its final top after the setup ECO (runs/clean_signoff.rst),
+with the check against flat timing at SS and FF on the same ports. Input
+setup and hold agreed to 0.0 ps, and clock-to-output read early by at
+most 4.6 ps at SS and 2.6 ps at FF::
+
+    cfg_out_data[31]     clk_to_out  rise     732.1     736.7    -4.6  cfg_out_data[31]_reg/QN
+    check: ok   top_liberty_ss_constraint_ps 0.0 ps (1)
+    check: ok   top_liberty_ss_clk_to_out_ps -4.6 ps (10)
+    cfg_out_data[31]     clk_to_out  rise     424.9     427.4    -2.6  cfg_out_data[31]_reg/QN
+    check: ok   top_liberty_ff_constraint_ps -0.0 ps (1)
+    check: ok   top_liberty_ff_clk_to_out_ps -2.6 ps (10)
+
+The lane's views of that build are the sharp-edge ones; the top's model
+was not compared against flat timing on the lanes' input-edge views of
+commit 799bd2f.
