@@ -504,7 +504,7 @@ estimates until sign-off extracts the routed layout.
      - 1,881
    * - :doc:`clean_signoff` (fourth clean build, setup ECO)
      - ec_top
-     - five RVT-to-LVT swaps, no route; flat timing passes (setup +12.5 ps at SS); first try FAIL on LVS (two M2 stubs lost in the GDS), see the record for the second
+     - five RVT-to-LVT swaps, no route; first try FAIL on LVS (two M2 stubs lost in the GDS); second try: whole sign-off run PASS (29 checks, recorded), every project check passes, flat setup +12.5 ps at SS, whole-die DRC PASS
      - +59.6 (old lane views), +30.5 (new)
      - 0
      - +4.8 (FF)
