@@ -211,12 +211,33 @@ foreach inst [$block getInsts] {
 set skew_window 85.0
 set lane_latency [lane_view_latency $lane_views/ec_lane_SS.lib]
 
+# Clock-pin slew
+# Sign-off holds the clock pins to 60 ps at TT. Global route sizes up the
+# drivers of pins over 60 ps at SS on its estimate (flow/top/grt.tcl); here,
+# on the extraction, a pin over 75 ps at SS is a miss, and its driver goes
+# one size up. The resized drivers move with the new cells, and their
+# nets are routed again (as the rewired clock nets are, by
+# flow/top/eco_route.tcl).
+set leaf_slew_limit 75.0
+set slew_leaves {}
+set resized_leaves {}
 set skew_pads 0
 if {$corner eq "slow"} {
     report_clock_tree eco_${when} $lane_latency
+    set slew_leaves [clock_leaves_over $leaf_slew_limit "eco: slow $when"]
+    if {$when eq "before" && [llength $slew_leaves]} {
+        foreach entry $slew_leaves {
+            set leaf [lindex $entry 0]
+            if {[upsize_clock_driver $leaf]} {
+                lappend resized_leaves $leaf
+            }
+        }
+        extract_top
+        clock_leaves_over $leaf_slew_limit "eco: slow resized"
+    }
     set early [early_leaves $lane_latency $skew_window]
     if {$when eq "before"} {
-        set new_cells {}
+        set new_cells $resized_leaves
         # A second pass, on the new extraction, tops up what the first one
         # left
         for {set pass 0} {$pass < 2 && [llength $early]} {incr pass} {
@@ -236,7 +257,17 @@ if {$corner eq "slow"} {
         foreach inst $held {
             $inst setPlacementStatus PLACED
         }
-        puts "eco: slow: [llength $new_cells] clock pad cells on $skew_pads leaves"
+        puts "eco: slow: [expr {[llength $new_cells] - [llength $resized_leaves]}] clock pad cells on $skew_pads leaves,\
+            [llength $resized_leaves] clock drivers sized up"
+        set file [open $reports/eco_rewire.txt a]
+        foreach leaf $resized_leaves {
+            foreach iterm [$leaf getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                    puts $file [[$iterm getNet] getName]
+                }
+            }
+        }
+        close $file
     }
 }
 
@@ -284,7 +315,7 @@ report_check_types -max_slew -max_capacitance -violators \
 if {$when eq "after"} {
     # The round's verdict at this corner, for a further round
     # (a miss, not the margin: the margin alone does not call for a new route)
-    set open [expr {[hold_failures 0] > 0 || [llength $lane_pins] > 0 || \
+    set open [expr {[hold_failures 0] > 0 || [llength $lane_pins] > 0 || [llength $slew_leaves] > 0 || \
         [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
     file delete $reports/eco_open_$corner
     if {$open} {
@@ -347,7 +378,7 @@ if {$corner eq "slow" && $when eq "before"} {
 if {$corner eq "slow"} {
     write_setup_slacks $reports/eco_setup_slack.txt
 }
-if {$under == 0 && !$design_repair && !$skew_pads && !$setup_swaps} {
+if {$under == 0 && !$design_repair && !$skew_pads && !$setup_swaps && ![llength $resized_leaves]} {
     exit
 }
 if {$round > 1} {
@@ -587,7 +618,7 @@ puts "eco: $corner: $added cells added, $changed nets rewired"
 # two M2 stubs of 3 nm that the reordering wrote were lost when the DEF
 # was streamed to GDS, and sign-off's LVS failed. So a session whose only
 # changes are masters applies them to a fresh read of its input.
-if {$added == 0 && $changed == 0 && !$design_repair && [llength $master_swaps]} {
+if {$added == 0 && $changed == 0 && !$design_repair && ![llength $resized_leaves] && [llength $master_swaps]} {
     set fresh [odb::dbDatabase_create]
     odb::read_db $fresh $build/7_eco_work.odb
     set fresh_block [[$fresh getChip] getBlock]

@@ -36,3 +36,4 @@ source constraints/ec_top.func.sdc
 write_sdc $build/8_final.sdc
 report_stage_timing final
 report_clock_tree final [lane_view_latency $lane_views/ec_lane_SS.lib]
+clock_leaves_over 75.0 final

@@ -90,6 +90,35 @@ if {[llength $lane_pins]} {
 puts [format "grt: %d lane inputs over %.0f ps after design repair buffered, %d left" \
     [llength $lane_pins] $lane_target [llength [lane_pins_over $lane_target]]]
 
+# Clock-pin slew
+# The trial build of b3af77d, whose global route added some 2,400 hold
+# buffers and whose legaliser moved registers around them, came out of
+# sign-off with twelve register clock pins over 60 ps at TT (63.6 ps,
+# lane_tx_symbol[71]_reg/CLK); the fourth clean build's worst was 56.1 ps
+# at TT with 68.6 ps at SS on this stage's estimate. So each leaf whose
+# clock pins exceed 60 ps at SS here gets its driver one size up, before
+# the skew pads and the repairs below time the new arrivals, and the
+# routed ECO holds the extracted pins to 75 ps at SS (flow/top/eco.tcl).
+set leaf_slew_limit 60.0
+set leaf_upsized 0
+set slew_leaves [clock_leaves_over $leaf_slew_limit grt]
+for {set pass 0} {$pass < 3 && [llength $slew_leaves]} {incr pass} {
+    global_route -start_incremental
+    set count 0
+    foreach entry $slew_leaves {
+        incr count [upsize_clock_driver [lindex $entry 0]]
+    }
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build/reports/grt_congestion.rpt
+    estimate_parasitics -global_routing
+    incr leaf_upsized $count
+    if {$count == 0} {
+        break
+    }
+    set slew_leaves [clock_leaves_over $leaf_slew_limit grt]
+}
+puts "grt: $leaf_upsized clock drivers sized up for clock-pin slew, [llength $slew_leaves] left over $leaf_slew_limit ps"
+
 # Block skew
 # The routed ECO pads every clock leaf whose earliest sink lies more than
 # 85 ps under the block's latest arrival, and any pad costs a new route of
@@ -174,3 +203,4 @@ set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -global_routing
 report_stage_timing grt
 report_clock_tree grt [lane_view_latency $lane_views/ec_lane_SS.lib]
+clock_leaves_over $leaf_slew_limit grt_end

@@ -280,3 +280,74 @@ proc lane_pins_over {limit} {
     }
     return [lsort -real -decreasing -index 2 $found]
 }
+
+# Clock-pin slew
+# Sign-off limits each register and SRAM clock pin to 60 ps at TT. The
+# flow's sessions time SS, where the kit's buffers switch about 1.5 times
+# slower than at TT (BUFx4's output transition: 41.3 ps at SS against
+# 27.4 ps at TT into the same load), so each stage holds the pins to an SS
+# figure of its own. Returns the drivers of the clock pins over the limit
+# as {inst ps} pairs, worst first, and prints the worst pin.
+proc clock_leaves_over {limit stage} {
+    set sinks {}
+    foreach clock {clk_mac clk_sym} {
+        dict for {pin corners} [lindex [::clock_arrival::measure $clock] 1] {
+            lappend sinks $pin
+        }
+    }
+    foreach sram [get_cells -filter "ref_name == fakeram7_256x32" -hierarchical *] {
+        lappend sinks [get_pins [get_full_name $sram]/clk]
+    }
+    if {![llength $sinks]} {
+        error "$stage: no clock pins found"
+    }
+    set worst_pin ""
+    set worst -inf
+    set drivers [dict create]
+    foreach pin $sinks {
+        set slew [get_property $pin slew_max]
+        if {$slew eq ""} {
+            error "$stage: no slew at [get_full_name $pin]"
+        }
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+        if {$slew > $limit} {
+            set iterm [sta::sta_to_db_pin $pin]
+            set name [[[[$iterm getNet] getFirstOutput] getInst] getName]
+            if {![dict exists $drivers $name] || $slew > [dict get $drivers $name]} {
+                dict set drivers $name $slew
+            }
+        }
+    }
+    set found {}
+    dict for {name slew} $drivers {
+        lappend found [list [[ord::get_db_block] findInst $name] $slew]
+    }
+    puts [format "%s: clock-pin slew at SS worst %.1f ps (%s) of %d pins, %d drivers over %.0f ps" \
+        $stage $worst $worst_pin [llength $sinks] [llength $found] $limit]
+    foreach entry [lsort -real -decreasing -index 1 $found] {
+        lassign $entry inst slew
+        puts [format "%s:   %s %s %.1f ps" $stage [$inst getName] [[$inst getMaster] getName] $slew]
+    }
+    return [lsort -real -decreasing -index 1 $found]
+}
+
+# One size up for a clock driver; returns 0 where it has none (already the
+# largest, or no buffer)
+proc upsize_clock_driver {inst} {
+    set sizes {BUFx2 BUFx4 BUFx8 BUFx12f BUFx16f BUFx24}
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(.)$} $master -> size flavor]} {
+        return 0
+    }
+    set index [lsearch -exact $sizes $size]
+    if {$index < 0 || $index == [llength $sizes] - 1} {
+        return 0
+    }
+    set bigger [lindex $sizes [expr {$index + 1}]]_ASAP7_75t_$flavor
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$bigger] 0]
+    puts "  [$inst getName]: $master to $bigger"
+    return 1
+}
