@@ -512,6 +512,16 @@ estimates until sign-off extracts the routed layout.
      -
      - 13,165
      - 1,881
+   * - :doc:`clean_signoff` (trial build of b3af77d, final; fifth attempt)
+     - ec_top
+     - whole sign-off run FAIL on clocks only: clock-pin slew 63.6 ps at TT against 60 (12 of 2,127 pins); DRC PASS; 28 other checks pass; make stopped before the whole-die DRC and the project checks
+     - +134.3
+     - 0
+     - +4.0 (FF, ECO check; +1.1 before its pads)
+     - 0
+     - 0 (ECO route 4,035 s on 14 threads)
+     - 14,987 at global route, 7 added by the ECO
+     - 2,033.7 at global route
 
 Other records: :doc:`top_drc_whole` (the whole-die DRC), :doc:`divider_phase_netlist`, :doc:`top_views` (the top's timing model against flat timing), :doc:`rtl_freeze`, :doc:`top_drc_coverage`, :doc:`mutants_part_select` (the mutant check on the RTL as
 Yosys reads it) and :doc:`checks_on_bad_inputs`.

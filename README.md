@@ -58,7 +58,12 @@ open:
   so it routed the top once more (one ECO round, which ended clean); the
   FF margin was then raised. The trial's top sign-off failed on the
   clock-pin slew at TT (63.6 ps against 60 ps, 12 pins), whose cause is
-  not yet found ([runs/clean_signoff.rst](runs/clean_signoff.rst)). No
+  not read, since the build cache was lost with the machine. The flow
+  now checks the clock pins itself: global route sizes up each clock
+  driver whose pins exceed 60 ps at SS on its estimate, and the routed
+  ECO treats a pin over 75 ps at SS as a miss (commit b516e69); these
+  steps have not run on a database yet
+  ([runs/clean_signoff.rst](runs/clean_signoff.rst), sixth attempt). No
   clean `make signoff` has run at these commits.
 - The top's release run on the fourth build's final passed (30 checks,
   record included), but that build is not one uninterrupted `make
