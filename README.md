@@ -62,7 +62,8 @@ open:
   now checks the clock pins itself: global route sizes up each clock
   driver whose pins exceed 60 ps at SS on its estimate, and the routed
   ECO treats a pin over 75 ps at SS as a miss (commit b516e69); these
-  steps have not run on a database yet
+  steps have not run on the top yet (their procedures ran once on the
+  lane's tree database)
   ([runs/clean_signoff.rst](runs/clean_signoff.rst), sixth attempt). No
   clean `make signoff` has run at these commits.
 - The top's release run on the fourth build's final passed (30 checks,
