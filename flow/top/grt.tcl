@@ -110,6 +110,12 @@ for {set pass 0} {$pass < 3 && [llength $slew_leaves]} {incr pass} {
     }
     detailed_placement
     global_route -end_incremental -congestion_report_file $build/reports/grt_congestion.rpt
+    # replace_cell works outside the resizer, so the estimator keeps the
+    # resized drivers' nets as invalid, and the next resizer command
+    # (insert_buffer below) stopped on EST-0104 in the first build of these
+    # lines. The placement estimate clears that list, and the global-route
+    # estimate then replaces it on every net.
+    estimate_parasitics -placement
     estimate_parasitics -global_routing
     incr leaf_upsized $count
     if {$count == 0} {
