@@ -511,10 +511,16 @@ foreach iterm $sram_pins x $sram_xs y $sram_ys {
 # the row channel at y = 115 um from buffers near (110, 150), 70 to 100 um
 # away: their clock pins came out of the route at 81 to 171 ps at SS, and
 # sign-off measured 190 ps at TT against the kit's 60 ps for a clock pin.
-# Each leaf buffer more than 60 um from the centre of its sinks moves to
+# Each leaf buffer more than 40 um from the centre of its sinks moves to
 # that centre, so that the long wire runs to one buffer input and the
 # registers hang on a short net (the four were 67 to 106 um away; two
-# leaves 51 um away measured 49 and 59 ps at SS). The legaliser places
+# leaves 51 um away measured 49 and 59 ps at SS). The limit was 60 um
+# until the clean make of b516e69, whose global route measured one leaf
+# 53 um from its 14 registers (lane_tx_symbol[71] and its row, the group
+# that failed sign-off's clock-pin slew at TT in the trial build of
+# b3af77d) at 82.1 ps at SS with a BUFx12f, and still at 80.2 ps with a
+# BUFx24 after the hold session: its slew is the wire's, which a larger
+# driver does not cure, so leaves move from 40 um. The legaliser places
 # the moved buffers with every other cell held, and the steps below see
 # the new arrivals.
 # A procedure, so that its names stay local: the trunk's centre_y and the
@@ -550,7 +556,7 @@ proc move_far_leaves {roots limit} {
     }
     return $moved
 }
-set far_moved [move_far_leaves [list $sym_net $own_mac_net] 60.0]
+set far_moved [move_far_leaves [list $sym_net $own_mac_net] 40.0]
 puts "cts: [llength $far_moved] far leaf buffers moved to their sinks"
 if {[llength $far_moved]} {
     set held {}
