@@ -522,6 +522,56 @@ estimates until sign-off extracts the routed layout.
      - 0 (ECO route 4,035 s on 14 threads)
      - 14,987 at global route, 7 added by the ECO
      - 2,033.7 at global route
+   * - :doc:`clean_signoff` (clean make of b516e69; seventh attempt)
+     - ec_top
+     - global route stopped on EST-0104 after ten clock drivers were sized up (the lane's whole run had passed)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`clean_signoff` (clean make of 3074410)
+     - ec_top
+     - global route: clock-pin slew 80.2 ps at SS on a leaf 53 um from its registers, driver already BUFx24; stopped after global route
+     - +157.0 (the same stage run on the stopped build's tree database)
+     - 0
+     - +19.4 (FF)
+     - 0
+     -
+     - 15,211
+     - 2,049.8
+   * - :doc:`clean_signoff` (clean make of 8bae99c)
+     - ec_lane
+     - final, extracted; whole run PASS (28 checks, recorded)
+     - +29.6
+     - 0
+     - +7.3
+     - 0
+     - 0 (route 407 s, ECO route 418 s); pass (36 of 120 windows)
+     - 29,719
+     - 4,354
+   * - :doc:`clean_signoff` (clean make of 8bae99c)
+     - ec_top
+     - final, extracted; whole run PASS (29 checks, recorded), every project check passes, whole-die DRC PASS; one route (1,574 s), ECO three master swaps; make wall 5,840 s
+     - +91.0
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0; pass (242 of 1,210 windows, 1,601 s)
+     - 15,220
+     - 2,053.4
+   * - :doc:`release_1.0` (release 1.0, clean build of 8bae99c)
+     - ec_lane, ec_top
+     - release runs (``make release``, 12 jobs): SIGNOFF PASS, lane 29 checks in 383 s, top 30 checks in 794 s
+     - +29.6 / +91.0
+     - 0
+     - +7.3 / +6.0 (FF)
+     - 0
+     - 0
+     - 29,719 / 15,220
+     - 4,354 / 2,053.4
 
-Other records: :doc:`top_drc_whole` (the whole-die DRC), :doc:`divider_phase_netlist`, :doc:`top_views` (the top's timing model against flat timing), :doc:`rtl_freeze`, :doc:`top_drc_coverage`, :doc:`mutants_part_select` (the mutant check on the RTL as
+Other records: :doc:`release_1.0` (the release runs and every target figure of release 1.0), :doc:`top_drc_whole` (the whole-die DRC), :doc:`divider_phase_netlist`, :doc:`top_views` (the top's timing model against flat timing), :doc:`rtl_freeze`, :doc:`top_drc_coverage`, :doc:`mutants_part_select` (the mutant check on the RTL as
 Yosys reads it) and :doc:`checks_on_bad_inputs`.

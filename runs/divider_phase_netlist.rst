@@ -153,6 +153,27 @@ The runner also stops with exit 1, before it builds anything, on a missing
 netlist, on the lane netlist given as the top, on a lane netlist without
 ``\phase[1]_reg``, and on one in which that register is not a scan flop.
 
+The clean build of commit 8bae99c
+---------------------------------
+
+The same two runs were made on the final netlists of the clean build of
+commit 8bae99c (runs/clean_signoff.rst, seventh attempt): the top's
+``build/ec_top/8_final.v`` (sha256 ``10c1cbd1b57db42a``...) and the lane's
+``build/ec_lane/8_final.v`` (sha256 ``35832d9e45d1937a``..., the same lane
+netlist as above). The unskewed run, inside that ``make -j3 signoff``,
+printed the table above line for line and ``DIVIDER NETLIST PASS``. The
+run with ``--skew-lane 5``, made after the make in the same build folder,
+printed the same lines as the skewed run above, ending in::
+
+    first sync             0 0 0 0 0 0 3 0 0
+    realignment by 1       0 0 0 0 0 0 3 0 0
+    realignment by 2       0 0 0 0 0 0 3 0 0
+    realignment by 3       0 0 0 0 0 0 3 0 0
+    end                    3 3 3 3 3 3 2 3 3
+    DIVIDER NETLIST FAIL: 1427 edges out of phase, 1426 edges with unequal gates, 0 misplaced clk_sym edges
+
+and make stopped with an error, as it should.
+
 Not checked
 -----------
 

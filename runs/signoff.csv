@@ -15,18 +15,18 @@ ec_lane,timed_endpoints,15026
 ec_lane,wire_length_um,134814
 ec_top,bench_latency_sym_cycles,9
 ec_top,bench_samples_per_sym_cycle,24
-ec_top,cell_area_um2,1880.56
+ec_top,cell_area_um2,2053.43
 ec_top,core_area_um2,116406
 ec_top,die_area_um2,118041
 ec_top,excepted_endpoints,3400
 ec_top,exceptions,12
-ec_top,hold_slack_ns,0.004796
+ec_top,hold_slack_ns,0.005954
 ec_top,latency_spread_sym_cycles,0
 ec_top,max_delays_ns,0.9375
 ec_top,multicycles,7
 ec_top,period_ns,0.9375
-ec_top,power_mw,313.087
-ec_top,setup_slack_ns,0.0596
+ec_top,power_mw,313.243
+ec_top,setup_slack_ns,0.091007
 ec_top,synth_cells,6690
 ec_top,timed_endpoints,12136
-ec_top,wire_length_um,412012
+ec_top,wire_length_um,408556

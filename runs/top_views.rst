@@ -169,3 +169,23 @@ most 4.6 ps at SS and 2.6 ps at FF::
 The lane's views of that build are the sharp-edge ones; the top's model
 was not compared against flat timing on the lanes' input-edge views of
 commit 799bd2f.
+
+The clean build of commit 8bae99c
+---------------------------------
+
+``make views`` ran within the clean ``make -j3 signoff`` of commit 8bae99c
+(runs/clean_signoff.rst, seventh attempt), with the check against flat
+timing at SS and FF on the same ports. The lanes' views of this build
+carry the input-edge tables of commit 799bd2f. Input setup and hold agreed
+to 0.0 ps, and clock-to-output read early by at most 5.4 ps at SS and
+2.9 ps at FF (``build/checks/views/top_liberty_SS.log`` and ``_FF.log``)::
+
+    cfg_out_data[31]     clk_to_out  rise     743.1     748.5    -5.4  cfg_out_data[31]_reg/QN
+    check: ok   top_liberty_ss_constraint_ps -0.0 ps (1)
+    check: ok   top_liberty_ss_clk_to_out_ps -5.4 ps (10)
+    cfg_out_data[31]     clk_to_out  rise     429.5     432.5    -2.9  cfg_out_data[31]_reg/QN
+    check: ok   top_liberty_ff_constraint_ps 0.0 ps (1)
+    check: ok   top_liberty_ff_clk_to_out_ps -2.9 ps (10)
+
+The late-only clock-to-output of the model stands 21.0 ps (SS) and
+10.6 ps (FF) above the earliest flat arrival at ``cfg_out_data[31]``.
