@@ -14,12 +14,13 @@ middle of the west edge. The south edge has no pins. The supplies come in
 on M9 straps that run the full height of the block.
 
 The block is built at 12 coefficients per cycle (``ec_size_pkg``), and its
-ID register reads ``0xEC00_000C``. It is not signed off. The last whole
-sign-off run of the top passed every check but DRC, which is open on two
-rules of the block's own power grid (``runs/top_c12.rst``). What the pins
-do is specified in :doc:`interface` and is not repeated here. Every figure
-below names the run that made it, and the runs are listed under Figures at
-the end.
+ID register reads ``0xEC00_000C``. It is signed off at both levels. The
+clean build of commit 8bae99c, one ``make -j3 signoff`` from an empty
+build folder, gave SIGNOFF PASS for the lane and the top with every
+project check passing, and the release run then passed at both levels on
+the same databases. What the pins do is specified in :doc:`interface` and
+is not repeated here. Every figure below names the run that made it, and
+the runs are listed under Figures at the end.
 
 Pins
 ----
@@ -99,8 +100,8 @@ outside only so that no port is left untimed.
 
 The SDC measures each budget from the block's own clock arrival. Its
 reference is the clock pin of the register nearest the mean arrival of
-that clock's registers (``data[7]_reg`` for clk_sym and
-``u_clock_pipe.sync_stage2_reg`` for clk_mac in the final constraints). A
+that clock's registers (``load_data[168]_reg`` for clk_sym and
+``u_clock_pipe.sync_capture_reg`` for clk_mac in the final constraints). A
 neighbour whose clock reaches its registers at the block's mean arrival
 (Clocks, below) therefore sees the budgets as written, and any difference
 in arrival comes out of its share. The minimum delay of 0 means that an
@@ -225,10 +226,11 @@ Insertion delay
 clk_mac runs from the west pin to the middle of the vertical channel,
 along it north and south, and into the row channels to each lane's clock
 pin, and the top builds its own clk_sym leaves to the lanes' arrival. The
-figures are from the fourth clean build's final top. ``make clock-top`` measures
-at SS only, so the latest arrival at TT and FF was not measured. The sign-off
-run gives the mean arrival at the top's own registers at every corner,
-which is what the port budgets count from.
+figures are from the clean build's final top and lane. ``make clock-top``
+and ``make clock-lane`` measure at SS only, so the latest arrival and the
+skews at TT and FF were not measured. The sign-off run gives the mean arrival at
+the top's own registers at every corner, which is what the port budgets
+count from.
 
 .. list-table::
    :header-rows: 1
@@ -241,13 +243,13 @@ which is what the port budgets count from.
      - limit
      - run
    * - clk_mac, latest register (lane registers through the lane's view)
-     - 582.0
+     - 580.7
      - not measured
      - not measured
      - 595
      - clock-top
    * - clk_mac at the lanes' clock pins
-     - 346.2 to 377.2
+     - 349.6 to 374.8
      - not measured
      - not measured
      -
@@ -259,52 +261,52 @@ which is what the port budgets count from.
      - 350
      - clock-lane
    * - clk_mac, mean of the top's own registers
-     - 552.1
-     - 418.4
-     - 340.0
+     - 563.8
+     - 429.1
+     - 350.4
      -
      - top sign-off
    * - clk_sym, latest register
-     - 573.1
+     - 581.3
      - not measured
      - not measured
      - 714
      - clock-top
    * - clk_sym, mean of the top's own registers
-     - 541.9
-     - 409.8
-     - 334.2
+     - 545.9
+     - 411.4
+     - 335.1
      -
      - top sign-off
    * - clk_upd (lanes only), latest register
-     - 551.9
+     - 549.5
      - not measured
      - not measured
      - 714
      - clock-top
    * - clk_sym skew over the block
-     - 68.3
+     - 81.8
      - not measured
      - not measured
      - 100
      - clock-top
    * - clk_mac against clk_sym, worst pair
-     - 42.7
+     - 47.5
      - not measured
      - not measured
      - 100
      - clock-top
    * - clk_sym spread at the port registers
-     - 37.1
-     - 29.6
-     - 25.6
+     - 46.4
+     - 34.5
+     - 29.4
      -
      - top sign-off
 
 The top takes more than its planned 245 ps to the lane pin, which the
 lane's short tree leaves room for. The latest-register figures take the
-part inside each lane from the lane's timing model, so they are estimates
-(Views and corners).
+part inside each lane from the lane's own clock report (``make
+clock-lane``), added to the arrival at the lane's clock pin.
 
 clk_sym and the neighbours' words
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -334,8 +336,8 @@ Sync pulse
 at once by ``u_clock_pipe.sync_capture_reg`` on clk_mac. It must reach the
 pin within 0.40 ns of the clk_mac edge at the block's registers, so its
 source must be a clk_mac register of the PHY whose clock is balanced to
-the block's arrival (552.1 ps mean at SS) and which sits close to the
-pin. With that budget the path inside had +254.6, +334.5 and +375.2 ps of
+the block's arrival (563.8 ps mean at SS) and which sits close to the
+pin. With that budget the path inside had +235.9, +326.0 and +371.1 ps of
 setup slack at SS, TT and FF (flat timing).
 
 The capture register is the first of a pipeline of four clk_mac stages.
@@ -353,7 +355,7 @@ Reset
 synchronizer (``u_reset_sync``) asynchronously and is released on
 clk_mac. The SDC bounds the wire from the pin to both stages to 0.9375 ns
 and checks no hold on it, so the chip needs no timing relation between
-``rst_n`` and ``clk_mac``. The recovery check had +922.0 ps of slack at SS
+``rst_n`` and ``clk_mac``. The recovery check had +916.3 ps of slack at SS
 (flat timing).
 
 Behind the synchronizer, ``u_clock_pipe`` passes the reset on through
@@ -408,7 +410,7 @@ them only while the clock is quiet. ``test_mode`` opens every divider's
 clock gates, so in shift every register sees scan_clk on the ``clk_mac``
 pin, and ``scan_en`` selects the scan input of every flop. Capture, with
 ``test_mode`` high and ``scan_en`` low, is not a timed mode of the block.
-The worst hold in shift was +4.8 ps at FF in the top sign-off and +0.2 ps
+The worst hold in shift was +6.0 ps at FF in the top sign-off and +1.3 ps
 in flat timing.
 
 Power
@@ -468,7 +470,7 @@ and the top's own cells, and 1% for the lane, from its M5 pins down.
    * - top
      - 2.0%
      - 1.50% / 1.39% (10.5 / 9.7 mV), worst at ``u_lane4`` and ``u_lane6``
-     - 313.1 mW, the whole block
+     - 313.2 mW, the whole block
      - top sign-off
    * - lane
      - 1.0%
@@ -484,7 +486,7 @@ and the top's own cells, and 1% for the lane, from its M5 pins down.
 Both analyses are static at 0.70 V (TT). The power comes from the
 testbench's ``workload`` run, all eight lanes at 10G with adaptation on.
 At the top each lane counts with the 37.4 mW of its own run, and the
-block's 313.1 mW at 0.70 V is a current of about 447 mA on each rail. The
+block's 313.2 mW at 0.70 V is a current of about 447 mA on each rail. The
 activity comes from a simulation without cell delays, so glitch power is
 left out, and the SRAMs count with 1.5 mW for each 64 x 64 and 0.4 mW for
 each 256 x 32. The power and the drops are therefore estimates.
@@ -498,8 +500,7 @@ column's lanes, which cross the other column on M6 and M7. The lanes route
 on M1 to M5. M8 and M9 carry only the grid. In the top sign-off run no
 signal net ran above M7 and no wire ran on M8 or M9. The global route
 gives the clock nets M4 to M7, but their leaves reach the flops on M2 and
-M3, which held about 40% of the clock wiring in the clean build's routed
-top (runs/clean_signoff.rst).
+M3. Their share of the clock wiring was not measured on the clean build.
 
 The chip must route nothing over the block on any layer from M1 to M9,
 and no feedthrough channel is kept inside it. Chip wires to the pins end
@@ -541,18 +542,19 @@ committed.
 The lane's models give each input's setup and hold as a table over the
 pin's transition, at 0 and 200 ps, since a lane pin at the top arrives
 with up to 200 ps and the lane's first cells are slower on such an edge
-(``scripts/lane_views.tcl``, from commit 799bd2f). The views of the
-fourth clean build were written before that, with one figure for a sharp
-edge each, which read the sync path into ``u_lane0`` 52 ps better than
-flat timing did (runs/clean_signoff.rst). The top's own model still gives
-one figure per input.
+(``scripts/lane_views.tcl``, from commit 799bd2f). The clean build's lane
+views were written with these tables. On that build flat timing reads the
+sync path from ``lane_sync_reg`` to ``u_lane0/sync_registered_reg/D``
+with a setup slack of +97.4 ps at SS. The top's own model still gives one
+figure per input.
 
 The top's timing model was compared with flat timing of both netlists on
-the west, east, configuration and ``sync_pulse`` paths at SS and FF (see
-``runs/top_views.rst``). Input setup and hold agree, and clock-to-output
-reads up to 5.9 ps early. The models carry only the late clock-to-output
-of the top's outputs, which is 14 to 38 ps later than the early arrival,
-so a chip's hold check on those outputs is optimistic by that much.
+the west, east, configuration and ``sync_pulse`` paths at SS and FF (views
+check, see ``runs/top_views.rst``). Input setup and hold agree, and
+clock-to-output reads up to 5.4 ps early at SS and 2.9 ps early at FF.
+The models carry only the late clock-to-output of the top's outputs,
+which is 10.6 to 30.6 ps later than the early arrival, so a chip's hold
+check on those outputs is optimistic by that much.
 
 The corners are the ASAP7 NLDM libraries that ``flow/common/kit.tcl``
 reads, in their LVT and RVT flavours (no SLVT cell is used):
@@ -604,23 +606,24 @@ slacks of the top were:
      - hold SS / TT / FF
      - run
    * - function
-     - +59.6 ps
-     - +281.8 ps
-     - +366.4 ps
-     - +25.9 / +13.4 / +5.4 ps
+     - +91.0 ps
+     - +298.7 ps
+     - +352.4 ps
+     - +30.5 / +16.9 / +6.0 ps
      - top sign-off
    * - shift
-     - +922.0 ps
-     - +928.4 ps
-     - +931.1 ps
-     - +25.9 / +13.4 / +4.8 ps
+     - +916.3 ps
+     - +924.6 ps
+     - +928.8 ps
+     - +30.5 / +16.9 / +6.0 ps
      - top sign-off
 
-The top sign-off reads the lanes through their models of the build, with
-one setup figure per input for a sharp edge. Flat timing of the whole
-hierarchy on every level's netlist and parasitics gave +12.5 ps setup at
-SS (into ``u_lane0``'s ``sync_pulse``) and +20.3, +13.4 and +5.4 ps hold
-at SS, TT and FF in function, and +0.2 ps hold at FF in shift (flat
+The top sign-off reads the lanes through their models of the build, which
+give each input's setup and hold over the pin's transition. Flat timing of
+the whole hierarchy on every level's netlist and parasitics gave +29.6 ps
+setup at SS, inside ``u_lane1`` (from ``u_update.step_one[0]_reg`` to a
+coefficient-store write register), and +20.1, +15.3 and +6.0 ps hold at
+SS, TT and FF in function. In shift it gave +1.3 ps hold at FF (flat
 timing, :doc:`slack_table`).
 
 Lane partition
@@ -778,8 +781,13 @@ Figures
 -------
 
 Every figure on this page comes from one of these runs. All are at 12
-coefficients per cycle, from the fourth clean build (2026-12-21 and 22,
-runs/clean_signoff.rst), and none is from a release run.
+coefficients per cycle, from the clean build of commit 8bae99c. That build
+is one uninterrupted ``make -j3 signoff`` in an empty build folder on
+2026-12-22, from 18:57 to 20:34 UTC (5,840 s), and its record is
+runs/clean_signoff.rst (seventh attempt). The sign-off figures come from
+the recorded whole runs of that make (``runs/signoff.csv``). The release
+run then passed at both levels on the same databases
+(runs/release_1.0.rst), and no figure is taken from it.
 
 .. list-table::
    :header-rows: 1
@@ -789,9 +797,8 @@ runs/clean_signoff.rst), and none is from a release run.
      - what it is
      - record
    * - top sign-off
-     - whole sign-off run (SIGNOFF PASS) of the top of the fourth clean
-       build, built by the flow of commit 34d4021, with the setup ECO of
-       commit 657675e on its routed database
+     - whole sign-off run of the top in the clean build, SIGNOFF PASS with
+       29 checks passed
      - ``runs/clean_signoff.rst``, ``runs/signoff.csv``
    * - top final
      - the final database and DEF of that build
@@ -805,12 +812,22 @@ runs/clean_signoff.rst), and none is from a release run.
    * - flat timing
      - ``make flat-timing`` on that final and the lane's final
      - ``runs/clean_signoff.rst``, :doc:`slack_table`
+   * - views check
+     - the top's timing model against flat timing at SS and FF, within
+       ``make views`` of that build
+     - ``runs/top_views.rst``
    * - lane sign-off
-     - whole sign-off run (SIGNOFF PASS) of that build's lane
+     - whole sign-off run of that build's lane, SIGNOFF PASS with 28 checks
+       passed
      - ``runs/clean_signoff.rst``, ``runs/signoff.csv``
    * - clock-lane
      - ``make clock-lane`` on that lane's final
      - the target table of the README
+   * - release
+     - ``make release`` on the same build folder (``signoff run
+       --release`` on both levels), SIGNOFF PASS with 29 checks at the
+       lane and 30 at the top, 1,179 s
+     - ``runs/release_1.0.rst``
 
 The block's outline, 218.376 x 540.540 um, is that of ``make
 top-floorplan`` at commit b875660 (:doc:`spec`, Floorplan), with the grid

@@ -131,8 +131,9 @@ sign-off command.
   worst pin read 51.8 ps at SS after the route and 49.1 ps at TT in
   sign-off.
 - The top's timing models carry only the late clock-to-output of its
-  outputs, 14 to 38 ps later than the early arrival, so a chip's hold
-  check on those outputs is optimistic by that much (runs/top_views.rst),
+  outputs, 10.6 to 30.6 ps later than the early arrival in the clean
+  build, so a chip's hold check on those outputs is optimistic by that
+  much (runs/top_views.rst),
   and they give each input one setup and hold figure, for a sharp edge.
 - Sign-off checks DRC on a fifth of the die's windows. `make drc-whole`
   covers the rest; in the clean build its three parts took 525, 1,077
