@@ -141,9 +141,9 @@ sign-off command.
 - The divider simulation on the final netlists is zero-delay and
   two-state, so it shows the counters' logic and not the arrival of the
   clk_sym edges (runs/divider_phase_netlist.rst).
-- The clean make's 97 minutes were measured on this session's machine
-  (15 cores); the same make on the machines of the earlier attempts took
-  about twice as long a stage (lane route 960 s against 407 s).
+- The clean make's 97 minutes were measured on a 15-core machine. The
+  machines of the earlier attempts took about twice as long a stage (lane
+  route 960 s against 407 s).
 
 RTL freeze: the RTL is frozen again at commit 05f8777, at 12 coefficients
 per cycle, with the lane's core at 90.990 x 110.970 um (10,097.160 um2),
