@@ -4,9 +4,10 @@ Release 1.0
 Release 1.0 of Changde-EC is the layout of the clean build of commit
 8bae99c at 12 coefficients per cycle: the lane partition ``ec_lane``
 hardened once and placed eight times in the top ``ec_top``, with 40 SRAM
-macros. The tag ``v1.0`` marks the commit that added this record. It
-changes only records and documents against commit 8bae99c, so a build of
-the tag is a build of 8bae99c's RTL, constraints and flow.
+macros. The tag ``v1.0`` is set on the commit that completes this record
+and the documents. Against commit 8bae99c it changes only records and
+documents, so a build of the tag is a build of 8bae99c's RTL, constraints
+and flow.
 
 Runs
 ----

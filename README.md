@@ -40,8 +40,8 @@ routed ECO made three master swaps for hold at FF and no new route.
 command's release run on both levels of the same build folder and gave
 SIGNOFF PASS for `ec_lane` (29 checks) and `ec_top` (30 checks) in
 1,179 s ([runs/release_1.0.rst](runs/release_1.0.rst)). The tag `v1.0`
-marks the commit that added the release record, which changes only
-records and documents against commit 8bae99c.
+is set on the commit that completes the release record and documents,
+which changes only records and documents against commit 8bae99c.
 
 Two clean makes before it stopped in the top's global route, on an error
 of the new clock-pin step (EST-0104, fixed in commit 3074410) and on a
