@@ -21,6 +21,10 @@ in a scratch copy, to see it fail. None of the bad inputs is committed.
    * - ``scripts/clock_report.tcl``
      - a placed top with no clock tree
      - exit 1: one clock net drives 1,825 of 1,855 sinks
+   * - ``scripts/clock_layers.tcl`` (``make clock-layers``, 2026-12-23)
+     - the top's clock-tree database (``5_cts.odb``) and the lane's placed
+       one (``4_place.odb``), neither routed
+     - exit 1 on each: 435 of 435 and 3 of 3 clock nets have no routed wire
    * - ``scripts/slvt_share.tcl``
      - the lane netlist with every LVT cell renamed to SLVT
      - 93.6%, exit 1
@@ -78,6 +82,15 @@ in a scratch copy, to see it fail. None of the bad inputs is committed.
        0:2``
      - CheckError "was run on another lane GDS"; "runs part 2 alone, over
        every window", ``DRC WHOLE FAIL``, exit 1
+   * - ``scripts/top_liberty_check.tcl`` with early models (views check
+       of release 1.0.1, 2026-12-23)
+     - release 1.0's top models, read as both the late and the early
+       model
+     - exit 1 at SS, TT and FF with 48 rows each: early clock-to-output
+       30.4 ps late at SS, input constraints 47.1 ps off at a 200 ps edge
+   * - ``scripts/early_model.tcl``
+     - the top's SS model with its load template taken out
+     - error "no load index in the late model", exit 1
    * - ``scripts/lane_views.tcl`` input transition limit
      - the lane's SS model with every ``direction : input`` line taken
        out, through the script's post-processing lines in tclsh

@@ -189,3 +189,88 @@ to 0.0 ps, and clock-to-output read early by at most 5.4 ps at SS and
 
 The late-only clock-to-output of the model stands 21.0 ps (SS) and
 10.6 ps (FF) above the earliest flat arrival at ``cfg_out_data[31]``.
+
+Release 1.0.1: early models and input tables
+--------------------------------------------
+
+The models of release 1.0 gave a chip only the late clock-to-output of
+the top's outputs and one setup and hold figure per input, for a sharp
+edge. ``scripts/top_views.tcl`` now writes two models a corner from the
+same final. The late one (``ec_top_SS.lib`` and so on) has each input's
+setup and hold as a table over the pin's transition at 0 and 200 ps,
+built from a second ``write_timing_model`` at a 200 ps input edge as the
+lane's models are, and a ``max_transition`` of 200 ps on every input but
+``clk_mac``. The early one (``ec_top_SS_early.lib``) is the late one with
+every clock-to-output table replaced by the min arrival and slew that
+the session measures at each of the table's seven loads
+(``scripts/early_model.tcl``). The ``scan_out`` outputs leave through
+the lanes, so the top's session now reads an early lane model beside the
+late one (``read_liberty -min``), written the same way from the lane's
+final by ``scripts/lane_early_view.tcl``. At the lane's outputs the early
+arrival is 14.5 to 21.4 ps before the late one at SS and 6.8 to 10.1 ps
+at FF.
+
+``scripts/top_liberty_check.tcl`` now reads both models. On the same
+ports it compares setup from the late model and hold from the early one
+with flat timing at input edges of 0 and 200 ps, and clock-to-output at
+8 fF, late against the flat max arrival and early against the flat min,
+at SS, TT and FF. The tolerances are as before, 1 ps on constraints and
+10 ps on clock-to-output.
+
+Run: ``make -j3 views`` on the clean build of commit 8bae99c (release
+1.0), 2026-12-23, two threads a session. The lane's three early models
+took 15 to 19 s, the top's three sessions 20 to 26 s, and the three
+checks about 90 s side by side. Rows of the SS and FF logs::
+
+    west_rx_sample[239]  late  setup       fall 200.0    -258.4    -258.4    -0.0  lane_rx_sample[239]_reg/D
+    cfg_out_valid        early clk_to_out  rise     -     711.0     712.6    -1.6  cfg_out_valid_reg/QN
+    cfg_out_valid        early clk_to_out  rise     -     412.6     413.5    -0.9  cfg_out_valid_reg/QN
+
+==================== ========= ========= ========= ===========
+worst difference     SS        TT        FF        tolerance
+==================== ========= ========= ========= ===========
+setup (late)         -0.0      0.0       -0.0      1
+hold (early)         -0.0      -0.0      0.0       1
+late clk_to_out      -5.4      -3.8      -2.9      10
+early clk_to_out     -5.6      -4.0      -3.2      10
+==================== ========= ========= ========= ===========
+
+The worst clock-to-output row at every corner is ``cfg_out_data[31]``,
+as before, for the port wire's shielding that the driver's table leaves
+out. The late model's setup reading on it is optimistic by that much and
+the early model's hold reading pessimistic. The scan chain of lane 0 is
+still printed and not judged. Its early ``scan_out[0]`` arc read 14.3 ps
+late at SS in a first run in which the top's session had only the lane's
+late model, and -2.2 ps with the lane's early model. Its ``scan_in[0]``
+constraints read 4 to 6 ps off flat timing at every corner and both edges.
+
+The same check on release 1.0's models (``make -k views-check
+TOP_MODELS=<1.0 models> TOP_EARLY_SUFFIX= VIEWS_CHECK=build/checks/views_1.0``,
+so that the late model is read for hold too, as a chip had to) failed at
+every corner with 48 rows::
+
+    cfg_out_valid        early clk_to_out  rise     -     743.0     712.6    30.4  cfg_out_valid_reg/QN
+    west_rx_sample[239]  late  setup       fall 200.0    -305.5    -258.4   -47.1  lane_rx_sample[239]_reg/D
+    check: FAIL top_liberty_ss_setup_ps -47.1 ps (1)
+    check: FAIL top_liberty_ss_hold_ps 47.1 ps (1)
+    check: ok   top_liberty_ss_late_clk_to_out_ps -5.4 ps (10)
+    check: FAIL top_liberty_ss_early_clk_to_out_ps 30.4 ps (10)
+    check: FAIL top_liberty_tt_early_clk_to_out_ps 20.4 ps (10)
+    check: FAIL top_liberty_ff_early_clk_to_out_ps 14.8 ps (10)
+
+The 1.0 models were saved from the build folder before the new ones
+replaced them. Their input constraints agree with flat timing at a sharp
+edge and miss it by up to 47.1 ps (SS), 41.2 ps (TT) and 32.0 ps (FF)
+at a 200 ps edge.
+
+We loaded the SS pair in sta as a chip would, under a wrapper that
+captures ``east_sample[0]`` in a kit register (``read_liberty -max``
+and ``-min``, clock propagated): the hold path took the early arc,
+654.6 ps at the wrapper's 0.6 fF, and the setup path the late one,
+689.7 ps. With an ideal clock both arcs lose the block's insertion from
+the models' clock-tree-path arcs (104.1 ps late), so the loading notes
+ask for a propagated clock.
+
+Not checked: the early models' slew tables against flat timing, any
+output other than the six listed and ``scan_out[0]``, and the abstract
+or GDS in a chip tool.

@@ -4,8 +4,9 @@ source flow/common/kit.tcl
 fconfigure stdout -buffering line
 
 set view_corner $::env(CORNER)
-set model_file $::env(TOP_LIB)
-set files [list $model_file $::env(TOP_NETLIST) $::env(TOP_SPEF) $::env(LANE_NETLIST) $::env(LANE_SPEF)]
+set late_file $::env(TOP_LIB)
+set early_file $::env(TOP_EARLY_LIB)
+set files [list $late_file $early_file $::env(TOP_NETLIST) $::env(TOP_SPEF) $::env(LANE_NETLIST) $::env(LANE_SPEF)]
 foreach file $files {
     if {![file exists $file]} {
         puts "check: FAIL top_liberty $file is missing"
@@ -29,14 +30,17 @@ set outputs {
 }
 
 # One scan chain of lane 0 is listed as well, since its arcs are the only
-# ones that pass through the lane's model. The lane's scalar constraints
-# leave out the slew at its pins, so these rows are printed and not judged.
-# The chains carry data in shift only, at 10 ns.
+# ones that pass through the lane's models. The lane's constraints are
+# two-point tables over the pin's transition and read 4 to 6 ps off flat
+# timing, so these rows are printed and not judged. The chains carry data
+# in shift only, at 10 ns.
 set scan_inputs {scan_in[0]}
 set scan_outputs {scan_out[0]}
 
-# Output arcs are read at the load that the top's SDC puts on every output
+# Output arcs are read at the load that the top's SDC puts on every output,
+# and input constraints at a sharp edge and at the inputs' 200 ps limit
 set load 8.0
+set input_edges {0.0 200.0}
 
 # Tolerances (ps)
 # The setup and hold of a path that stays in the top are formed exactly as
@@ -48,13 +52,10 @@ set load 8.0
 set tolerance {constraint 1.0 clk_to_out 10.0}
 
 # Model arcs
-# write_timing_model gives each input scalar setup and hold constraints,
-# and each output a clock-to-output table over load.
-set file [open $model_file]
-set text [read $file]
-close $file
-
-proc table_value {index values load} {
+# Each input has setup and hold tables over its transition, and each output
+# a clock-to-output table over load. A chip reads the late model for setup
+# and the early one for hold.
+proc table_value {index values point} {
     set ys [split [string map {" " ""} $values] ,]
     if {$index eq ""} {
         return [lindex $ys 0]
@@ -62,32 +63,47 @@ proc table_value {index values load} {
     set xs [split [string map {" " ""} $index] ,]
     set last [expr {[llength $xs] - 2}]
     set i 0
-    while {$i < $last && $load > [lindex $xs [expr {$i + 1}]]} {
+    while {$i < $last && $point > [lindex $xs [expr {$i + 1}]]} {
         incr i
     }
     lassign [lrange $xs $i [expr {$i + 1}]] x0 x1
     lassign [lrange $ys $i [expr {$i + 1}]] y0 y1
-    return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+    return [expr {$y0 + ($y1 - $y0) * ($point - $x0) / ($x1 - $x0)}]
 }
 
-set arcs {}
-foreach chunk [lrange [split [string map [list "pin(\"" \x01] $text] \x01] 1 end] {
-    regexp {^([^"]+)"} $chunk -> port
-    foreach timing [lrange [split [string map [list "timing()" \x01] $chunk] \x01] 1 end] {
-        if {![regexp {related_pin : "clk_mac";\s*timing_type : (\w+);} $timing -> type]} continue
-        set tables [regexp -all -inline \
-            {(cell_rise|cell_fall|rise_constraint|fall_constraint)\(\w+\) \{\s*(?:index_1\("([^"]*)"\);\s*)?values\("([^"]+)"\)} \
-            $timing]
-        foreach {match group index values} $tables {
-            set rf [expr {[string match *rise* $group] ? "rise" : "fall"}]
-            dict set arcs $port $type $rf [table_value $index $values $load]
+proc read_arcs {model_file} {
+    global load input_edges
+    set file [open $model_file]
+    set text [read $file]
+    close $file
+    set arcs {}
+    foreach chunk [lrange [split [string map [list "pin(\"" \x01] $text] \x01] 1 end] {
+        regexp {^([^"]+)"} $chunk -> port
+        foreach timing [lrange [split [string map [list "timing()" \x01] $chunk] \x01] 1 end] {
+            if {![regexp {related_pin : "clk_mac";\s*timing_type : (\w+);} $timing -> type]} continue
+            set tables [regexp -all -inline \
+                {(cell_rise|cell_fall|rise_constraint|fall_constraint)\(\w+\) \{\s*(?:index_1\("([^"]*)"\);\s*)?values\("([^"]+)"\)} \
+                $timing]
+            foreach {match group index values} $tables {
+                set rf [expr {[string match *rise* $group] ? "rise" : "fall"}]
+                if {[string match cell_* $group]} {
+                    dict set arcs $port $type $rf [table_value $index $values $load]
+                } else {
+                    foreach edge $input_edges {
+                        dict set arcs $port $type $rf $edge [table_value $index $values $edge]
+                    }
+                }
+            }
         }
     }
+    if {![dict size $arcs]} {
+        puts "check: FAIL top_liberty no clk_mac arcs read from $model_file"
+        exit 1
+    }
+    return $arcs
 }
-if {![dict size $arcs]} {
-    puts "check: FAIL top_liberty no clk_mac arcs read from $model_file"
-    exit 1
-}
+set late_arcs [read_arcs $late_file]
+set early_arcs [read_arcs $early_file]
 
 # Flat design at one corner
 suppress_msg 1212 1111
@@ -154,14 +170,20 @@ proc flat_arrival {port rf delay} {
 }
 
 # Comparison
+# Setup comes from the late model and hold from the early one, at each
+# input edge. Clock-to-output is compared at the slow end with the late
+# model and at the fast end with the early one.
 set failures 0
-set worst {constraint 0.0 clk_to_out 0.0}
-proc compare {port type rf flat judged} {
-    global arcs failures worst tolerance
+set worst {setup 0.0 hold 0.0 late_clk_to_out 0.0 early_clk_to_out 0.0}
+set kinds {setup constraint hold constraint late_clk_to_out clk_to_out early_clk_to_out clk_to_out}
+proc compare {model port type rf edge flat judged} {
+    global late_arcs early_arcs failures worst tolerance kinds
     set name [dict get {setup_rising setup hold_rising hold rising_edge clk_to_out} $type]
-    set kind [expr {$name eq "clk_to_out" ? "clk_to_out" : "constraint"}]
-    if {![dict exists $arcs $port $type $rf]} {
-        puts "check: FAIL top_liberty $port has no $name $rf arc in the model"
+    set kind [expr {$name eq "clk_to_out" ? "${model}_clk_to_out" : $name}]
+    set arcs [expr {$model eq "late" ? $late_arcs : $early_arcs}]
+    set key [concat $port $type $rf [expr {$name eq "clk_to_out" ? "" : $edge}]]
+    if {![dict exists $arcs {*}$key]} {
+        puts "check: FAIL top_liberty $port has no $name $rf arc in the $model model"
         incr failures
         return
     }
@@ -170,58 +192,56 @@ proc compare {port type rf flat judged} {
         incr failures
         return
     }
-    set model [dict get $arcs $port $type $rf]
-    lassign $flat value point
-    set difference [expr {$model - $value}]
+    set value [dict get $arcs {*}$key]
+    lassign $flat flat_value point
+    set difference [expr {$value - $flat_value}]
     if {$judged && abs($difference) > abs([dict get $worst $kind])} {
         dict set worst $kind $difference
     }
-    puts [format "%-20s %-11s %-4s %9.1f %9.1f %7.1f  %s" $port $name $rf $model $value $difference $point]
-    if {$judged && abs($difference) > [dict get $tolerance $kind]} {
-        puts [format "check: FAIL top_liberty %s %s %s differs by %.1f ps" $port $name $rf $difference]
+    puts [format "%-20s %-5s %-11s %-4s %5s %9.1f %9.1f %7.1f  %s" $port $model $name $rf $edge \
+        $value $flat_value $difference $point]
+    set limit [dict get $tolerance [dict get $kinds $kind]]
+    if {$judged && abs($difference) > $limit} {
+        puts [format "check: FAIL top_liberty %s %s %s %s differs by %.1f ps" $port $model $name $rf $difference]
         incr failures
     }
 }
 
 proc compare_ports {inputs outputs judged} {
-    foreach port $inputs {
-        foreach check {setup hold} {
-            foreach rf {rise fall} {
-                compare $port ${check}_rising $rf [flat_constraint $port $rf $check] $judged
+    global input_edges
+    foreach edge $input_edges {
+        set_input_transition $edge [all_inputs -no_clocks]
+        foreach port $inputs {
+            foreach {check model} {setup late hold early} {
+                foreach rf {rise fall} {
+                    compare $model $port ${check}_rising $rf $edge [flat_constraint $port $rf $check] $judged
+                }
             }
         }
     }
+    set_input_transition 0 [all_inputs -no_clocks]
     foreach port $outputs {
-        foreach rf {rise fall} {
-            compare $port rising_edge $rf [flat_arrival $port $rf max] $judged
+        foreach {model delay} {late max early min} {
+            foreach rf {rise fall} {
+                compare $model $port rising_edge $rf - [flat_arrival $port $rf $delay] $judged
+            }
         }
     }
 }
 
-set header [format "%-20s %-11s %-4s %9s %9s %7s  %s" port arc edge model flat diff "flat end or start"]
-puts "\nTop model against flat timing at $view_corner (ps; outputs at $load fF)"
+set header [format "%-20s %-5s %-11s %-4s %5s %9s %9s %7s  %s" port model arc edge input model flat diff "flat end or start"]
+puts "\nTop models against flat timing at $view_corner (ps; inputs at 0 and 200 ps, outputs at $load fF)"
 puts $header
 compare_ports $inputs $outputs 1
 puts "\nScan chain of lane 0, not judged"
 puts $header
 compare_ports $scan_inputs $scan_outputs 0
 
-# The model keeps the late clock-to-output only, and the chip times hold
-# against it too
-puts "\nOutputs at the fast end (flat min arrival; the model has none)"
-foreach port [concat $outputs $scan_outputs] {
-    foreach rf {rise fall} {
-        set late [dict get $arcs $port rising_edge $rf]
-        lassign [flat_arrival $port $rf min] early start
-        puts [format "%-20s %-4s model %7.1f  flat min %7.1f  %7.1f" $port $rf $late $early [expr {$late - $early}]]
-    }
-}
-
 # Verdict on every judged row, whatever the table holds
 puts ""
-foreach kind {constraint clk_to_out} {
+foreach kind [dict keys $worst] {
     set difference [dict get $worst $kind]
-    set limit [dict get $tolerance $kind]
+    set limit [dict get $tolerance [dict get $kinds $kind]]
     puts [format "check: %-4s top_liberty_%s_%s_ps %.1f ps (%.0f)" \
         [expr {abs($difference) > $limit ? "FAIL" : "ok"}] [string tolower $view_corner] $kind $difference $limit]
 }
