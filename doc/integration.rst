@@ -227,8 +227,13 @@ clk_mac runs from the west pin to the middle of the vertical channel,
 along it north and south, and into the row channels to each lane's clock
 pin, and the top builds its own clk_sym leaves to the lanes' arrival. The
 figures are from the clean build's final top and lane. ``make clock-top``
-and ``make clock-lane`` measure at SS only, so the latest arrival and the
-skews at TT and FF were not measured. The sign-off run gives the mean arrival at
+and ``make clock-lane`` measure them at SS and judge them against the
+specification's targets, which are set at that corner. The TT and FF
+figures are from the clock-corners run of the release 1.0 build,
+2026-12-23 (``make clock-corners``, runs/clock_corners.rst), which times
+each corner in a session of its own with that corner's views and
+parasitics. It repeated the SS figures exactly, and none of its TT or FF
+figures is over the SS limit. The sign-off run gives the mean arrival at
 the top's own registers at every corner, which is what the port budgets
 count from.
 
@@ -244,22 +249,22 @@ count from.
      - run
    * - clk_mac, latest register (lane registers through the lane's view)
      - 580.7
-     - not measured
-     - not measured
+     - 444.9
+     - 365.0
      - 595
-     - clock-top
+     - clock-top (SS), clock-corners
    * - clk_mac at the lanes' clock pins
      - 349.6 to 374.8
-     - not measured
-     - not measured
+     - 267.7 to 287.6
+     - 221.1 to 237.7
      -
-     - clock-top
+     - clock-top (SS), clock-corners
    * - clk_mac, the lane's own tree, latest register
      - 204.8
-     - not measured
-     - not measured
+     - 151.5
+     - 122.3
      - 350
-     - clock-lane
+     - clock-lane (SS), clock-corners
    * - clk_mac, mean of the top's own registers
      - 563.8
      - 429.1
@@ -268,10 +273,10 @@ count from.
      - top sign-off
    * - clk_sym, latest register
      - 581.3
-     - not measured
-     - not measured
+     - 439.9
+     - 359.7
      - 714
-     - clock-top
+     - clock-top (SS), clock-corners
    * - clk_sym, mean of the top's own registers
      - 545.9
      - 411.4
@@ -280,22 +285,22 @@ count from.
      - top sign-off
    * - clk_upd (lanes only), latest register
      - 549.5
-     - not measured
-     - not measured
+     - 417.3
+     - 343.4
      - 714
-     - clock-top
+     - clock-top (SS), clock-corners
    * - clk_sym skew over the block
      - 81.8
-     - not measured
-     - not measured
+     - 63.1
+     - 54.7
      - 100
-     - clock-top
+     - clock-top (SS), clock-corners
    * - clk_mac against clk_sym, worst pair
      - 47.5
-     - not measured
-     - not measured
+     - 38.1
+     - 30.6
      - 100
-     - clock-top
+     - clock-top (SS), clock-corners
    * - clk_sym spread at the port registers
      - 46.4
      - 34.5
@@ -500,7 +505,59 @@ column's lanes, which cross the other column on M6 and M7. The lanes route
 on M1 to M5. M8 and M9 carry only the grid. In the top sign-off run no
 signal net ran above M7 and no wire ran on M8 or M9. The global route
 gives the clock nets M4 to M7, but their leaves reach the flops on M2 and
-M3. Their share of the clock wiring was not measured on the clean build.
+M3. In the clock-corners run of the release 1.0 build, 2026-12-23
+(``make clock-layers``, runs/clock_corners.rst), the clock wire of the
+final databases lay on these layers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - layer
+     - lane, all clocks
+     - top clk_mac
+     - top clk_sym
+     - top, all clocks
+   * - M2
+     - 27.9%
+     - 1.3%
+     - 20.6%
+     - 17.6%
+   * - M3
+     - 32.7%
+     - 3.4%
+     - 25.6%
+     - 22.1%
+   * - M4
+     - 20.9%
+     - 29.8%
+     - 27.0%
+     - 27.4%
+   * - M5
+     - 18.5%
+     - 44.0%
+     - 25.2%
+     - 28.2%
+   * - M6
+     - 0%
+     - 7.7%
+     - 1.0%
+     - 2.0%
+   * - M7
+     - 0%
+     - 13.9%
+     - 0.7%
+     - 2.7%
+   * - routed length
+     - 6,110.5 um
+     - 1,580.3 um
+     - 8,481.2 um
+     - 10,061.5 um
+
+No clock wire runs on M1, M8 or M9. The top's clk_mac, which carries the
+trunk to the lanes, has a fifth of its wire on M6 and M7, while the top's
+clk_sym, which serves only the top's own registers, has all but 1.7% of its
+wire on M2 to M5. The top's figures leave out the wire inside the lanes.
 
 The chip must route nothing over the block on any layer from M1 to M9,
 and no feedthrough channel is kept inside it. Chip wires to the pins end
@@ -528,9 +585,13 @@ committed.
      - abstract with the pins and one obstruction over the block on each
        layer that it uses
    * - ``ec_*_SS.lib``, ``ec_*_TT.lib``, ``ec_*_FF.lib``
-     - timing model of each corner, every arc against the ``clk_mac`` pin,
-       written from the extracted final without a driving cell on the
-       ports
+     - late timing model of each corner, every arc against the ``clk_mac``
+       pin, written from the extracted final without a driving cell on the
+       ports: the late clock-to-output of each output, and each input's
+       setup and hold as a table over the pin's transition
+   * - ``ec_*_SS_early.lib``, ``ec_*_TT_early.lib``, ``ec_*_FF_early.lib``
+     - early timing model of each corner, the same as the late one but
+       with the early clock-to-output of each output
    * - ``ec_lane.v``, ``ec_top.v``
      - final netlists; the top holds ``ec_lane`` eight times
    * - ``ec_*_slow.spef``, ``ec_*_typical.spef``, ``ec_*_fast.spef``
@@ -539,22 +600,48 @@ committed.
      - function and shift constraints with the port budgets resolved on
        the final layout
 
-The lane's models give each input's setup and hold as a table over the
-pin's transition, at 0 and 200 ps, since a lane pin at the top arrives
-with up to 200 ps and the lane's first cells are slower on such an edge
-(``scripts/lane_views.tcl``, from commit 799bd2f). The clean build's lane
-views were written with these tables. On that build flat timing reads the
-sync path from ``lane_sync_reg`` to ``u_lane0/sync_registered_reg/D``
-with a setup slack of +97.4 ps at SS. The top's own model still gives one
-figure per input.
+A chip times the block with both models of a corner, the late one for
+setup and the early one for hold. In OpenSTA or OpenROAD, for the slow
+corner:
 
-The top's timing model was compared with flat timing of both netlists on
-the west, east, configuration and ``sync_pulse`` paths at SS and FF (views
-check, see ``runs/top_views.rst``). Input setup and hold agree, and
-clock-to-output reads up to 5.4 ps early at SS and 2.9 ps early at FF.
-The models carry only the late clock-to-output of the top's outputs,
-which is 10.6 to 30.6 ps later than the early arrival, so a chip's hold
-check on those outputs is optimistic by that much.
+.. code-block:: tcl
+
+   read_liberty -corner slow -max ec_top_SS.lib
+   read_liberty -corner slow -min ec_top_SS_early.lib
+
+and likewise ``ec_top_TT.lib`` with ``ec_top_TT_early.lib`` and
+``ec_top_FF.lib`` with ``ec_top_FF_early.lib``. In a tool that pairs
+libraries, the early model is the min version of the late one. Both give
+the cell ``ec_top`` with the same pins and constraints. The chip's clock
+must be propagated to ``clk_mac``. With an ideal clock the tools take
+the block's own insertion (the models' ``min_clock_tree_path`` and
+``max_clock_tree_path`` on ``clk_mac``) out of every arc, and the late
+clock-to-output of ``east_sample[0]`` then reads 104 ps in place of 690 ps
+at SS. We loaded the SS pair in sta under a small wrapper that captures
+``east_sample[0]`` in a chip register, with the clock propagated: the
+hold path took the early arc (654.6 ps) and the setup path the late one
+(689.7 ps).
+
+Each input's setup and hold is a table over the pin's transition at 0
+and 200 ps in the models of both levels, since the first cells behind a
+pin are slower on a slow edge. The top's inputs carry a
+``max_transition`` of 200 ps, the end of the table, so that the chip's
+repair keeps their edges inside it. The lane's early models are used
+only to write the top's early model, whose ``scan_out`` arcs run through
+the lanes.
+
+The models were compared with flat timing of both netlists on the west,
+east, configuration and ``sync_pulse`` paths at SS, TT and FF (views
+check, ``scripts/top_liberty_check.tcl``; views run of release 1.0.1,
+``runs/top_views.rst``). Setup from the late model and hold from the
+early one agree with flat timing to 0.1 ps at both input edges. The late
+clock-to-output reads up to 5.4, 3.8 and 2.9 ps earlier than flat timing
+at SS, TT and FF, so a chip's setup check on these outputs is optimistic
+by that much. The early clock-to-output reads up to 5.6, 4.0 and 3.2 ps
+earlier, which is pessimistic for hold. Release 1.0 carried only the late
+models, with one setup and hold figure per input, and the same check
+fails on them (early clock-to-output 30.4 ps late at SS, input
+constraints up to 47.1 ps off at a 200 ps edge).
 
 The corners are the ASAP7 NLDM libraries that ``flow/common/kit.tcl``
 reads, in their LVT and RVT flavours (no SLVT cell is used):

@@ -14,7 +14,7 @@ define check_run
 	$(2) 2>&1 | tee $(CHECKS)/logs/$(1).log | { grep -v -E '^(OpenROAD|Features|This program|Components)' || true; }
 endef
 
-.PHONY: checks slvt-lane slvt-top clock-lane clock-top flat-timing scan-shift-lane scan-shift-top top-check
+.PHONY: checks slvt-lane slvt-top clock-lane clock-top clock-corners clock-layers flat-timing scan-shift-lane scan-shift-top top-check
 
 # SLVT share
 slvt-lane:
@@ -24,21 +24,67 @@ slvt-top:
 	$(call check_run,slvt_top,CHECK_DESIGN=$(CHECK_TOP_DB) $(OPENROAD) scripts/slvt_share.tcl)
 
 # Clock insertion and skew
-# The top adds each lane's own latency from the lane's figures, so
-# clock-lane runs first. A final database is timed with its extracted
-# parasitics.
+# The top adds each lane's own latency from the lane's figures of the same
+# corner, so the lane runs first. A final database is timed with its
+# extracted parasitics. The targets are judged at SS, and clock-corners
+# reports TT and FF against them. Each corner has a session of its own,
+# since a generated clock's latency mixes the corners that are loaded.
 final_spef = $(if $(filter %/8_final.odb,$(1)),$(if $(wildcard $(2)),CHECK_SPEF=$(2)))
+
+CLOCK_CORNERS := SS TT FF
+CLOCK_THREADS := 4
+clock_spef_SS := slow
+clock_spef_TT := typical
+clock_spef_FF := fast
+clock_suffix = $(if $(filter SS,$(1)),,_$(1))
+
+clock_lane_session = CORNER=$(1) CHECK_DB=$(CHECK_LANE_DB) CLOCK_FIGURES=$(CHECKS)/clock/ec_lane$(call clock_suffix,$(1)).txt \
+	$(call final_spef,$(CHECK_LANE_DB),$(LANE)/8_final_$(clock_spef_$(1)).spef) \
+	$(OPENROAD) -threads $(CLOCK_THREADS) scripts/clock_report.tcl
+clock_top_session = CORNER=$(1) CHECK_DB=$(CHECK_TOP_DB) CLOCK_FIGURES=$(CHECKS)/clock/ec_top$(call clock_suffix,$(1)).txt \
+	LANE_CLOCKS=$(CHECKS)/clock/ec_lane$(call clock_suffix,$(1)).txt $(call final_spef,$(CHECK_TOP_DB),$(TOP)/8_final.spef) \
+	$(OPENROAD) -threads $(CLOCK_THREADS) scripts/clock_report.tcl
 
 clock-lane:
 	@mkdir -p $(CHECKS)/clock
-	$(call check_run,clock_lane,CHECK_DB=$(CHECK_LANE_DB) CLOCK_FIGURES=$(CHECKS)/clock/ec_lane.txt \
-		$(call final_spef,$(CHECK_LANE_DB),$(LANE)/8_final_slow.spef) $(OPENROAD) scripts/clock_report.tcl)
+	$(call check_run,clock_lane,$(call clock_lane_session,SS))
 
 clock-top:
 	@mkdir -p $(CHECKS)/clock
-	$(call check_run,clock_top,CHECK_DB=$(CHECK_TOP_DB) CLOCK_FIGURES=$(CHECKS)/clock/ec_top.txt \
-		LANE_CLOCKS=$(CHECKS)/clock/ec_lane.txt $(call final_spef,$(CHECK_TOP_DB),$(TOP)/8_final.spef) \
-		$(OPENROAD) scripts/clock_report.tcl)
+	$(call check_run,clock_top,$(call clock_top_session,SS))
+
+# Every corner, lane then top
+# Two corners run side by side at four threads each, then the third, to
+# stay within eight threads. Old figures are removed first so that a
+# failed lane run leaves the top nothing to read.
+clock_chain = { $(call clock_lane_session,$(1)) > $(CHECKS)/logs/clock_lane$(call clock_suffix,$(1)).log 2>&1 && \
+	$(call clock_top_session,$(1)) > $(CHECKS)/logs/clock_top$(call clock_suffix,$(1)).log 2>&1; }
+
+clock-corners:
+	@mkdir -p $(CHECKS)/clock $(CHECKS)/logs
+	@rm -f $(foreach corner,$(CLOCK_CORNERS),$(foreach level,lane top,\
+		$(CHECKS)/clock/ec_$(level)$(call clock_suffix,$(corner)).txt $(CHECKS)/logs/clock_$(level)$(call clock_suffix,$(corner)).log))
+	@status=0; start=$$(date +%s); \
+	$(call clock_chain,SS) & ss=$$!; \
+	$(call clock_chain,TT) & tt=$$!; \
+	wait $$ss || status=1; wait $$tt || status=1; \
+	$(call clock_chain,FF) || status=1; \
+	for corner in $(CLOCK_CORNERS); do \
+		suffix=$$([ $$corner = SS ] || echo _$$corner); \
+		for level in lane top; do \
+			log=$(CHECKS)/logs/clock_$$level$$suffix.log; \
+			echo "ec_$$level at $$corner"; \
+			if [ -f $$log ]; then grep -E '^(check|report):' $$log || { echo "check: FAIL clock_report no figures in $$log"; status=1; }; \
+			else echo "check: FAIL clock_report ec_$$level was not run at $$corner"; status=1; fi; \
+		done; \
+	done; \
+	echo "clock-corners: $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+# Clock wire per routing layer of the routed databases
+clock-layers:
+	$(call check_run,clock_layers_lane,CHECK_DB=$(CHECK_LANE_DB) $(OPENROAD) -threads 1 scripts/clock_layers.tcl)
+	$(call check_run,clock_layers_top,CHECK_DB=$(CHECK_TOP_DB) $(OPENROAD) -threads 1 scripts/clock_layers.tcl)
 
 # Flat timing
 # Final netlists and SPEF when both levels have them, else netlists and
@@ -109,7 +155,7 @@ scan-shift-top:
 top-check:
 	$(call check_run,top_floorplan,TOP_DB=$(CHECK_TOP_DB) $(OPENROAD) scripts/check_top_floorplan.tcl)
 
-checks: slvt-lane slvt-top clock-lane clock-top flat-timing scan-shift-lane scan-shift-top lane-check top-check
+checks: slvt-lane slvt-top clock-corners clock-layers flat-timing scan-shift-lane scan-shift-top lane-check top-check
 
 # Layout pictures of the final databases
 # Lane cells take their unit from a hierarchical read of the RTL.

@@ -4,10 +4,15 @@ Release 1.0
 Release 1.0 of Changde-EC is the layout of the clean build of commit
 8bae99c at 12 coefficients per cycle: the lane partition ``ec_lane``
 hardened once and placed eight times in the top ``ec_top``, with 40 SRAM
-macros. The tag ``v1.0`` is set on the commit that completes this record
-and the documents. Against commit 8bae99c it changes only records and
-documents, so a build of the tag is a build of 8bae99c's RTL, constraints
-and flow.
+macros. Its design is commit 8bae99c, and its records and documents
+were completed at commit d24eaad, which changes only records and
+documents against 8bae99c. A build of d24eaad is therefore a build of
+8bae99c's RTL, constraints and flow. The release is named by these two
+commits. A tag ``v1.0`` was set on d24eaad in the working repository, but
+tags do not travel with every copy, so no document rests on it.
+
+Release 1.0.1 (runs/release_1.0.1.rst) keeps this layout and corrects
+the hand-off views.
 
 Runs
 ----

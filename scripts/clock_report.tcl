@@ -1,23 +1,36 @@
-# Clock insertion delay and skew of a level with a built tree, slow corner
+# Clock insertion delay and skew of a level with a built tree, at one corner
 
 source flow/common/kit.tcl
 
 set database $::env(CHECK_DB)
 set figures_file $::env(CLOCK_FIGURES)
 set top_level [info exists ::env(LANE_CLOCKS)]
-foreach file [concat $database [expr {$top_level ? $::env(LANE_CLOCKS) : ""}]] {
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+if {$corner ni {SS TT FF}} {
+    puts "check: FAIL clock_report corner $corner is not one of SS, TT and FF"
+    exit 1
+}
+set lane_view ""
+if {$top_level} {
+    if {![info exists ::env(LANE_VIEWS)]} {
+        puts "check: FAIL clock_report LANE_VIEWS does not name the lane's views"
+        exit 1
+    }
+    set lane_view $::env(LANE_VIEWS)/ec_lane_$corner.lib
+}
+foreach file [concat $database [expr {$top_level ? $::env(LANE_CLOCKS) : ""}] $lane_view] {
     if {![file exists $file]} {
         puts "check: FAIL clock_report $file is missing"
         exit 1
     }
 }
 
-# Slow views only
-# With both corners loaded, a generated clock's latency mixes them.
+# Views of this corner only
+# With several corners loaded, a generated clock's latency mixes them.
 suppress_message STA 1212
 suppress_message STA 1111
 foreach flavor $kit_flavors {
-    foreach lib [kit_liberty SS $flavor] {
+    foreach lib [kit_liberty $corner $flavor] {
         read_liberty $lib
     }
 }
@@ -25,7 +38,7 @@ foreach macro $kit_macros {
     read_liberty [kit_macro_liberty $macro]
 }
 if {$top_level} {
-    read_liberty $::env(LANE_VIEWS)/ec_lane_SS.lib
+    read_liberty $lane_view
 }
 read_db $database
 set design [[ord::get_db_block] getName]
@@ -73,7 +86,7 @@ if {![dict size $loads] || $largest > 64} {
 }
 
 # Latency of each sink
-# Taken midway between the early and late arrival, which is the slow
+# Taken midway between the early and late arrival, which is the
 # corner's own figure without the 5% derate.
 proc latency {pin} {
     set clock [get_property $pin clocks]
@@ -105,12 +118,21 @@ dict for {name pin} $sinks {
     }
 }
 
+# Judged at SS only
+# The targets are set at the slow corner. TT and FF figures are reported
+# against them and a figure over the target is counted, but it does not
+# fail the run.
 set failures 0
 set checks {}
 proc judge {key figure limit} {
     set passed [expr {$figure <= $limit}]
-    lappend ::checks [format "check: %-4s %-38s %6.1f ps (%.0f)" \
-        [expr {$passed ? "ok" : "FAIL"}] $key $figure $limit]
+    if {$::corner eq "SS"} {
+        lappend ::checks [format "check: %-4s %-38s %6.1f ps (%.0f)" \
+            [expr {$passed ? "ok" : "FAIL"}] $key $figure $limit]
+    } else {
+        lappend ::checks [format "report: %-4s %s %-38s %6.1f ps (%.0f at SS)" \
+            [expr {$passed ? "ok" : "over"}] $::corner $key $figure $limit]
+    }
     if {!$passed} {
         incr ::failures
     }
@@ -231,6 +253,14 @@ foreach divided {clk_upd clk_sym} {
 
 puts ""
 puts [join $checks \n]
+if {$corner ne "SS"} {
+    if {$failures} {
+        puts "report: $failures figures over the SS clock targets at $corner in $database"
+    } else {
+        puts "report: $database is within the SS clock targets at $corner"
+    }
+    exit 0
+}
 if {$failures} {
     puts "check: $failures clock targets missed in $database"
     exit 1
