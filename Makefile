@@ -171,3 +171,5 @@ $(LANE)/views/ec_lane_SS.lib: $(LANE_VIEW_SPEF)
 -include flow/drc.mk
 -include flow/signoff.mk
 -include flow/views.mk
+-include flow/lane_model.mk
+-include flow/eco.mk

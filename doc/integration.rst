@@ -643,6 +643,18 @@ models, with one setup and hold figure per input, and the same check
 fails on them (early clock-to-output 30.4 ps late at SS, input
 constraints up to 47.1 ps off at a 200 ps edge).
 
+The lane's models were compared with flat timing pin by pin at SS and FF on
+the clk_sym pins both ways, ``sync_pulse`` and the scan pins (lane-model-check
+run on the release 1.0 build, 2026-12-23, ``runs/lane_model_check.rst``). They
+carry no OCV derate on the lane's part of a path and only the late
+clock-to-output, so the top sign-off reads hold at every lane pin optimistic,
+by up to 9.4 ps at FF and 17.9 ps at SS. Top-to-lane setup reads up to 121 ps
+optimistic, 84 ps of it because the SDC times these paths with clk_mac's
+28 ps uncertainty at the lane's clock pin, where the lane captures on clk_sym
+with 112 ps. Flat timing passes every class, at worst +12.8 ps hold at FF
+(lane to top) and +97.4 ps setup at SS (``sync_pulse``). The lane's early models of release 1.0.1 remove the clock-to-output part
+of the hold optimism, but the top's sign-off does not read them.
+
 The corners are the ASAP7 NLDM libraries that ``flow/common/kit.tcl``
 reads, in their LVT and RVT flavours (no SLVT cell is used):
 

@@ -573,5 +573,16 @@ estimates until sign-off extracts the routed layout.
      - 29,719 / 15,220
      - 4,354 / 2,053.4
 
-Other records: :doc:`release_1.0` (the release runs and every target figure of release 1.0), :doc:`top_drc_whole` (the whole-die DRC), :doc:`divider_phase_netlist`, :doc:`top_views` (the top's timing model against flat timing), :doc:`rtl_freeze`, :doc:`top_drc_coverage`, :doc:`mutants_part_select` (the mutant check on the RTL as
-Yosys reads it), :doc:`clock_corners` (clock figures at every corner and clock wire by layer) and :doc:`checks_on_bad_inputs`.
+   * - :doc:`release_1.0.1` (views and checks on release 1.0's build)
+     - ec_lane, ec_top
+     - ``make views`` with late and early top models, views check at SS, TT and FF (worst early clock-to-output -5.6 ps, constraints 0.0 ps); ``make clock-corners``, ``make clock-layers``, ``make lane-model-check``; layout unchanged
+     - +29.6 / +91.0
+     - 0
+     - +7.3 / +6.0 (FF)
+     - 0
+     - 0
+     - 29,719 / 15,220
+     - 4,354 / 2,053.4
+
+Other records: :doc:`release_1.0` (the release runs and every target figure of release 1.0), :doc:`release_1.0.1` (release 1.0's layout with corrected views), :doc:`top_drc_whole` (the whole-die DRC), :doc:`divider_phase_netlist`, :doc:`top_views` (the top's timing model against flat timing), :doc:`rtl_freeze`, :doc:`top_drc_coverage`, :doc:`mutants_part_select` (the mutant check on the RTL as
+Yosys reads it), :doc:`clock_corners` (clock figures at every corner and clock wire by layer), :doc:`lane_model_check` (the lanes' timing models against flat timing) and :doc:`checks_on_bad_inputs`.

@@ -25,25 +25,42 @@ from the RTL hierarchy by name and logic takes the unit that holds it
 between its nearest registers, while the clock tree, repair buffers, taps
 and fill are drawn in greys.
 
-**Status: signed off at both levels from one clean `make -j3 signoff`
-(commit 8bae99c, 2026-12-22).** In an empty build folder, the make ran
-uninterrupted in 5,840 s (97 minutes) and gave **SIGNOFF PASS** for
+**Status: release 1.0.1, signed off at both levels from one clean
+`make -j3 signoff` (design commit 8bae99c, 2026-12-22).** In an empty
+build folder, the make ran uninterrupted and gave **SIGNOFF PASS** for
 `ec_lane` (28 checks) and `ec_top` (29 checks), in both modes, with every
 project check passing: the whole-die DRC, flat timing of both levels in
 both modes at SS, TT and FF, clocks, scan shift through all 36 chains,
 the divider phases in the RTL and on the final netlists, the floorplans
 and the top's timing model against flat timing
 ([runs/clean_signoff.rst](runs/clean_signoff.rst), seventh attempt;
-[runs/signoff.csv](runs/signoff.csv)). The top was routed once; the
-routed ECO made three master swaps for hold at FF and no new route.
-**Release 1.0** is that build: `make release` then ran the sign-off
-command's release run on both levels of the same build folder and gave
-SIGNOFF PASS for `ec_lane` (29 checks) and `ec_top` (30 checks) in
-1,179 s ([runs/release_1.0.rst](runs/release_1.0.rst)). The tag `v1.0`
-is set on the commit that completes the release record and documents,
-which changes only records and documents against commit 8bae99c.
+[runs/signoff.csv](runs/signoff.csv)). The make took 5,840 s (97 minutes)
+on a 15-core machine whose lane route took 407 s, and a later clean make
+of commit d24eaad from a fresh clone took 10,981 s on a slower 15-core
+machine (lane route 942 s, top route 2,616 s), with the same figures. The
+top was routed once; the routed ECO made three master swaps for hold at
+FF and no new route. `make release` then ran the sign-off command's
+release run on both levels of the same build folder and gave SIGNOFF PASS
+for `ec_lane` (29 checks) and `ec_top` (30 checks) in 1,179 s
+([runs/release_1.0.rst](runs/release_1.0.rst)).
 
-Two clean makes before it stopped in the top's global route, on an error
+Release 1.0.1 is release 1.0's layout with corrected hand-off views
+([runs/release_1.0.1.rst](runs/release_1.0.1.rst)). The top now has a
+late and an early timing model at each corner, each input's setup and
+hold is a table over its transition, and the views check compares both
+models with flat timing at SS, TT and FF. The clock figures of both
+levels were measured at every corner. No layout, RTL or constraint
+changed, so the sign-off runs of 1.0 stand for it.
+
+| release | design commit | records | what changed |
+|---|---|---|---|
+| 1.0 | 8bae99c | d24eaad | first sign-off of both levels ([runs/release_1.0.rst](runs/release_1.0.rst)) |
+| 1.0.1 | 8bae99c, with the view and check scripts of 6ea0ce0 and ed060b6 | the commit that adds runs/release_1.0.1.rst | late and early top models with input tables, views check at three corners, clock figures at every corner ([runs/release_1.0.1.rst](runs/release_1.0.1.rst)) |
+
+Releases are named by these commits. Tags do not travel with every copy
+of the repository, so no document rests on one.
+
+Two clean makes before the clean build stopped in the top's global route, on an error
 of the new clock-pin step (EST-0104, fixed in commit 3074410) and on a
 clock leaf 53 um from its registers whose slew no driver size cured
 (fixed at the tree in commit 8bae99c); both are in the run record.
@@ -101,15 +118,16 @@ estimates.
 These were found by the project's own probes and are not judged by the
 sign-off command.
 
-- The lanes' timing models give each input setup and hold as a table over
-  the pin's transition at two points (0 and 200 ps, commit 799bd2f). On
-  the fourth clean build's final the old sharp-edge models read the sync
-  path into `u_lane0` at +13.4 ps and flat timing at -38.4 ps; the new
-  models read -20.5 ps there, so 18 ps stood between the top's own timing
-  and flat timing. In the clean build that path reads +97.4 ps in flat
-  timing, and the block's worst flat setup path lies inside a lane. The
-  difference between the models and flat timing was not measured again on
-  the clean build.
+- The top's own sign-off reads the lanes through their timing models,
+  which leave the 5% OCV derate off the lane's part of each path and give
+  only the late clock-to-output. Against flat timing on the release 1.0
+  finals, it reads hold at the lane pins up to 9.4 ps optimistic at FF and
+  17.9 ps at SS, and top-to-lane setup up to 121 ps optimistic, 84 ps of
+  it because the top's SDC times those paths with clk_mac's 28 ps
+  uncertainty where the lane captures on clk_sym with 112 ps. Flat timing
+  passes every class, at worst +12.8 ps hold at FF
+  (`make lane-model-check`, runs/lane_model_check.rst). Its tolerances
+  were set after its first run, from the causes above.
 - Each ECO round of the top routes every net again, and a route moves the
   hold of endpoints that the round did not touch. The clean build needed
   no new route (three master swaps), so the ECO's own new route has not
@@ -130,20 +148,14 @@ sign-off command.
   measured SS-to-TT ratio of this block's wires. In the clean build the
   worst pin read 51.8 ps at SS after the route and 49.1 ps at TT in
   sign-off.
-- The top's timing models carry only the late clock-to-output of its
-  outputs, 10.6 to 30.6 ps later than the early arrival in the clean
-  build, so a chip's hold check on those outputs is optimistic by that
-  much (runs/top_views.rst),
-  and they give each input one setup and hold figure, for a sharp edge.
 - Sign-off checks DRC on a fifth of the die's windows. `make drc-whole`
   covers the rest; in the clean build its three parts took 525, 1,077
   and 1,238 s (runs/top_drc_whole.rst).
 - The divider simulation on the final netlists is zero-delay and
   two-state, so it shows the counters' logic and not the arrival of the
   clk_sym edges (runs/divider_phase_netlist.rst).
-- The clean make's 97 minutes were measured on a 15-core machine. The
-  machines of the earlier attempts took about twice as long a stage (lane
-  route 960 s against 407 s).
+- The make's time depends on the machine: 5,840 s where the lane route
+  took 407 s, and 10,981 s where it took 942 s, on 15 cores each.
 
 RTL freeze: the RTL is frozen again at commit 05f8777, at 12 coefficients
 per cycle, with the lane's core at 90.990 x 110.970 um (10,097.160 um2),
