@@ -263,8 +263,26 @@ Registers
      - 0
      - ID
      - r
-     - ``0xEC00_0000`` plus ``COEFS_PER_CYCLE`` (``0xEC00_000C`` in this
-       design); a write is MALFORMED
+     - bits 31:16 ``0xEC00``, bits 15:8 the revision (below), bits 7:0
+       ``COEFS_PER_CYCLE``; a write is MALFORMED
+
+The revision tells the two releases of the block apart. Release 1.1
+rounds the estimate half up where release 1.0 rounds it down (see
+:doc:`spec`). Apart from that and this field, the two releases behave
+the same at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - revision, bits 15:8
+     - ID at ``COEFS_PER_CYCLE`` = 12
+   * - 1.0
+     - ``0x00``
+     - ``0xEC00_000C``
+   * - 1.1
+     - ``0x01``
+     - ``0xEC00_010C``
 
 A register write whose last beat is taken in cycle ``a`` applies to the
 lane from the west word of cycle ``a + 2`` on. Words of earlier cycles see

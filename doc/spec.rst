@@ -37,11 +37,52 @@ at 10G, 5G or 2.5G. At ``C = 12`` that is 12, 24 or 48 taps per source and
 .. code-block:: text
 
    acc[3n+p]  = sum over q = 0..3, k = 0..T-1 of c_q[k] * L(s_q[3n+p-k])
-   est[3n+p]  = acc[3n+p] >>> 10            (arithmetic shift, rounds down)
+   est[3n+p]  = (acc[3n+p] + 512) >>> 10    (arithmetic shift, rounds half up)
    out[3n+p]  = sat12(rx[3n+p] - est[3n+p])  (saturates to -2048..2047)
 
 ``acc`` needs 29 bits: a product has 21, the ``C`` products of one cycle
 at most 25 (``C`` up to 16), and 16 cycles four more.
+
+The rounding is that of release 1.1. Release 1.0 rounds the estimate down
+(``est = acc >>> 10``), which leaves every output half an LSB high on
+average, and no coefficient can cancel a constant offset. The lane forms
+the 1.1 output as ``sat12(rx - (acc >>> 10) - acc[9])``, so bit 9 of the
+accumulator is subtracted as a borrow. A tie rounds towards plus infinity
+(``acc = 512`` gives ``est = 1``, ``acc = -512`` gives ``est = 0``). The
+difference before saturation is 20 bits wide and cannot overflow, because
+its lowest value is -512 - (2^18 - 1) - 1 = -262,656 (``rx = -512`` with
+``acc = 2^28 - 1``). The error sign of Adaptation is taken from this
+unsaturated difference, which has the sign of ``out``. Latency, saturation
+and adaptation are the same in both releases. Some samples where the two
+differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rx``
+     - ``acc``
+     - ``out``, release 1.0
+     - ``out``, release 1.1
+   * - 100
+     - 5,632
+     - 95
+     - 94
+   * - -10
+     - -2,560
+     - -7
+     - -8
+   * - 0
+     - 512
+     - 0 (error sign +1)
+     - -1 (error sign -1)
+   * - -512
+     - 1,572,352
+     - -2047
+     - -2048, not saturated
+   * - 511
+     - -1,572,352
+     - 2047
+     - 2046
 
 Adaptation
 ~~~~~~~~~~
@@ -84,6 +125,14 @@ Reference model
 ``model/ec_model.sv`` is the bit-exact word-level model of the above and
 of the flush, save and restore rules of :doc:`interface`. The testbench
 scoreboards every east word against it.
+
+The files in ``rtl``, ``model`` and ``tb`` are those of release 1.0 and
+stay as they are. Release 1.1 is made from them by the patches in ``eco``
+(``round_rtl.patch`` for the RTL, ``round_model.patch`` for the model),
+which ``make eco-src`` applies to a copy in ``build/eco/src``. The
+testbench needs no change, since it takes the expected ID from the model.
+``tests/cases/round_half_up`` checks the rounding and the error sign at the
+lane's output stage against the values above (``runs/eco_round_tests.rst``).
 
 Size
 ----
@@ -130,9 +179,9 @@ The figures that follow from it:
    * - backup words per lane
      - 224
      - 224
-   * - ID register
-     - ``0xEC00000C``
-     - ``0xEC000010``
+   * - ID register, bits 7:0
+     - ``0x0C``
+     - ``0x10``
 
 The number of rows per pass (4, 8, 16), the pass order, the update halves,
 the adaptation delay and the latency do not depend on ``C``. With three

@@ -29,7 +29,10 @@ project-checks: lane-final top-final
 
 drc-whole: lane-final top-final
 
-signoff: signoff-lane signoff-top project-checks drc-whole views
+# Release 1.1's ECO signs off after release 1.0 (flow/eco.mk)
+eco-signoff-lane: signoff-top
+
+signoff: signoff-lane signoff-top project-checks drc-whole views eco-signoff
 
 # Release: the command's release bars on both levels of a finished build,
 # each into its own folder. Nothing is built here, so a missing final

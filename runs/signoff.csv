@@ -13,6 +13,20 @@ ec_lane,setup_slack_ns,0.029648
 ec_lane,synth_cells,25409
 ec_lane,timed_endpoints,15026
 ec_lane,wire_length_um,134814
+ec_lane-round,bench_latency_sym_cycles,9
+ec_lane-round,bench_samples_per_sym_cycle,24
+ec_lane-round,cell_area_um2,4365.94
+ec_lane-round,core_area_um2,10097.2
+ec_lane-round,die_area_um2,10538.1
+ec_lane-round,excepted_endpoints,0
+ec_lane-round,exceptions,4
+ec_lane-round,hold_slack_ns,0.007258
+ec_lane-round,period_ns,0.9375
+ec_lane-round,power_mw,37.4507
+ec_lane-round,setup_slack_ns,0.012232
+ec_lane-round,synth_cells,25544
+ec_lane-round,timed_endpoints,15026
+ec_lane-round,wire_length_um,137171
 ec_top,bench_latency_sym_cycles,9
 ec_top,bench_samples_per_sym_cycle,24
 ec_top,cell_area_um2,2053.43

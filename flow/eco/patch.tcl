@@ -1,0 +1,361 @@
+# Functional ECO on a routed database: new fan-in cones of the changed
+# registers, legal placement of the new cells alone and a route of the
+# changed nets
+
+set session_corners slow
+source flow/common/session.tcl
+package require json
+
+set design $::env(DESIGN)
+set work $::env(ECO_WORK)
+set reports $work/reports
+file mkdir $reports
+if {[info exists ::env(LANE_VIEWS)]} {
+    read_lef $::env(LANE_VIEWS)/ec_lane.lef
+    read_liberty $::env(LANE_VIEWS)/ec_lane_SS.lib
+}
+read_db $::env(START_DB)
+source $::env(ROUTING_TCL)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_inst {name} {
+    set inst [$::block findInst [db_name $name]]
+    if {$inst eq "NULL"} {
+        error "eco: no instance $name in the database"
+    }
+    return $inst
+}
+
+set file [open $::env(PATCH_JSON)]
+set patch [json::json2dict [read $file]]
+close $file
+
+# Fill comes back in the final stage
+set fill_masters {}
+foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    foreach flavor $kit_flavors {
+        lappend fill_masters ${cell}_ASAP7_75t_$flavor
+    }
+}
+set fills 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $fill_masters} {
+        odb::dbInst_destroy $inst
+        incr fills
+    }
+}
+puts "eco: $fills fill cells removed"
+
+# The global router follows the edits from here
+global_route -start_incremental
+
+# Cells without loads before the edit stay, whatever they are
+proc output_loads {inst} {
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+    return $loads
+}
+
+proc removable {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isDoNotTouch]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set unloaded_before {}
+foreach inst [$block getInsts] {
+    if {[removable $inst] && [output_loads $inst] == 0} {
+        dict set unloaded_before [$inst getName] 1
+    }
+}
+set placement_before {}
+foreach inst [$block getInsts] {
+    dict set placement_before [$inst getName] [list [$inst getPlacementStatus] {*}[$inst getLocation]]
+}
+
+# Nets read from outside the cones
+set leaf_nets {}
+set ties {}
+dict for {net leaf} [dict get $patch leaves] {
+    lassign $leaf kind name pin
+    switch $kind {
+        register {
+            set iterm [[find_inst $name] findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "eco: $name/$pin has no net in the database"
+            }
+            dict set leaf_nets $net [$iterm getNet]
+        }
+        port {
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+                error "eco: port $name has no net in the database"
+            }
+            dict set leaf_nets $net [$bterm getNet]
+        }
+        const {
+            if {![dict exists $ties $name]} {
+                set master [$db findMaster [expr {$name ? "TIEHIx1" : "TIELOx1"}]_ASAP7_75t_$kit_main_flavor]
+                set tie [odb::dbInst_create $block $master eco_round_tie_$name]
+                set tie_net [odb::dbNet_create $block eco_round_tie_net_$name]
+                [$tie findITerm [expr {$name ? "H" : "L"}]] connect $tie_net
+                dict set ties $name $tie_net
+            }
+            dict set leaf_nets $net [dict get $ties $name]
+        }
+        default {
+            error "eco: leaf $net of unknown kind $kind"
+        }
+    }
+}
+
+# New cells and their nets
+set new_cells {}
+set new_nets {}
+set index 0
+proc eco_net {net} {
+    global leaf_nets new_nets block index
+    if {[dict exists $leaf_nets $net]} {
+        return [dict get $leaf_nets $net]
+    }
+    if {![dict exists $new_nets $net]} {
+        dict set new_nets $net [odb::dbNet_create $block eco_round_net_[incr index]]
+    }
+    return [dict get $new_nets $net]
+}
+
+set cell_index 0
+dict for {name cell} [dict get $patch cells] {
+    set master [$db findMaster [dict get $cell type]]
+    if {$master eq "NULL"} {
+        error "eco: no master [dict get $cell type]"
+    }
+    set inst [odb::dbInst_create $block $master eco_round_[incr cell_index]]
+    dict for {pin net} [dict get $cell pins] {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+            error "eco: [dict get $cell type] has no pin $pin"
+        }
+        $iterm connect [eco_net $net]
+    }
+    lappend new_cells $inst
+}
+foreach tie [dict keys $ties] {
+    lappend new_cells [$block findInst eco_round_tie_$tie]
+}
+
+# Changed registers onto the new cones
+set touched_nets {}
+dict for {target net} [dict get $patch roots] {
+    regexp {^(.*)/([^/]+)$} $target -> name pin
+    set iterm [[find_inst $name] findITerm $pin]
+    set old_net [$iterm getNet]
+    if {$old_net ne "NULL"} {
+        dict set touched_nets [$old_net getName] 1
+        $iterm disconnect
+    }
+    $iterm connect [eco_net $net]
+}
+dict for {net db_net} $leaf_nets {
+    dict set touched_nets [$db_net getName] 1
+}
+puts "eco: [llength $new_cells] cells added, [dict size [dict get $patch roots]] register pins moved onto them"
+
+# Gates left without loads
+set removed {}
+while {1} {
+    set dead {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $unloaded_before [$inst getName]] || ![removable $inst]} continue
+        if {[output_loads $inst] == 0} {
+            lappend dead $inst
+        }
+    }
+    if {![llength $dead]} break
+    foreach inst $dead {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched_nets [$net getName] 1
+            }
+        }
+        lappend removed [$inst getName]
+        odb::dbInst_destroy $inst
+    }
+}
+set empty 0
+foreach name [dict keys $touched_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+        dict unset touched_nets $name
+        odb::dbNet_destroy $net
+        incr empty
+    }
+}
+puts "eco: [llength $removed] cells removed, $empty nets left without pins removed"
+set file [open $reports/eco_removed.txt w]
+puts $file [join [lsort $removed] \n]
+close $file
+
+global_connect
+
+# Placement of the new cells only
+# Each new cell starts at the mean of the placed cells it connects to, and
+# the legalizer then moves the new cells alone.
+foreach pass {1 2 3} {
+    foreach inst $new_cells {
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            foreach other [$net getITerms] {
+                set owner [$other getInst]
+                if {$owner eq $inst || [$owner getPlacementStatus] in {NONE UNPLACED}} continue
+                lassign [$owner getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {[llength $xs]} {
+            $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+                [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+set unplaced 0
+foreach inst $new_cells {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+        incr unplaced
+    }
+}
+if {$unplaced} {
+    error "eco: $unplaced new cells have no placed neighbour"
+}
+
+# Timing of the changed paths
+# The new cones come straight from synthesis. Only they may be resized or
+# buffered: every other cell, and every net but the new ones and the
+# registers' outputs that feed them, is held with dont_touch while the
+# changed paths are repaired at SS on placement estimates.
+set ::clock_tree_built 1
+read_checked_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+set_kit_rc
+estimate_parasitics -placement
+set editable_nets {}
+foreach net [concat [dict values $new_nets] [dict values $leaf_nets] [dict values $ties]] {
+    dict set editable_nets [$net getName] 1
+}
+set held {}
+foreach inst [$block getInsts] {
+    if {![dict exists $placement_before [$inst getName]] || [$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 1
+    lappend held $inst
+}
+foreach net [$block getNets] {
+    if {[dict exists $editable_nets [$net getName]] || [$net isDoNotTouch] || [$net isSpecial]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+}
+report_worst_slack -max
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
+report_worst_slack -max
+foreach object $held {
+    $object setDoNotTouch 0
+}
+set repaired 0
+foreach inst [$block getInsts] {
+    if {![dict exists $placement_before [$inst getName]] && [lsearch -exact $new_cells $inst] < 0} {
+        lappend new_cells $inst
+        incr repaired
+    }
+}
+puts "eco: $repaired buffers from timing repair"
+
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $new_cells $inst] < 0 && [$inst getPlacementStatus] ni {NONE UNPLACED}} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+check_placement -verbose
+dict for {name state} $placement_before {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setPlacementStatus [lindex $state 0]
+    }
+}
+set moved 0
+dict for {name state} $placement_before {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getLocation] ne [lrange $state 1 2]} {
+        incr moved
+    }
+}
+if {$moved} {
+    error "eco: $moved cells outside the patch moved"
+}
+puts "eco: new cells placed, no other cell moved"
+
+# Route of the changed nets
+# Nets whose pins changed lose their wires, and the incremental global
+# route gives them guides. The detailed router routes nets without wires
+# and leaves the others, though it may move a neighbour to clear a
+# violation.
+dict for {net db_net} $new_nets {
+    dict set touched_nets [$db_net getName] 1
+}
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched_nets [$net getName] 1
+        }
+    }
+}
+foreach tie [dict keys $ties] {
+    dict set touched_nets eco_round_tie_net_$tie 1
+}
+set file [open $reports/eco_nets.txt w]
+puts $file [join [lsort [dict keys $touched_nets]] \n]
+close $file
+foreach name [dict keys $touched_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+puts "eco: [dict size $touched_nets] nets to route"
+
+tee -variable route_log [list detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1]
+set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $route_log] end]
+if {$violations eq ""} {
+    error "eco: no violation count in the router's output"
+}
+puts "eco: $violations violations after detailed routing"
+if {$violations > 0} {
+    write_db $work/7_eco_failed.odb
+    error "eco: detailed routing left $violations violations, see $reports/eco_route_drc.rpt"
+}
+write_db $::env(OUT_DB)
