@@ -83,6 +83,9 @@ $(ECO_LANE)/7_eco.odb: | $(TOP)/8_final.odb
 $(ECO_LANE)/8_final.odb: $(ECO_LANE)/7_eco.odb
 	$(call eco_run,lane_final,cd $(ECO_WORK) && $(OPENROAD) flow/lane/final.tcl)
 
+$(ECO_LANE)/8_final.def $(ECO_LANE)/8_final.v: $(ECO_LANE)/8_final.odb
+$(ECO_LANE)/8_final.sdc: $(ECO_LANE)/8_final_slow.spef
+
 $(ECO_LANE)/8_final_%.spef: $(ECO_LANE)/8_final.odb
 	$(call eco_run,lane_report_$*,cd $(ECO_WORK) && CORNER=$* $(OPENROAD) flow/lane/report.tcl)
 
