@@ -277,7 +277,12 @@ foreach net [$block getNets] {
     lappend held $net
 }
 report_worst_slack -max
-repair_design
+
+# As at the top's global route, slew and capacitance keep a margin over
+# the placement estimates. Without it, the first top ECO left 12 pins over
+# the 320 ps limit after the route, on register outputs that the new
+# cones load (worst 368.9 ps at SS).
+repair_design -slew_margin 40 -cap_margin 20
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
 report_worst_slack -max
 foreach object $held {
