@@ -86,8 +86,10 @@ foreach inst [$block getInsts] {
     }
 }
 set placement_before {}
+set masters_before {}
 foreach inst [$block getInsts] {
     dict set placement_before [$inst getName] [list [$inst getPlacementStatus] {*}[$inst getLocation]]
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
 # Nets read from outside the cones
@@ -278,15 +280,49 @@ foreach net [$block getNets] {
 }
 report_worst_slack -max
 
+# The repair may buffer a register output that the new cones load, and
+# the buffer then takes some of the old loads, so those cells are free
+# for this step alone. Their own outputs stay held, so none is resized.
+# A register that drives one of these nets stays held, since the repair
+# would size it up in place.
+set drivers {}
+foreach net [concat [dict values $leaf_nets] [dict values $ties]] {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict set drivers [[$iterm getInst] getName] 1
+        }
+    }
+}
+set freed {}
+foreach net [concat [dict values $leaf_nets] [dict values $ties]] {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst isDoNotTouch] && ![dict exists $drivers [$inst getName]] &&
+                [dict exists $placement_before [$inst getName]]} {
+            $inst setDoNotTouch 0
+            lappend freed $inst
+        }
+    }
+}
+
 # As at the top's global route, slew and capacitance keep a margin over
 # the placement estimates. Without it, the first top ECO left 12 pins over
 # the 320 ps limit after the route, on register outputs that the new
 # cones load (worst 368.9 ps at SS).
 repair_design -slew_margin 40 -cap_margin 20
+foreach inst $freed {
+    $inst setDoNotTouch 1
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
 report_worst_slack -max
 foreach object $held {
     $object setDoNotTouch 0
+}
+dict for {name master} $masters_before {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+        error "eco: the repair resized $name, which is outside the patch"
+    }
 }
 set repaired 0
 foreach inst [$block getInsts] {
