@@ -14,7 +14,8 @@ middle of the west edge. The south edge has no pins. The supplies come in
 on M9 straps that run the full height of the block.
 
 The block is built at 12 coefficients per cycle (``ec_size_pkg``), and its
-ID register reads ``0xEC00_000C``. It is signed off at both levels. The
+ID register reads ``0xEC00_000C`` in releases 1.0 and 1.0.1 and
+``0xEC00_010C`` in release 1.1 (:doc:`interface`). It is signed off at both levels. The
 clean build of commit 8bae99c, one ``make -j3 signoff`` from an empty
 build folder, gave SIGNOFF PASS for the lane and the top with every
 project check passing, and the release run then passed at both levels on

@@ -584,5 +584,16 @@ estimates until sign-off extracts the routed layout.
      - 29,719 / 15,220
      - 4,354 / 2,053.4
 
+   * - :doc:`eco_round` (trial rounding ECO on release 1.0's build)
+     - ec_lane-round, ec_top-round
+     - ECO on 1.0's finals: lane 661 cells in, 474 out, none moved, SIGNOFF PASS (30 checks); top 108 in, 14 out, none moved, every check passes but the goal ``nets_rerouted`` (312 against 248, 84 neighbours, 31 of them clock nets) and the missing record row
+     - +11.2 / +87.5
+     - 0
+     - +6.0 / +4.2 (FF)
+     - 0
+     - 0
+     - 29,906 / 15,314
+     - 4,366.7 / 2,061.2
+
 Other records: :doc:`release_1.0` (the release runs and every target figure of release 1.0), :doc:`release_1.0.1` (release 1.0's layout with corrected views), :doc:`top_drc_whole` (the whole-die DRC), :doc:`divider_phase_netlist`, :doc:`top_views` (the top's timing model against flat timing), :doc:`rtl_freeze`, :doc:`top_drc_coverage`, :doc:`mutants_part_select` (the mutant check on the RTL as
-Yosys reads it), :doc:`clock_corners` (clock figures at every corner and clock wire by layer), :doc:`lane_model_check` (the lanes' timing models against flat timing), :doc:`eco_round_tests` (the rounding ECO's directed test and bench) and :doc:`checks_on_bad_inputs`.
+Yosys reads it), :doc:`clock_corners` (clock figures at every corner and clock wire by layer), :doc:`lane_model_check` (the lanes' timing models against flat timing), :doc:`eco_round` (release 1.1's ECO), :doc:`eco_round_tests` (its directed test and bench) and :doc:`checks_on_bad_inputs`.

@@ -1,0 +1,187 @@
+Rounding ECO on release 1.0's layout (release 1.1)
+==================================================
+
+Release 1.1 rounds the lane's estimate half up and gives the ID register
+the revision 0x01 in bits 15:8 (doc/spec.rst, doc/interface.rst). It is
+made as an ECO on release 1.0's routed finals, which stay as they are:
+release 1.0's RTL, model, testbench and flow scripts are untouched, and
+``make signoff`` builds and signs them off first. The change is two
+patches in ``eco/``, ``round_rtl.patch`` (8 lines in ``ec_output.sv`` and
+``ec_cfg_regs.sv``) and ``round_model.patch`` (2 lines), which ``make
+eco-src`` applies to a copy in ``build/eco/src``. The testbench needs no
+patch, since it takes the ID it expects from the model. The directed
+test and the bench runs are in runs/eco_round_tests.rst.
+
+How the ECO is made
+-------------------
+
+No tool computes a functional patch, so ``flow/eco.mk`` builds one in
+steps, each with release 1.0's own scripts where one exists.
+
+1. Synthesis. ``flow/lane/synth.tcl`` and ``flow/top/synth.tcl`` run
+   unchanged on the patched copy. The lane's script writes to
+   ``build/ec_lane``, so it runs in a scratch folder (``build/eco/work``)
+   whose ``build/ec_lane`` is the ECO lane.
+2. Changed registers (``scripts/eco_changed.tcl``). Yosys reads both
+   releases' RTL, flattened with their names, and proves every signal of
+   one equal to its twin in the other (``equiv_make``,
+   ``equiv_simple``). Only the patched signals stay unproven: the 60 bits
+   of ``u_output.difference`` and the three error signs in the lane, and
+   ``read_data[8]`` at the top. ``scripts/eco_cones.py`` follows them bit
+   by bit to the registers that read them: the 36 ``u_output.result`` and
+   24 ``u_update.error_store`` registers of the lane, and
+   ``u_decoder.register_data[8]`` at the top (20 other bits of that
+   register hold a constant in both releases and are in neither netlist).
+   Comparing the two synthesized netlists cone by cone does not work,
+   because ABC maps the whole design again, and 3,082 of the lane's
+   registers then had a cone of another shape. As a cross-check the
+   script simulates both netlists on 4,096 random patterns, and no
+   register outside the list may differ (12 of the 60 did, since most
+   changes need a long borrow).
+3. Patch (``flow/eco/patch.tcl``) on release 1.0's ``8_final.odb``. It
+   removes the fill, copies the new netlist's fan-in cones of those
+   registers into the database (register names match, and the cones'
+   leaves join the registers' output nets), moves the registers' D pins
+   onto them, and removes the gates left without loads. Each new cell
+   starts at the mean of its placed neighbours. The new nets are then
+   repaired at SS on placement estimates with every other cell and net
+   held by ``dont_touch``: ``repair_design`` with the top's global-route
+   margins (slew 40%, capacitance 20%), whose buffers may take old loads
+   of a register output, and ``repair_timing`` with a 40 ps setup margin.
+   The legalizer moves only the new cells, with every other cell locked.
+   The script stops if any other cell moved or changed its master. The
+   nets whose pins changed lose their wires and get guides from the
+   incremental global route, and the detailed router routes them.
+4. Release 1.0's final, extraction, GDS and view scripts run on the
+   result: ``flow/lane/final.tcl`` and ``report.tcl`` in the scratch
+   folder, ``flow/top/final.tcl`` with ``TOP_BUILD`` and the ECO lane's
+   views, and the views of release 1.0.1.
+
+Trial on release 1.0's build
+----------------------------
+
+Trial runs on 2026-12-23 on the kept build folder of release 1.0 (the
+clean build of 8bae99c) with six threads for each patch, beside other
+runs. They found four faults, each fixed before the clean make.
+
+- The first lane patch placed and routed the synthesized cones without
+  repair, and ``result`` missed setup by 74.1 ps at SS (+57.8 ps in 1.0).
+  The patch now repairs the new paths before the route. At a 40 ps margin
+  the repair reached +31.8 ps on placement estimates, and the routed lane
+  read +12.2 ps.
+- The first top patch had no slew margin, and 12 pins were over the
+  320 ps limit after the route, on register outputs of ``u_regs`` that
+  the new cone loads (worst 368.9 ps, ``eco_round_81/C1``). The patch now
+  uses ``repair_design -slew_margin 40 -cap_margin 20``.
+- That repair then stopped on RSZ-3006, since the old loads of those
+  register outputs were held by ``dont_touch``. With them freed, it sized
+  up a register that drives a cone (``u_output.rx_result[29]_reg``),
+  which then overlapped a tap. The loads are now free for that step
+  alone, the drivers stay held, and a resized cell outside the patch
+  stops the script.
+- The lane's first sign-off failed the goal ``nets_rerouted`` (1,355
+  against 890). The goal had counted the changed nets and 45 neighbours,
+  and left out the nets of the removed cells, which sign-off counts. The
+  goals of both levels were set again before the clean make, from the
+  trial's counts: cells added with the repair's buffers, and nets
+  rerouted as the changed nets, the removed cells' nets and up to 45
+  (lane) or 20 (top) neighbours.
+
+The last trial gave SIGNOFF PASS for ``ec_lane-round`` with 30 checks,
+among them ``frozen``, ``goals``, ``equiv`` (the final netlist against the
+resynthesized patched RTL) and ``rtl`` (against the patched RTL).
+
+.. list-table:: Lane, release 1.0 against the last trial
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - release 1.0
+     - trial
+   * - cells added / removed / moved / resized
+     -
+     - 661 / 474 / 0 / 0
+   * - of the added, buffers of the repair
+     -
+     - 10 in 4 nets
+   * - nets routed again (sign-off's count)
+     -
+     - 1,367
+   * - setup WNS at SS (sign-off)
+     - +29.6 ps
+     - +11.2 ps
+   * - hold WNS at FF (sign-off)
+     - +7.3 ps
+     - +6.0 ps
+   * - power, sign-off workload
+     - 37.451 mW
+     - 37.451 mW
+
+``scripts/eco_rerouted.py`` compares the routing of every net in
+sign-off's start and final DEF and names them
+(``runs/eco_round_lane_rerouted.txt``, and ``runs/eco_round_top_rerouted.txt`` for the top): 895 nets were routed again, the
+855 whose pins changed and 40 neighbours that the detailed router moved,
+and 474 nets went with the removed cells. Sign-off's figure is two below
+the sum, and we did not find which two it leaves out. Of the neighbours,
+15 are clock nets (``clk_mac``, ``clk_sym``, ``clk_upd``, the
+``clk_mac_regs`` root and level-2 trunks and three leaves), which the
+router moves although the ECO does not touch them. Sign-off's clock-tree
+keep (cells, places and sinks) passed.
+
+At the top the patch added 86 cells and 22 buffers of the slew repair in
+8 nets, removed 14, and routed 215 nets. The top's final report gave
+setup +87.5 ps at SS (+91.0 in 1.0), hold +5.6 ps for clk_sym at FF
+(+6.0), and no pin over a limit. The trial's sign-off of
+``ec_top-round`` passed every check but two: ``record`` (no row yet,
+which the clean make's ``--record`` writes) and the goal
+``nets_rerouted``, at 312 against 248. Its setup was +87.5 ps at SS and
+its hold +5.6 ps at FF in function and +4.2 ps in shift (+6.0 in 1.0).
+The detailed router moved 84 neighbours at the top, not the 20 allowed:
+31 of them are clock nets, all twelve clk_sym tap trunks with their root
+nets and several level-1 and leaf nets of the taps, and ``clk_own_mac_out``
+(``scripts/eco_rerouted.py`` on the trial's DEF). The router rips up the
+non-default-rule trunks near any change, as it did at the lane, where 15
+of the 40 neighbours were clock nets. The goal was not raised after this
+run, since it is set before the run, and the clean make is held to it.
+
+Changed paths
+~~~~~~~~~~~~~
+
+Worst slack into each register group (``scripts/eco_paths.tcl`` on the
+final databases and their SPEF, ``make eco-checks``, ps):
+
+============================== ======= ======= ======= =======
+group                          1.0 SS  1.1 SS  1.0 FF  1.1 FF
+============================== ======= ======= ======= =======
+lane result, setup             +57.8   +11.2   +470.4  +435.9
+lane result, hold              +80.1   +90.6   +33.7   +38.4
+lane error_store, setup        +100.5  +102.3  +493.3  +489.9
+lane error_store, hold         +59.7   +62.8   +24.8   +26.1
+top register_data[8], setup    +2656.4 +2758.3 +3134.9
+top register_data[8], hold     +139.3  +170.3  +60.0
+============================== ======= ======= ======= =======
+
+The result registers take the accumulator's bit 9 as a borrow through the
+20-bit subtractor, and lose 46.6 ps of setup at SS. The repair could not
+recover more of it without touching the registers that drive the cones.
+
+Metal-only ECO
+--------------
+
+Release 1.0 has no spare cells, so no functional change can be made in
+the metal layers alone: every new gate needs a place in the rows and new
+base layers. A later derivative that wants metal-only changes needs spare
+cells scattered over both levels before routing (a mix of NAND, NOR,
+inverters, muxes, XOR and a few flops, inputs tied and ``dont_touch``,
+flops left free of the tree builder), and a patch step that maps the new
+logic onto them, so that only metal and via layers change.
+
+Stage times of the trial
+------------------------
+
+Lane: synthesis 18 s, RTL equivalence 54 s, cones 6 s, patch 782 s
+(654 s in an earlier trial; six threads beside other runs), final 9 s,
+GDS 5 s, extraction 26 to 29 s a corner, views 15 to 24 s a corner, and
+its sign-off 1,003 s at 4 jobs. Top: synthesis 6 s, RTL equivalence 17 s,
+cones 5 s, patch 2,592 s (most of it the detailed router's full passes
+over the die), final 34 s and 11 s, GDS 10 s, views 18 to 21 s a corner.

@@ -181,7 +181,8 @@ its die at 93.150 x 113.130 um (10,538.060 um2), the block's core at
 |---|---|
 | `rtl/` | RTL: `common/` (divider, clock gate), `lane/`, `top/`, `models/` (SRAM models for simulation) |
 | `model/`, `tb/` | bit-exact reference model and the self-checking top-level testbench |
-| `tests/` | lane and top smoke tests, divider phase, four-state and scan shift simulations |
+| `tests/` | lane and top smoke tests, divider phase, four-state and scan shift simulations; `cases/round_half_up`, the rounding test of release 1.1 |
+| `eco/` | release 1.1's patches to the RTL and the model |
 | `constraints/` | SDC of each level in the `func` and `shift` modes |
 | `flow/` | synthesis, floorplan, power grid, scan, placement, clock tree, routing and final stages |
 | `scripts/` | the project's own checks (floorplan, clocks, SLVT share, flat timing, whole-die DRC, the top's timing model) and pictures |
@@ -203,13 +204,18 @@ target installs.
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the project's simulations, the lane's flow through placement with its floorplan and scan check, and `signoff run --early` on both levels |
 | `make lane-place`, `make top-place` | one level through placement |
 | `make lane-final`, `make top-final` | one level to GDS |
-| `make -j3 signoff` | both levels to GDS and hand-off views, the sign-off command on each level (recorded in `runs/signoff.csv`), the whole-die DRC and every project check; the lane's sign-off runs beside the top's flow |
+| `make -j3 signoff` | both levels to GDS and hand-off views, the sign-off command on each level (recorded in `runs/signoff.csv`), the whole-die DRC and every project check; the lane's sign-off runs beside the top's flow. Then release 1.1's ECO and its sign-off (`make eco-signoff`) |
 | `make release` | the sign-off command's release run on both levels of a finished build, the lane's first (the top's `levels` check reads it), each on 12 jobs into its own folder under `build/signoff` |
 | `make checks` | the project's checks of the final databases: SLVT share, clock insertion and skew, flat timing, scan shift, floorplans |
 | `make flat-timing FLAT_TABLE=doc/slack_table.rst` | flat timing of both levels in both modes at SS, TT and FF, and the slack table |
 | `make drc-whole` | the deck's back-end rules on the whole top and the full deck on every window of the lane and of the top outside its lanes; the lane's windows run first into a saved part (`make drc-lane-part`), which `make -j3 signoff` runs beside the top's flow |
 | `make divider-netlist` | the nine dividers' phases on the final netlists |
-| `make views` | the hand-off views of both levels, and the top's timing model against flat timing |
+| `make views` | the hand-off views of both levels, and the top's late and early timing models against flat timing at SS, TT and FF |
+| `make clock-corners`, `make clock-layers` | clock arrivals, insertion and skew of both levels at SS, TT and FF, and the clock wire by layer |
+| `make lane-model-check` | the top's timing through the lanes' models against flat timing at every lane pin (14 minutes) |
+| `make eco-src` | release 1.1's patches in `eco/` applied to a copy of the RTL, model and testbench in `build/eco/src` |
+| `make eco` | release 1.1's ECO on release 1.0's finals of both levels, into `build/eco` |
+| `make eco-signoff` | the sign-off command on `ec_lane-round` and `ec_top-round`, the rounding test, the changed paths before and after, and flat timing of release 1.1 |
 | `make pictures` | the layout pictures in `runs/` from the final databases |
 
 `build/` is the build folder. Each stage leaves its database there and
@@ -224,7 +230,8 @@ reruns when the content of its inputs changes.
 |---|---|
 | `ec_lane.gds`, `ec_top.gds` | final layout; the top's holds the lane's layout, and the SRAM cells are empty |
 | `ec_lane.lef`, `ec_top.lef` | abstract: pins, and one obstruction over the block on each layer that it uses |
-| `ec_*_SS.lib`, `ec_*_TT.lib`, `ec_*_FF.lib` | timing model of each corner, every arc against the `clk_mac` pin |
+| `ec_*_SS.lib`, `ec_*_TT.lib`, `ec_*_FF.lib` | late timing model of each corner, every arc against the `clk_mac` pin, input constraints over the pin's transition |
+| `ec_*_SS_early.lib`, `ec_*_TT_early.lib`, `ec_*_FF_early.lib` | early timing model of each corner, read with `read_liberty -min` beside the late one (doc/integration.rst) |
 | `ec_lane.v`, `ec_top.v` | final netlists; the top holds `ec_lane` eight times |
 | `ec_*_slow.spef`, `ec_*_typical.spef`, `ec_*_fast.spef` | extracted parasitics of each corner |
 | `ec_*.sdc`, `ec_*.shift.sdc` | function and shift constraints, with the port budgets resolved on the final layout |
