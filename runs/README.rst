@@ -595,5 +595,16 @@ estimates until sign-off extracts the routed layout.
      - 29,906 / 15,314
      - 4,366.7 / 2,061.2
 
+   * - :doc:`eco_round` (clean make of a3bb50c: release 1.0, then the rounding ECO)
+     - ec_lane, ec_top, ec_lane-round, ec_top-round
+     - release 1.0 SIGNOFF PASS on both levels with unchanged records; ECO lane SIGNOFF PASS (29 checks), ECO top SIGNOFF FAIL on the goal ``nets_rerouted`` (312 against 248) with every other check passing; flat timing of 1.1 passes (shift hold +0.2 ps at FF); make wall 10,930 s, status 2
+     - +11.2 / +87.5
+     - 0
+     - +6.0 / +4.2 (FF)
+     - 0
+     - 0
+     - 29,906 / 15,314
+     - 4,366.7 / 2,061.2
+
 Other records: :doc:`release_1.0` (the release runs and every target figure of release 1.0), :doc:`release_1.0.1` (release 1.0's layout with corrected views), :doc:`top_drc_whole` (the whole-die DRC), :doc:`divider_phase_netlist`, :doc:`top_views` (the top's timing model against flat timing), :doc:`rtl_freeze`, :doc:`top_drc_coverage`, :doc:`mutants_part_select` (the mutant check on the RTL as
 Yosys reads it), :doc:`clock_corners` (clock figures at every corner and clock wire by layer), :doc:`lane_model_check` (the lanes' timing models against flat timing), :doc:`eco_round` (release 1.1's ECO), :doc:`eco_round_tests` (its directed test and bench) and :doc:`checks_on_bad_inputs`.

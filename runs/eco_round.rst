@@ -185,3 +185,67 @@ GDS 5 s, extraction 26 to 29 s a corner, views 15 to 24 s a corner, and
 its sign-off 1,003 s at 4 jobs. Top: synthesis 6 s, RTL equivalence 17 s,
 cones 5 s, patch 2,592 s (most of it the detailed router's full passes
 over the die), final 34 s and 11 s, GDS 10 s, views 18 to 21 s a corner.
+
+Clean make
+----------
+
+``make -j3 signoff`` of commit a3bb50c ran in an empty build folder on
+2026-12-23 from 03:53:13 to 06:55:23 UTC (10,930 s, a 15-core machine
+whose lane route took 1,924 s for the top and whose runs shared the cores
+with the trial at first). It built and signed off release 1.0 first:
+SIGNOFF PASS for ``ec_lane`` (28 checks) and ``ec_top`` (29 checks), and
+its ``--record`` left release 1.0's rows of runs/signoff.csv unchanged,
+so 1.0 rebuilds exactly from this checkout. The ECO then gave the same
+figures as the trial at both levels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ec_lane-round
+     - ec_top-round
+   * - verdict
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF FAIL: 29 checks pass, ``goals`` fails
+   * - cells added / removed / moved / resized
+     - 661 / 474 / 0 / 0
+     - 108 / 14 / 0 / 0
+   * - nets rerouted (goal)
+     - 1,367 (at most 1,400)
+     - 312 (at most 248)
+   * - setup at SS / hold at FF
+     - +11.2 / +6.0 ps
+     - +87.5 / +4.2 ps
+   * - placed cells, cell area
+     - 29,906, 4,366.7 um2
+     - 15,314, 2,061.2 um2
+   * - stage times
+     - synthesis 20 s, equivalence 64 s, patch 824 s, final, GDS and
+       extraction 103 s
+     - synthesis 6 s, equivalence 21 s, patch 2,206 s, final and GDS 58 s
+
+Flat timing of release 1.1 (``make eco-checks``) passed in both modes at
+every corner: function setup +14.4 / +288.0 / +370.4 ps and hold +19.2 /
++12.5 / +5.6 ps at SS / TT / FF, shift hold +19.2 / +10.0 / +0.2 ps. The
+shift hold at FF, from ``cfg_in_data[13]`` to ``data[13]_reg``, was
++1.3 ps in release 1.0, and the path is not part of the patch. The top's
+clock trunks that the router moved are the likely cause, and it is the
+block's thinnest margin in 1.1. The rounding test passed, and the changed
+paths read as in the trial.
+
+The make ended with status 2 on ``ec_top-round``'s goal
+``nets_rerouted``, which stands in signoff/pending. Release 1.1 is
+therefore not signed off, and no release run was made for it.
+
+What was not run
+----------------
+
+- ``signoff run --release`` on the ECO's configurations, since one goal
+  fails.
+- The views check and the lane-model check on release 1.1's views.
+- Clock figures of release 1.1 at any corner.
+- A route of the changed nets with every other wire held, which would
+  keep the clock trunks in place.
+- The lane and top smoke tests in ``tests/lane`` and ``tests/top``, which
+  build from release 1.0's RTL only and encode its rounding and ID.

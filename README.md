@@ -57,6 +57,19 @@ changed, so the sign-off runs of 1.0 stand for it.
 | 1.0 | 8bae99c | d24eaad | first sign-off of both levels ([runs/release_1.0.rst](runs/release_1.0.rst)) |
 | 1.0.1 | 8bae99c, with the view and check scripts of 6ea0ce0 and ed060b6 | the commit that adds runs/release_1.0.1.rst | late and early top models with input tables, views check at three corners, clock figures at every corner ([runs/release_1.0.1.rst](runs/release_1.0.1.rst)) |
 
+| 1.1 (not signed off) | ECO of 8bae99c's layout by the scripts of a3bb50c | the commit that adds the clean-make section of runs/eco_round.rst | estimate rounded half up, ID revision 0x01; `ec_lane-round` SIGNOFF PASS, `ec_top-round` fails one goal ([runs/eco_round.rst](runs/eco_round.rst)) |
+
+Release 1.1 rounds the lane's estimate half up and reads revision 0x01
+in the ID register. It is made as an ECO on release 1.0's routed finals
+(`make eco`, patches in `eco/`). The clean `make -j3 signoff` of commit
+a3bb50c (10,930 s, 2026-12-23) signed off release 1.0 again with
+unchanged figures, then gave SIGNOFF PASS for `ec_lane-round` (661 cells
+in, 474 out, none moved, setup +11.2 ps) and SIGNOFF FAIL for
+`ec_top-round` on its one goal `nets_rerouted` (312 against 248), with
+every other check passing. The detailed router moved 84 untouched nets
+at the top, 31 of them clock trunks. That row stands in
+[signoff/pending](signoff/pending), and 1.1 is not released.
+
 Releases are named by these commits. Tags do not travel with every copy
 of the repository, so no document rests on one.
 
