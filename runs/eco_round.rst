@@ -190,9 +190,9 @@ Clean make
 ----------
 
 ``make -j3 signoff`` of commit a3bb50c ran in an empty build folder on
-2026-12-23 from 03:53:13 to 06:55:23 UTC (10,930 s, a 15-core machine
-whose lane route took 1,924 s for the top and whose runs shared the cores
-with the trial at first). It built and signed off release 1.0 first:
+2026-12-23 from 03:53:13 to 06:55:23 UTC (10,930 s on a 15-core machine,
+whose top route took 1,924 s; the make shared the cores with the trial
+for its first hour). It built and signed off release 1.0 first:
 SIGNOFF PASS for ``ec_lane`` (28 checks) and ``ec_top`` (29 checks), and
 its ``--record`` left release 1.0's rows of runs/signoff.csv unchanged,
 so 1.0 rebuilds exactly from this checkout. The ECO then gave the same
