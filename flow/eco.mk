@@ -188,6 +188,9 @@ eco-signoff-top: eco-signoff-lane eco-top
 # The ECO's own checks: the directed rounding test, the changed paths
 # before and after at SS and FF, and flat timing with the ECO's netlists
 ECO_CHECKS := $(ECO)/checks
+# Default wire widths of the kit's layers in DEF units, for the spacing
+# of the changed nets to the clock nets with a non-default rule
+ECO_WIDTHS := M1=18,M2=18,M3=18,M4=24,M5=24,M6=32,M7=32,M8=40,M9=40
 eco_paths = DESIGN=$(1) CORNER=$(2) DESIGN_DB=$(3) DESIGN_SPEF=$(4) PATCH_JSON=$(ECO)/$(1)_patch.json \
 	FLOW_THREADS=4 $(5) $(OPENROAD) scripts/eco_paths.tcl
 
@@ -202,6 +205,12 @@ eco-checks: eco-lane eco-top
 		$(call eco_paths,ec_top,$$corner,$(TOP)/8_final.odb,$(TOP)/8_final.spef,LANE_VIEWS=$(LANE)/views) | grep -E '^(group|u_|check)' || exit 1; \
 		$(call eco_paths,ec_top,$$corner,$(ECO_TOP)/8_final.odb,$(ECO_TOP)/8_final.spef,LANE_VIEWS=$(ECO_LANE_VIEWS)) | grep -E '^(u_|check)' || exit 1; \
 	done 2>&1 | tee $(ECO_CHECKS)/changed_paths.txt
+	python3 scripts/eco_ndr_spacing.py --def $(ECO_LANE)/8_final.def --changed $(ECO_LANE)/reports/eco_nets.txt \
+		--widths $(ECO_WIDTHS) > $(ECO_CHECKS)/ndr_spacing_lane.txt
+	tail -n 1 $(ECO_CHECKS)/ndr_spacing_lane.txt
+	python3 scripts/eco_ndr_spacing.py --def $(ECO_TOP)/8_final.def --changed $(ECO_TOP)/reports/eco_nets.txt \
+		--widths $(ECO_WIDTHS) > $(ECO_CHECKS)/ndr_spacing_top.txt
+	tail -n 1 $(ECO_CHECKS)/ndr_spacing_top.txt
 	$(MAKE) flat-timing CHECKS=$(ECO_CHECKS) FLAT_TOP_NETLIST=$(ECO_TOP)/8_final.v FLAT_TOP_SPEF=$(ECO_TOP)/8_final.spef \
 		FLAT_LANE_NETLIST=$(ECO_LANE)/8_final.v FLAT_LANE_SPEF_SS=$(ECO_LANE)/8_final_slow.spef \
 		FLAT_LANE_SPEF_TT=$(ECO_LANE)/8_final_typical.spef FLAT_LANE_SPEF_FF=$(ECO_LANE)/8_final_fast.spef FLAT_TABLE=

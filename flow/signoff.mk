@@ -51,3 +51,14 @@ release-lane:
 
 release-top: release-lane
 	$(SIGNOFF) run signoff/ec_top.toml --release -j $(RELEASE_JOBS) --out build/signoff/ec_top_release
+
+# Release runs of release 1.1's ECO, the lane's first for the same reason
+.PHONY: release-eco release-eco-lane release-eco-top
+
+release-eco: release-eco-top
+
+release-eco-lane:
+	$(SIGNOFF) run signoff/ec_lane-round.toml --release -j $(RELEASE_JOBS) --out build/signoff/ec_lane-round_release
+
+release-eco-top: release-eco-lane
+	$(SIGNOFF) run signoff/ec_top-round.toml --release -j $(RELEASE_JOBS) --out build/signoff/ec_top-round_release

@@ -386,10 +386,70 @@ foreach name [dict keys $touched_nets] {
         odb::dbWire_destroy [$net getWire]
     }
 }
+
+# Clock nets with a non-default rule
+# With the rule set, the detailed router routes every such net again,
+# wherever it lies: all 28 of the top's and all 12 of the lane's in the
+# clean make of a3bb50c, though the ECO touches none of them. Without the
+# rule it keeps their wires, but writes them back at the default width.
+# So each such net keeps a copy of its wire, loses its rule for the
+# route, and gets the copy and the rule back after it. A net whose
+# centre lines the router did change keeps the router's wire, and is
+# named.
+proc wire_points {wire} {
+    set itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $itr begin $wire
+    set points {}
+    while {[$itr getNextPath $path]} {
+        set point [$path cget -point]
+        lappend points [list start [[$path cget -layer] getName] [$point getX] [$point getY]]
+        while {[$itr getNextShape $path_shape]} {
+            set point [$path_shape cget -point]
+            set kind [expr {[[$path_shape cget -shape] isVia] ? "via" : "wire"}]
+            lappend points [list $kind [[$path_shape cget -layer] getName] [$point getX] [$point getY]]
+        }
+    }
+    if {$points eq {}} {
+        error "eco: no path read from a wire"
+    }
+    return [lsort $points]
+}
+set ndr_nets {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [dict exists $touched_nets [$net getName]]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        error "eco: [$net getName] has a non-default rule and no wire"
+    }
+    set copy [odb::dbWire_create $block]
+    $copy append $wire
+    lappend ndr_nets [list $net $rule $copy [wire_points $wire]]
+    $net setNonDefaultRule NULL
+}
+puts "eco: [llength $ndr_nets] nets lose their non-default rule for the route"
+
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 puts "eco: [dict size $touched_nets] nets to route"
 
 tee -variable route_log [list detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1]
+set ndr_moved {}
+foreach item $ndr_nets {
+    lassign $item net rule copy points
+    if {[$net getWire] ne "NULL" && [wire_points [$net getWire]] eq $points} {
+        $copy attach $net
+    } else {
+        lappend ndr_moved [$net getName]
+        odb::dbWire_destroy $copy
+    }
+    $net setNonDefaultRule $rule
+}
+puts "eco: [expr {[llength $ndr_nets] - [llength $ndr_moved]}] nets with a non-default rule keep their wires,\
+    [llength $ndr_moved] were routed again: [join $ndr_moved {, }]"
 set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $route_log] end]
 if {$violations eq ""} {
     error "eco: no violation count in the router's output"

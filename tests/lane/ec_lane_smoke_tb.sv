@@ -176,7 +176,12 @@ module ec_lane_smoke_tb #(
       for (int source = 0; source < 4; source++) begin
         for (int tap = 0; tap < taps; tap++) acc += coef[source][tap] * level(symbol_at(source, base + phase - tap));
       end
+`ifdef ROUND_HALF_UP
+      // Release 1.1: the estimate is rounded half up
+      out = sat(int'(signed'(rx[10 * phase +: 10])) - (acc >>> 10) - ((acc >>> 9) & 1), 12);
+`else
       out = sat(int'(signed'(rx[10 * phase +: 10])) - (acc >>> 10), 12);
+`endif
       sample[12 * phase +: 12] = out[11:0];
       error_sign[phase] = (out >= 0) ? 1 : -1;
     end
