@@ -217,3 +217,21 @@ eco-checks: eco-lane eco-top
 
 .PHONY: eco-signoff-lane eco-signoff-top eco-checks eco-signoff
 eco-signoff: eco-signoff-top eco-checks
+
+# Views check of release 1.1: the top's late and early models against
+# flat timing of the ECO's netlists and parasitics, at each corner, by
+# release 1.0.1's script
+ECO_VIEWS_CHECK := $(ECO_CHECKS)/views
+.PHONY: eco-views-check
+eco-views-check: $(ECO_TOP_VIEW_SET) $(ECO_LANE_VIEW_SET)
+	@mkdir -p $(ECO_VIEWS_CHECK)
+	@status=0; for pair in SS:slow TT:typical FF:fast; do \
+		corner=$${pair%:*}; spef=$${pair#*:}; \
+		CORNER=$$corner FLOW_THREADS=$(VIEWS_THREADS) TOP_LIB=$(ECO_TOP_VIEWS)/ec_top_$$corner.lib \
+		TOP_EARLY_LIB=$(ECO_TOP_VIEWS)/ec_top_$${corner}_early.lib \
+		TOP_NETLIST=$(ECO_TOP_VIEWS)/ec_top.v TOP_SPEF=$(ECO_TOP_VIEWS)/ec_top_$$spef.spef \
+		LANE_NETLIST=$(ECO_LANE_VIEWS)/ec_lane.v LANE_SPEF=$(ECO_LANE_VIEWS)/ec_lane_$$spef.spef \
+		sta -no_init -exit scripts/top_liberty_check.tcl > $(ECO_VIEWS_CHECK)/top_liberty_$$corner.log 2>&1 \
+			|| { status=1; echo "see $(ECO_VIEWS_CHECK)/top_liberty_$$corner.log"; }; \
+		grep -h '^check:' $(ECO_VIEWS_CHECK)/top_liberty_$$corner.log; \
+	done; exit $$status
