@@ -336,10 +336,11 @@ the top at eight) gave:
    * - patch stage (8 threads for the top, 6 for the lane)
      - 447 s
      - 1,405 s
-   * - sign-off of the trial
+   * - sign-off of the trial (the top's after its goal was set)
      - SIGNOFF PASS, 30 checks, ``nets_rerouted`` 1,346 (at most 1,400),
        setup +7.6 ps at SS, hold +5.0 ps at FF
-     - see 'Clean make of ad5efca'
+     - SIGNOFF PASS, 31 checks, ``nets_rerouted`` 274 (at most 275),
+       setup +88.0 ps at SS, hold +4.3 ps at FF (function and shift)
 
 The top's 46 neighbours exceed the goal of 248 (215 changed nets, 14
 removed and up to 20 neighbours), which assumed 20 neighbours from no
