@@ -104,3 +104,18 @@ in a scratch copy, to see it fail. None of the bad inputs is committed.
        released nets
      - "FAIL 84 neighbours routed again that the route did not release",
        exit 1
+   * - ``scripts/eco_ndr_spacing.py`` (2026-12-23; a measurement, whose
+       failures are inputs it cannot read)
+     - release 1.0's lane DEF with every ``+ NONDEFAULTRULE`` taken out;
+       then that DEF unchanged with a list of one net that it lacks
+     - "FAIL no net with a non-default rule in the DEF", exit 1; "FAIL
+       none of the changed nets is routed in the DEF", exit 1
+   * - ``tests/lane/run_smoke.sh`` and ``tests/top/run_smoke.sh``
+       (2026-12-23)
+     - each release's RTL with the other release's setting
+       (``ROUND=half_up`` on release 1.0 and ``down`` on 1.1;
+       ``REVISION=1`` on 1.0 and ``0`` on 1.1)
+     - lane: "FAIL 218 errors", exit 1, on both; top: "ID read: data
+       ec00000c, expected ec00010c" and the reverse, exit 1 once the
+       test ended with ``$fatal`` (before that it printed FAIL and ended
+       with status 0)

@@ -370,8 +370,14 @@ What was not run
 - Clock figures of release 1.1 at any corner.
 - A passing route of the changed nets with every other wire held (tried,
   see 'Route with held wires').
-- The top smoke test in ``tests/top``, which builds from release 1.0's
-  RTL only and encodes its ID. (The lane smoke test takes release 1.1's
-  RTL and rounding with ``RTL_ROOT`` and ``ROUND=half_up``: on 2026-12-23
-  it passed on each release with its own rounding and failed with 218
-  errors on each with the other's; CI step ``lane_smoke_round``.)
+
+The smoke tests take either release. ``tests/lane/run_smoke.sh`` with
+``RTL_ROOT=build/eco/src/rtl ROUND=half_up`` and ``tests/top/run_smoke.sh``
+(new; the top's test had no runner before) with ``REVISION=1`` expect
+release 1.1's rounding and ID. On 2026-12-23 each passed on each release
+with its own setting and failed on each with the other's: the lane with
+218 errors, the top with one (``ID read: data ec00010c, expected
+ec00000c``, and the reverse). The top's test printed FAIL but ended with
+status 0 until then; it now stops with ``$fatal``. CI runs all four
+passing cases (``lane_smoke``, ``top_smoke``, ``lane_smoke_round``,
+``top_smoke_round``).

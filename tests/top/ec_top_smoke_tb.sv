@@ -274,7 +274,12 @@ module ec_top_smoke_tb #(
     start_up();
 
     // identity and status
+`ifdef ID_REVISION_1
+    // Release 1.1: revision 0x01 in bits 15:8
+    reg_read(0, 8'h20, 32'hEC00_0100 + COEFS_PER_CYCLE, 8'h00, "ID read");
+`else
     reg_read(0, 8'h20, 32'hEC00_0000 + COEFS_PER_CYCLE, 8'h00, "ID read");
+`endif
     check(status_cycle == last_in_cycle + 2 && last_in_cycle == first_ready, "status two cycles after the last beat");
     reg_read(0, 8'h02, 32'd0, 8'h00, "STATUS lane 0");
     reg_read(5, 8'h01, 32'd0, 8'h00, "CMD read");
@@ -405,7 +410,7 @@ module ec_top_smoke_tb #(
     if (errors == 0) begin
       $display("PASS ec_top smoke test");
     end else begin
-      $display("FAIL ec_top smoke test, %0d errors", errors);
+      $fatal(1, "FAIL ec_top smoke test, %0d errors", errors);
     end
     $finish;
   end
