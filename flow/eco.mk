@@ -235,3 +235,13 @@ eco-views-check: $(ECO_TOP_VIEW_SET) $(ECO_LANE_VIEW_SET)
 			|| { status=1; echo "see $(ECO_VIEWS_CHECK)/top_liberty_$$corner.log"; }; \
 		grep -h '^check:' $(ECO_VIEWS_CHECK)/top_liberty_$$corner.log; \
 	done; exit $$status
+
+# The lane's models of release 1.1 against flat timing at the lane pins,
+# by release 1.0.1's check and tolerances
+.PHONY: eco-lane-model-check
+eco-lane-model-check: $(ECO_TOP)/8_final.v $(ECO_TOP)/8_final.spef $(ECO_LANE_VIEW_SET)
+	$(MAKE) lane-model-check LANE_MODEL=$(ECO_CHECKS)/lane_model \
+		LANE_MODEL_TOP_NETLIST=$(ECO_TOP)/8_final.v LANE_MODEL_TOP_SPEF=$(ECO_TOP)/8_final.spef \
+		LANE_MODEL_LANE_NETLIST=$(ECO_LANE)/8_final.v LANE_MODEL_LANE_SPEF_SS=$(ECO_LANE)/8_final_slow.spef \
+		LANE_MODEL_LANE_SPEF_FF=$(ECO_LANE)/8_final_fast.spef LANE_MODEL_LIB_SS=$(ECO_LANE_VIEWS)/ec_lane_SS.lib \
+		LANE_MODEL_LIB_FF=$(ECO_LANE_VIEWS)/ec_lane_FF.lib
