@@ -152,21 +152,23 @@ Changed paths
 ~~~~~~~~~~~~~
 
 Worst slack into each register group (``scripts/eco_paths.tcl`` on the
-final databases and their SPEF, ``make eco-checks``, ps):
+final databases and their SPEF, ``make eco-checks`` in the clean make of
+ad5efca, ps):
 
 ============================== ======= ======= ======= =======
 group                          1.0 SS  1.1 SS  1.0 FF  1.1 FF
 ============================== ======= ======= ======= =======
-lane result, setup             +57.8   +11.2   +470.4  +435.9
-lane result, hold              +80.1   +90.6   +33.7   +38.4
-lane error_store, setup        +100.5  +102.3  +493.3  +489.9
+lane result, setup             +57.8   +7.6    +470.4  +435.7
+lane result, hold              +80.1   +90.6   +33.7   +39.4
+lane error_store, setup        +100.5  +100.6  +493.3  +488.7
 lane error_store, hold         +59.7   +62.8   +24.8   +26.1
-top register_data[8], setup    +2656.4 +2758.3 +3134.9
-top register_data[8], hold     +139.3  +170.3  +60.0
+top register_data[8], setup    +2656.4 +2766.6 +3134.9 +3194.1
+top register_data[8], hold     +139.3  +170.2  +60.0   +81.3
 ============================== ======= ======= ======= =======
 
 The result registers take the accumulator's bit 9 as a borrow through the
-20-bit subtractor, and lose 46.6 ps of setup at SS. The repair could not
+20-bit subtractor, and lose 50.2 ps of setup at SS (46.6 ps in the make
+of a3bb50c, whose route differed). The repair could not
 recover more of it without touching the registers that drive the cones.
 
 Metal-only ECO
@@ -362,6 +364,63 @@ and M5 at 24 nm. It found none on release 1.0's lane for the changed nets
 that exist there. Sign-off's ``routing`` check holds nets with a
 non-default rule to the LEF's spacing (its note says so), and its timing
 reads the extracted coupling.
+
+Clean make of ad5efca
+---------------------
+
+``make -j3 signoff`` of commit ad5efca (the route that keeps the clock
+nets' wires) ran in an empty build folder on 2026-12-23 from 13:37:25 to
+15:30:43 UTC (6,798 s on a 15-core machine, with CI and trials beside it
+for part of the time) and ended with status 2.
+
+- Release 1.0: SIGNOFF PASS for ``ec_lane`` (28 checks) and ``ec_top``
+  (29 checks); its ``--record`` left release 1.0's rows of
+  runs/signoff.csv unchanged. The whole-die DRC passed (parts of 399,
+  860 and 1,035 s).
+- ECO lane: patch 638 s at eight threads, 0 violations, 12 of 12 clock
+  nets kept. SIGNOFF PASS for ``ec_lane-round`` with the trial's figures:
+  661 cells in, 474 out, none moved or resized, 1,346 nets rerouted (at
+  most 1,400), setup +7.6 ps at SS, hold +5.0 ps at FF.
+  ``scripts/eco_rerouted.py`` on its start and final DEF: 855 changed
+  nets and 18 neighbours, the same 18 as the trial.
+- ECO top: patch 1,671 s, 0 violations, 28 of 28 clock nets kept.
+- ``make eco-checks`` then failed, and the make stopped before the top's
+  sign-off. The rounding test passed and the changed paths read as
+  below, but the project's flat timing of release 1.1 failed one figure:
+  shift hold at FF, -0.3 ps from ``cfg_in_data[13]`` to
+  ``data[13]_reg/D`` (+1.3 ps in release 1.0, +0.2 ps in the make of
+  a3bb50c). Every other flat figure passed: function setup +10.8 /
+  +286.1 / +370.9 ps and hold +17.8 / +11.4 / +4.3 ps at SS / TT / FF,
+  shift hold +17.8 / +7.8 ps at SS / TT, no slew over a limit.
+- ``signoff run signoff/ec_top-round.toml -j 6 --record`` on the same
+  build folder after the make (16:22 to 16:49): SIGNOFF PASS, 30 checks,
+  108 cells in, 14 out, none moved or resized, 274 nets rerouted (at most
+  275), setup +88.0 ps at SS, hold +4.3 ps at FF in function and +4.2 ps
+  in shift, on the same path as the flat miss. The top's sign-off reads
+  the lanes through their models, which read hold at the lane pins a few
+  ps optimistic (runs/lane_model_check.rst); flat timing does not.
+
+The cause of the miss, from the full path in flat timing (sta with
+``scripts/flat_timing.tcl`` and a path report, on both releases' finals):
+the launch is the same, and the capture clock at ``data[13]_reg`` comes
+2.5 ps later in 1.1 (358.44 against 355.98 ps), all of it in the
+``clk_sym`` tap middle3 branch and the rows above it. The load of
+``clknet_0_clk_sym_tap_middle3_out`` rose from 18.30 to 19.39 fF, and of
+the next two levels by 0.8 fF each. ``scripts/eco_rerouted.py`` and
+``scripts/eco_ndr_spacing.py`` on this build name the changed nets that
+run beside that branch at 24 nm on M5 (``net11917``,
+``eco_round_net_37``, ``_0470_``), where the clock rule asks for 48:
+the price of taking the clock nets' rule off for the route. The make of
+a3bb50c routed the clock nets again under their rule and read +0.2 ps.
+
+Release 1.1 is therefore still not signed off. The fix under trial:
+the changed nets of the top get a rule of their own for the route
+(``ECO_CLOCK_SPACING``, the clock rule's spacing on M4 and above, default
+widths), so that they keep the clock nets' spacing while the clock nets
+keep their wires. The same rule on the lane's 855 changed nets stopped
+the incremental global route (GRT-0228, an edge usage of 4,008 against
+2,500), and the lane has no hold path near zero, so the lane keeps the
+route without it.
 
 What was not run
 ----------------

@@ -20,13 +20,13 @@ ec_lane-round,core_area_um2,10097.2
 ec_lane-round,die_area_um2,10538.1
 ec_lane-round,excepted_endpoints,0
 ec_lane-round,exceptions,4
-ec_lane-round,hold_slack_ns,0.006015
+ec_lane-round,hold_slack_ns,0.004952
 ec_lane-round,period_ns,0.9375
-ec_lane-round,power_mw,37.4506
-ec_lane-round,setup_slack_ns,0.011196
+ec_lane-round,power_mw,37.4505
+ec_lane-round,setup_slack_ns,0.007559
 ec_lane-round,synth_cells,25544
 ec_lane-round,timed_endpoints,15026
-ec_lane-round,wire_length_um,137190
+ec_lane-round,wire_length_um,137189
 ec_top,bench_latency_sym_cycles,9
 ec_top,bench_samples_per_sym_cycle,24
 ec_top,cell_area_um2,2053.43
@@ -51,13 +51,13 @@ ec_top-round,core_area_um2,116406
 ec_top-round,die_area_um2,118041
 ec_top-round,excepted_endpoints,3400
 ec_top-round,exceptions,12
-ec_top-round,hold_slack_ns,0.004232
+ec_top-round,hold_slack_ns,0.004249
 ec_top-round,latency_spread_sym_cycles,0
 ec_top-round,max_delays_ns,0.9375
 ec_top-round,multicycles,7
 ec_top-round,period_ns,0.9375
 ec_top-round,power_mw,313.437
-ec_top-round,setup_slack_ns,0.087538
+ec_top-round,setup_slack_ns,0.087974
 ec_top-round,synth_cells,6705
 ec_top-round,timed_endpoints,12136
-ec_top-round,wire_length_um,410489
+ec_top-round,wire_length_um,410486
