@@ -56,23 +56,26 @@ changed, so the sign-off runs of 1.0 stand for it.
 |---|---|---|---|
 | 1.0 | 8bae99c | d24eaad | first sign-off of both levels ([runs/release_1.0.rst](runs/release_1.0.rst)) |
 | 1.0.1 | 8bae99c, with the view and check scripts of 6ea0ce0 and ed060b6 | the commit that adds runs/release_1.0.1.rst | late and early top models with input tables, views check at three corners, clock figures at every corner ([runs/release_1.0.1.rst](runs/release_1.0.1.rst)) |
-
-| 1.1 (not signed off) | ECO of 8bae99c's layout by the scripts of a3bb50c | the commit that adds the clean-make section of runs/eco_round.rst | estimate rounded half up, ID revision 0x01; `ec_lane-round` SIGNOFF PASS, `ec_top-round` fails one goal ([runs/eco_round.rst](runs/eco_round.rst)) |
+| 1.1 (not signed off) | ECO of 8bae99c's layout by the scripts of ad5efca | the commit that adds the clean-make section "Clean make of ad5efca" of runs/eco_round.rst | estimate rounded half up, ID revision 0x01; SIGNOFF PASS for `ec_lane-round` and `ec_top-round`, flat shift hold at FF -0.3 ps ([runs/eco_round.rst](runs/eco_round.rst)) |
 
 Release 1.1 rounds the lane's estimate half up and reads revision 0x01
 in the ID register. It is made as an ECO on release 1.0's routed finals
-(`make eco`, patches in `eco/`). The clean `make -j3 signoff` of commit
-a3bb50c (10,930 s, 2026-12-23) signed off release 1.0 again with
-unchanged figures, then gave SIGNOFF PASS for `ec_lane-round` (661 cells
-in, 474 out, none moved, setup +11.2 ps) and SIGNOFF FAIL for
-`ec_top-round` on its one goal `nets_rerouted` (312 against 248), with
-every other check passing. The detailed router moved 84 untouched nets
-at the top, 31 of them clock trunks. That row stands in
-[signoff/pending](signoff/pending), and 1.1 is not released. A route
-with every other wire held as special wiring met the goal in a trial
-but left corner-spacing misses next to the held wires at the lane, so
-the make still routes in place (runs/eco_round.rst, "Route with held
-wires").
+(`make eco`, patches in `eco/`). The route of the changed nets keeps every
+clock net's wire: with their non-default rule set, the detailed router
+had routed all 28 clock nets of the top and all 12 of the lane again, so
+the rule is off for the route and each wire comes back after it. The
+clean `make -j3 signoff` of commit ad5efca (6,798 s, 2026-12-23) signed
+off release 1.0 again with unchanged records and gave SIGNOFF PASS for
+`ec_lane-round` (661 cells in, 474 out, none moved, 1,346 nets rerouted,
+setup +7.6 ps). It then stopped on the project's flat timing of 1.1:
+shift hold at FF read -0.3 ps into `data[13]_reg`, whose capture clock
+came 2.5 ps later because changed nets run beside a `clk_sym` trunk at
+the layer's spacing instead of the clock rule's. `ec_top-round`, run on
+the same build after the make, gave SIGNOFF PASS (274 nets rerouted
+against 275, hold +4.2 ps through the lanes' models). So 1.1 is not
+released: the top's changed nets are to keep the clock rule's spacing
+on M4 and above, and a clean make has to pass with that
+(runs/eco_round.rst, "Clean make of ad5efca").
 
 Releases are named by these commits. Tags do not travel with every copy
 of the repository, so no document rests on one.
@@ -198,7 +201,7 @@ its die at 93.150 x 113.130 um (10,538.060 um2), the block's core at
 |---|---|
 | `rtl/` | RTL: `common/` (divider, clock gate), `lane/`, `top/`, `models/` (SRAM models for simulation) |
 | `model/`, `tb/` | bit-exact reference model and the self-checking top-level testbench |
-| `tests/` | lane and top smoke tests, divider phase, four-state and scan shift simulations; `cases/round_half_up`, the rounding test of release 1.1 |
+| `tests/` | lane and top smoke tests (either release: `RTL_ROOT`, `ROUND`, `REVISION`), divider phase, four-state and scan shift simulations; `cases/round_half_up`, the rounding test of release 1.1 |
 | `eco/` | release 1.1's patches to the RTL and the model |
 | `constraints/` | SDC of each level in the `func` and `shift` modes |
 | `flow/` | synthesis, floorplan, power grid, scan, placement, clock tree, routing and final stages |
@@ -232,7 +235,9 @@ target installs.
 | `make lane-model-check` | the top's timing through the lanes' models against flat timing at every lane pin (14 minutes) |
 | `make eco-src` | release 1.1's patches in `eco/` applied to a copy of the RTL, model and testbench in `build/eco/src` |
 | `make eco` | release 1.1's ECO on release 1.0's finals of both levels, into `build/eco` |
-| `make eco-signoff` | the sign-off command on `ec_lane-round` and `ec_top-round`, the rounding test, the changed paths before and after, and flat timing of release 1.1 |
+| `make eco-signoff` | the sign-off command on `ec_lane-round` and `ec_top-round`, the rounding test, the changed paths before and after, the changed nets' spacing to the clock nets (`scripts/eco_ndr_spacing.py`) and flat timing of release 1.1 |
+| `make release-eco` | the sign-off command's release run on `ec_lane-round` and then `ec_top-round`, each on 12 jobs into its own folder under `build/signoff` |
+| `make eco-views-check`, `make eco-lane-model-check` | release 1.1's top models and lane models against flat timing of the ECO's netlists, by release 1.0.1's checks |
 | `make pictures` | the layout pictures in `runs/` from the final databases |
 
 `build/` is the build folder. Each stage leaves its database there and
