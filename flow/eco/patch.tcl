@@ -433,6 +433,51 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $ndr_nets] nets lose their non-default rule for the route"
 
+# The changed nets keep the clock nets' spacing on M4 and above
+# With the clock nets' rule off, the router kept only the layer's spacing
+# to them, and in the clean make of ad5efca changed nets ran at 24 nm
+# beside the top's clk_sym tap middle3 trunk on M4 and M5, where its rule
+# asks for 48. The coupling made the capture clock of data[13]_reg 2.5 ps
+# later at FF, and flat shift hold there fell from +1.3 to -0.3 ps. So the
+# changed nets get a rule of their own: default widths, and on M4 and
+# above the clock rule's spacing. Below M4 they keep the layer's spacing,
+# since the pins are there and no changed net came near a clock net on
+# those layers. The rule stays on the changed nets. It is set only with
+# ECO_CLOCK_SPACING=1, which the make does not set: in a trial at the top
+# it brought flat shift hold back to +1.3 ps and left no changed net
+# within the clock rule's spacing, but the router moved 143 neighbours
+# (46 without it), against the goal of 275 nets rerouted; in the lane the
+# incremental global route stopped on GRT-0228 with it.
+if {[info exists ::env(ECO_CLOCK_SPACING)] && $::env(ECO_CLOCK_SPACING)} {
+    set clock_rule [$block findNonDefaultRule CTS_NDR_0]
+    if {$clock_rule eq "NULL"} {
+        error "eco: no clock rule CTS_NDR_0 in the database"
+    }
+    set eco_rule [odb::dbTechNonDefaultRule_create $block ECO_CLOCK_SPACING]
+    foreach layer [[$db getTech] getLayers] {
+        if {[$layer getType] ne "ROUTING"} {
+            continue
+        }
+        set layer_rule [odb::dbTechLayerRule_create $eco_rule $layer]
+        $layer_rule setWidth [$layer getWidth]
+        set clock_layer_rule [$clock_rule getLayerRule $layer]
+        if {[$layer getRoutingLevel] >= 4 && $clock_layer_rule ne "NULL"} {
+            $layer_rule setSpacing [$clock_layer_rule getSpacing]
+        } else {
+            $layer_rule setSpacing [$layer getSpacing]
+        }
+    }
+    set spaced 0
+    foreach name [dict keys $touched_nets] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            $net setNonDefaultRule $eco_rule
+            incr spaced
+        }
+    }
+    puts "eco: $spaced changed nets keep the clock rule's spacing on M4 and above"
+}
+
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 puts "eco: [dict size $touched_nets] nets to route"
 
