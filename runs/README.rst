@@ -617,5 +617,27 @@ estimates until sign-off extracts the routed layout.
      - 29,906 / not run
      - not read
 
+   * - :doc:`eco_round` (clean make of ad5efca, 2026-12-23: release 1.0, then the ECO whose route keeps the clock nets' wires)
+     - ec_lane, ec_top, ec_lane-round, ec_top-round
+     - release 1.0 SIGNOFF PASS on both levels with unchanged records; ECO lane SIGNOFF PASS (1,346 nets rerouted against 1,400); the make stopped on flat timing of 1.1 (shift hold -0.3 ps at FF into ``data[13]_reg``, status 2, 6,798 s); ECO top SIGNOFF PASS in a run after the make (274 nets rerouted against 275)
+     - +7.6 / +88.0
+     - 0
+     - +5.0 / +4.2 (FF)
+     - 0
+     - 0
+     - 29,906 / 15,314
+     - 4,366.7 / 2,061.2
+
+   * - :doc:`eco_round` (trial of the clock rule's spacing on the top's changed nets, ``ECO_CLOCK_SPACING=1``, on the build of a3bb50c)
+     - ec_top-round
+     - 0 violations; no changed net within the clock rule's spacing; flat shift hold at FF +1.3 ps; 143 neighbours moved (46 without the rule); not used by the make
+     - +89.9 (final report)
+     - 0
+     - flat +1.3 (shift, FF)
+     - 0
+     - 0
+     - 15,314
+     - 2,061.2
+
 Other records: :doc:`release_1.0` (the release runs and every target figure of release 1.0), :doc:`release_1.0.1` (release 1.0's layout with corrected views), :doc:`top_drc_whole` (the whole-die DRC), :doc:`divider_phase_netlist`, :doc:`top_views` (the top's timing model against flat timing), :doc:`rtl_freeze`, :doc:`top_drc_coverage`, :doc:`mutants_part_select` (the mutant check on the RTL as
 Yosys reads it), :doc:`clock_corners` (clock figures at every corner and clock wire by layer), :doc:`lane_model_check` (the lanes' timing models against flat timing), :doc:`eco_round` (release 1.1's ECO), :doc:`eco_round_tests` (its directed test and bench) and :doc:`checks_on_bad_inputs`.

@@ -413,14 +413,27 @@ run beside that branch at 24 nm on M5 (``net11917``,
 the price of taking the clock nets' rule off for the route. The make of
 a3bb50c routed the clock nets again under their rule and read +0.2 ps.
 
-Release 1.1 is therefore still not signed off. The fix under trial:
-the changed nets of the top get a rule of their own for the route
-(``ECO_CLOCK_SPACING``, the clock rule's spacing on M4 and above, default
-widths), so that they keep the clock nets' spacing while the clock nets
-keep their wires. The same rule on the lane's 855 changed nets stopped
-the incremental global route (GRT-0228, an edge usage of 4,008 against
-2,500), and the lane has no hold path near zero, so the lane keeps the
-route without it.
+Release 1.1 is therefore still not signed off. A fix was tried on the
+kept build folder of a3bb50c (16:23 to 17:22 at eight threads, beside
+other runs): the changed nets of the top get a rule of their own for the
+route (``ECO_CLOCK_SPACING=1`` in ``flow/eco/patch.tcl``, the clock rule's
+spacing on M4 and above, default widths), so that they keep the clock
+nets' spacing while the clock nets keep their wires. The route ended with
+0 violations, 27 of 28 clock nets kept (``clknet_0_clk_own_mac_out`` was
+routed again), ``scripts/eco_ndr_spacing.py`` found no changed net within
+the rule's spacing of a clock net, and flat shift hold at FF (sta with
+``scripts/flat_timing.tcl`` on the trial's final and the ECO lane) read
++1.3 ps, as in release 1.0. But the router moved 143 neighbours (46
+without the rule), five of them clock nets, so ``nets_rerouted`` would be
+about 372 against the goal of 275. The same rule on the lane's 855
+changed nets stopped the incremental global route (GRT-0228, an edge
+usage of 4,008 against 2,500); the lane has no hold path near zero. The
+make therefore keeps the route of ad5efca, and the option stays off.
+
+Next: give the rule only to the changed nets that a first route puts
+within the clock rule's spacing of a clock net (ten nets at the top in
+this build), and route those again; then a clean make and the release
+runs.
 
 What was not run
 ----------------

@@ -73,8 +73,9 @@ came 2.5 ps later because changed nets run beside a `clk_sym` trunk at
 the layer's spacing instead of the clock rule's. `ec_top-round`, run on
 the same build after the make, gave SIGNOFF PASS (274 nets rerouted
 against 275, hold +4.2 ps through the lanes' models). So 1.1 is not
-released: the top's changed nets are to keep the clock rule's spacing
-on M4 and above, and a clean make has to pass with that
+released. Keeping the clock rule's spacing on all of the top's changed
+nets brought that hold back to +1.3 ps in a trial but moved 143
+neighbours, over the goal; the make keeps ad5efca's route
 (runs/eco_round.rst, "Clean make of ad5efca").
 
 Releases are named by these commits. Tags do not travel with every copy
