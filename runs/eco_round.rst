@@ -438,10 +438,28 @@ runs.
 What was not run
 ----------------
 
-- The views check and the lane-model check on release 1.1's views.
-- Clock figures of release 1.1 at any corner.
+- ``signoff run --release`` on the ECO's configurations (``make
+  release-eco``), since the clean make failed the flat check.
+- Clock figures of release 1.1 at any corner (the clock trees' cells and
+  wires are those of release 1.0; sign-off's clock-tree keep passed).
 - A passing route of the changed nets with every other wire held (tried,
   see 'Route with held wires').
+
+The views check of release 1.1 (``scripts/top_liberty_check.tcl`` with
+the ECO's views and netlists, the commands of ``make eco-views-check``
+run by hand in the clean build of ad5efca, whose checkout predates the
+target) passed at SS, TT and FF on 2026-12-23: worst late
+clock-to-output -5.4 / -3.8 / -2.9 ps and early -5.6 / -4.0 / -3.2 ps
+against flat timing, setup and hold of the inputs within 0.1 ps. The
+same check had passed with the same figures on the trial build.
+
+The lane-model check of release 1.1 (``make lane-model-check`` with the
+ECO's netlists, SPEF and lane models, the variables that ``make
+eco-lane-model-check`` sets, in the same build; 908 s) passed all 40
+figures: the models' optimism against flat timing at most 120.9 ps in
+top-to-lane setup at SS (tolerance 130) and 17.9 ps in lane-to-top hold
+at SS (tolerance 20), and flat slack at the lane pins at least +12.4 ps
+(lane-to-top hold at FF). Clock figures of release 1.1 were not measured.
 
 The smoke tests take either release. ``tests/lane/run_smoke.sh`` with
 ``RTL_ROOT=build/eco/src/rtl ROUND=half_up`` and ``tests/top/run_smoke.sh``
