@@ -440,8 +440,9 @@ What was not run
 
 - ``signoff run --release`` on the ECO's configurations (``make
   release-eco``), since the clean make failed the flat check.
-- Clock figures of release 1.1 at any corner (the clock trees' cells and
-  wires are those of release 1.0; sign-off's clock-tree keep passed).
+- Clock figures of release 1.1 at any corner (the clock trees' cells are
+  release 1.0's, and so are their wires but for one leaf net in the lane
+  and two at the top; sign-off's clock-tree keep passed).
 - A passing route of the changed nets with every other wire held (tried,
   see 'Route with held wires').
 
