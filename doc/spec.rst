@@ -127,12 +127,17 @@ of the flush, save and restore rules of :doc:`interface`. The testbench
 scoreboards every east word against it.
 
 The files in ``rtl``, ``model`` and ``tb`` are those of release 1.0 and
-stay as they are. Release 1.1 is made from them by the patches in ``eco``
-(``round_rtl.patch`` for the RTL, ``round_model.patch`` for the model),
-which ``make eco-src`` applies to a copy in ``build/eco/src``. The
-testbench needs no change, since it takes the expected ID from the model.
+stay as they are. Release 1.1 is made from them by the patches in ``eco``,
+which ``make eco-src`` applies to a copy in ``build/eco/src``:
+``round_rtl.patch`` and ``round_model.patch`` for the rounding,
+``sync_start_rtl.patch`` for a first ``sync_pulse`` at the release edge and
+``reset_entry_rtl.patch`` for the top's clk_sym reset on reset entry
+(:doc:`interface`, Reset and start-up and Ports). The testbench needs no
+change, since it takes the expected ID from the model.
 ``tests/cases/round_half_up`` checks the rounding and the error sign at the
 lane's output stage against the values above (``runs/eco_round_tests.rst``).
+``tests/cases/first_sync_pulse`` and ``tests/cases/reset_entry`` check the
+other two repairs at the pins, and both fail on release 1.0.
 
 Size
 ----

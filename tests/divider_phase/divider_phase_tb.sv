@@ -51,6 +51,8 @@ module divider_phase_tb;
   int     misplaced = 0;
   int     skew_lane = -1;
   longint pulse_edge = -1;
+  int     first_grid_edge = 8;
+  int     not_ready = 0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -70,7 +72,7 @@ module divider_phase_tb;
         end
       end
     end
-    if (pulse_edge >= 0 && edges >= pulse_edge + 8 && (edges - pulse_edge) % 4 == 0 && phase[0] !== 2'd0) begin
+    if (pulse_edge >= 0 && edges >= pulse_edge + first_grid_edge && (edges - pulse_edge) % 4 == 0 && phase[0] !== 2'd0) begin
       misplaced++;
       if (misplaced <= 5) $display("edge %0d: no clk_sym edge %0d edges after the pulse", edges, edges - pulse_edge);
     end
@@ -91,6 +93,30 @@ module divider_phase_tb;
     @(posedge clk_mac);
     #0.2;
     sync_pulse = 1'b0;
+  endtask
+
+  // Reset, then a first pulse sampled at edge R + offset, R being the first
+  // edge that samples rst_n high
+  task automatic early_start(int offset);
+    @(posedge clk_mac);
+    #0.5;
+    rst_n = 1'b0;
+    pulse_edge = -1;
+    repeat (24) @(posedge clk_mac);
+    #0.5;
+    rst_n = 1'b1;
+
+    // The dividers leave reset at R + 5, so a pulse at R gives its first
+    // clk_sym edge at R + 12
+    first_grid_edge = offset == 0 ? 12 : 8;
+    pulse(offset + 1);
+    repeat (1100) @(posedge clk_mac);
+    #0.1;
+    print_row($sformatf("first sync at R + %0d", offset));
+    if (cfg_in_ready !== 1'b1) begin
+      not_ready++;
+      $display("cfg_in_ready is %b %0d edges after a first pulse at R + %0d", cfg_in_ready, edges - pulse_edge, offset);
+    end
   endtask
 
   initial begin
@@ -149,11 +175,22 @@ module divider_phase_tb;
     repeat (1200) @(posedge clk_mac);
 
     print_row("end");
-    if (cfg_in_ready !== 1'b1) $display("cfg_in_ready is %b at the end", cfg_in_ready);
-    if (mismatches == 0 && misplaced == 0 && cfg_in_ready === 1'b1) begin
+    if (cfg_in_ready !== 1'b1) begin
+      not_ready++;
+      $display("cfg_in_ready is %b at the end", cfg_in_ready);
+    end
+
+    // Release 1.0 loses a first pulse at R or R + 1, so these run only with +early_pulses
+    if ($test$plusargs("early_pulses")) begin
+      early_start(0);
+      early_start(1);
+    end
+
+    if (mismatches == 0 && misplaced == 0 && not_ready == 0) begin
       $display("DIVIDER PHASE PASS");
     end else begin
-      $display("DIVIDER PHASE FAIL: %0d edges out of phase, %0d misplaced clk_sym edges", mismatches, misplaced);
+      $display("DIVIDER PHASE FAIL: %0d edges out of phase, %0d misplaced clk_sym edges, %0d starts not ready",
+               mismatches, misplaced, not_ready);
     end
     $finish;
   end
