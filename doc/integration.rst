@@ -324,9 +324,9 @@ own clk_sym. Its edges are clk_mac edges, so the chip times the west, east
 and configuration interfaces as single-cycle clk_sym paths of 3.75 ns with
 the budgets above. They hold only when the neighbours' clk_sym and the
 block's fall on the same clk_mac edges, which ``sync_pulse`` arranges:
-the PHY pulses it on one of its clk_sym edges, and from then on the
-block's clk_sym edges are the PHY's (:doc:`interface`, Clocking and cycle
-numbering). Before the first pulse after reset the block's phase is
+the PHY pulses it on one of its clk_sym edges at ``S``, and from edge
+``S + 8`` on the block's clk_sym edges are the PHY's (:doc:`interface`,
+Clocking and cycle numbering). Before the first pulse after reset the block's phase is
 arbitrary, but the block then ignores west words and keeps
 ``cfg_in_ready`` low.
 
@@ -354,6 +354,12 @@ pulse that disagrees with the current phase stretches one clk_sym cycle
 and flushes every lane, so the PHY normally sends one pulse after each
 reset.
 
+A pulse sampled at the release edge ``R`` or at ``R + 1`` reaches the
+fourth stage while the dividers are still in reset. The fourth stage then
+feeds it back into the capture register, so it comes round four clk_mac
+cycles later, on the same grid, and all nine dividers take it on one edge.
+A pulse sampled before ``R`` is dropped.
+
 Reset
 -----
 
@@ -368,11 +374,19 @@ Behind the synchronizer, ``u_clock_pipe`` passes the reset on through
 clk_mac registers of equal depth to every divider: three stages and the
 lane's input register for each lane, four stages for the top's own
 divider. The rest of the block therefore enters and leaves reset
-synchronously, and clk_mac must run while ``rst_n`` is low. The tests hold
-it low for at least 20 clk_mac cycles (``tests/divider_phase``), and
-shorter pulses are not tested. In reset both clock gates of every divider
-are open, so every register of the block is clocked at the clk_mac rate,
-while the backup SRAMs stay idle. The clock power in reset was not measured.
+synchronously, and clk_mac must run while ``rst_n`` is low. A low level
+across two clk_mac edges resets the whole block. The tests hold it low for
+at least 20 clk_mac cycles (``tests/divider_phase``).
+
+In reset both clock gates of every divider are open, so every register of
+the block is clocked at the clk_mac rate. The gates open on the clk_mac
+edge after the divider's reset rises, the fifth after ``rst_n`` falls. The
+lanes register their reset on clk_mac one stage ahead of their dividers,
+and the top's divider reset also resets the top's clk_sym registers
+directly, so every register is already in reset at that first fast edge
+and no output takes a new word or beat between the block's clk_sym edges.
+The backup SRAMs stay idle in reset, since their enables are gated by the
+reset. The clock power in reset was not measured.
 
 After release, each lane zeroes its four SRAMs (64 clk_upd edges) and
 sets its symbol history, and the top zeroes all 256 words of every backup

@@ -22,13 +22,20 @@ launched at edge ``c`` and are sampled by the neighbour at edge ``c + 1``.
 
 A clk_sym edge of the block is always a clk_mac edge. ``sync_pulse`` marks
 the PHY's clk_sym edges: when it is sampled high at clk_mac edge ``S``, the
-block makes ``S + 4j`` its clk_sym edges, for every ``j`` from 2 on. A pulse
-that agrees with the current alignment changes nothing. One that disagrees
-stretches the block's current clk_sym cycle to between five and seven
-clk_mac cycles (the clk_upd cycle stretches with it) and flushes every lane.
-No clk_sym or clk_upd cycle is ever shorter than four or two clk_mac cycles.
-The PHY should pulse ``sync_pulse`` for one clk_mac cycle, at most once per
-clk_sym cycle, and normally once after reset.
+block makes ``S + 4j`` its clk_sym edges, for every ``j`` from 2 on (from 3
+on for a first pulse sampled at the release edge ``R`` of Reset and
+start-up, since the dividers are in reset up to ``R + 5``). A pulse
+that agrees with the current alignment changes nothing, and after a
+disagreeing pulse at ``S`` a pulse at ``S + 4j`` agrees. A disagreeing pulse
+stretches the block's clk_sym cycle that starts at its last old edge to
+between five and seven clk_mac cycles (the clk_upd cycle stretches with it)
+and flushes every lane. That last edge on the old alignment is the one in
+``S + 1`` to ``S + 3``, and the stretched cycle runs from there to
+``S + 8``. The PHY, the host and the equalizer launch and sample on these
+same edges through a realignment. Outside reset, no clk_sym or clk_upd
+cycle is ever shorter than four or two clk_mac cycles. The PHY should pulse
+``sync_pulse`` for one clk_mac cycle, at most once per clk_sym cycle, and
+normally once after reset.
 
 Ports
 -----
@@ -106,8 +113,11 @@ Ports
 
 Port ``t`` owns lanes ``4t`` to ``4t+3``, and lane ``4t+q`` cancels pair
 ``q`` of port ``t``. Phase 0 is the earliest of the three samples of a word.
-``cfg_out_valid``, ``cfg_out_data`` and ``east_valid`` are low, and
-``cfg_in_ready`` is low, while the block is in reset.
+``cfg_out_valid``, ``cfg_out_data``, ``east_valid`` and ``east_sample``
+are 0, and ``cfg_in_ready`` is low, while the block is in reset. From ``rst_n``
+falling, each output keeps the value launched at the block's last clk_sym
+edge or takes its reset value, and all outputs are at their reset values
+from the fifth clk_mac edge after ``rst_n`` falls.
 
 Reset and start-up
 ------------------
@@ -115,8 +125,9 @@ Reset and start-up
 After ``rst_n`` rises, the block synchronizes it, starts its nine clock
 dividers together, zeroes the 256 words of each backup SRAM and the 64 rows
 of each lane SRAM, and sets every lane's symbol history to code 0. It then
-waits for the first ``sync_pulse``. ``cfg_in_ready`` rises when all of this
-is done and the clk_sym edges are aligned to the pulse. West words on the
+waits for the first ``sync_pulse``. A pulse sampled before edge ``R``
+(below) is ignored. ``cfg_in_ready`` rises when all of this is done and the
+clk_sym edges are aligned to the pulse. West words on the
 pins before the first cycle in which ``cfg_in_ready`` is high are ignored.
 The word in that first cycle, and every later one, is taken. A
 configuration beat can be accepted in that first cycle.
@@ -126,7 +137,13 @@ first ``sync_pulse`` is sampled at or before edge ``R + 16``,
 ``cfg_in_ready`` first rises in the block clk_sym cycle that starts at the
 first clk_sym edge at or after clk_mac edge ``R + 1041``. For example, a
 release sampled first at edge ``4c + 1``, ``4c + 2`` or ``4c + 3`` gives
-cycle ``c + 261``, and one at ``4c + 4`` gives ``c + 262``.
+cycle ``c + 261``, and one at ``4c + 4`` gives ``c + 262``. With a later
+first pulse at ``S``, ``cfg_in_ready`` first rises at the first clk_sym edge
+at or after both ``R + 1041`` and ``S + 76``. A disagreeing pulse before
+then flushes as in traffic, its windows reaching the first words after
+ready, and can delay ready by one clk_sym cycle.
+
+``rst_n`` low across two clk_mac edges resets the whole block.
 
 There is no reset of one clock domain alone. The three clocks of a
 partition share one reset sequence, and a lane soft reset (below) clears all
@@ -153,7 +170,10 @@ One packet is handled at a time. A packet is one or two beats on
 ``cfg_in``, and its response is one or two beats on ``cfg_out``.
 ``cfg_in_ready`` is low from the cycle after a packet's last beat is taken
 until its last response beat has been taken, so a host that holds
-``cfg_out_ready`` low stalls the input without losing anything.
+``cfg_out_ready`` low stalls the input without losing anything. After
+start-up, ``cfg_in_ready`` is low at no other time. Every status beat
+follows within three cycles of the packet's last beat, and a read's data
+beat follows in the cycle after its status beat is taken.
 
 The header beat:
 
@@ -215,7 +235,8 @@ are 0 and bits 7:0 hold the code:
      - unknown opcode, index, register or value, or reserved bits set;
        nothing changed
 
-A packet with an unknown opcode is one beat long. A packet with a known
+A packet with an unknown opcode is one beat long and is answered with one
+status beat, MALFORMED. A packet with a known
 opcode keeps its length even when it is malformed, so the data beat of a
 malformed write is consumed. The data beat of a refused or malformed read
 is 0.
@@ -243,7 +264,7 @@ Registers
      - CMD
      - w
      - 1 soft reset, 2 save, 3 restore; other values are MALFORMED; reads
-       return 0
+       return 0; a soft reset leaves CTRL as it is
    * - 0x02
      - lane
      - STATUS
@@ -252,7 +273,7 @@ Registers
        bits, cleared by the read that returns them: bit 8
        ``restore_refused``, bit 9 ``write_refused``, bit 10
        ``save_aborted``, bit 11 ``restore_aborted``, bit 12 ``overrun``;
-       a write is MALFORMED
+       a write is MALFORMED (STATUS timing below)
    * - 0x10
      - port
      - RATE
@@ -268,8 +289,12 @@ Registers
 
 The revision tells the two releases of the block apart. Release 1.1
 rounds the estimate half up where release 1.0 rounds it down (see
-:doc:`spec`). Apart from that and this field, the two releases behave
-the same at the pins.
+:doc:`spec`). Release 1.0 also loses a first ``sync_pulse`` sampled at edge
+``R`` or ``R + 1`` and then never raises ``cfg_in_ready``, and on reset
+entry it can launch one more east word or response beat at the fifth
+clk_mac edge after ``rst_n`` falls, which need not be a clk_sym edge.
+Apart from these and this field, the two releases behave the same at the
+pins.
 
 .. list-table::
    :header-rows: 1
@@ -286,8 +311,12 @@ the same at the pins.
 
 A register write whose last beat is taken in cycle ``a`` applies to the
 lane from the west word of cycle ``a + 2`` on. Words of earlier cycles see
-the old value. Its status beat follows within three cycles, and a read
-returns the new value.
+the old value, and a read returns the new value.
+
+A STATUS read whose header is taken in cycle ``a`` returns the bits of one
+cycle from ``a - 2`` to ``a + 3``. An overrun of a word on the pins in cycle
+``c`` is set within six cycles, and every sticky event is reported by
+exactly one read.
 
 Refusals. Each refusal answers REFUSED and changes nothing.
 
@@ -331,8 +360,8 @@ taken in cycle ``a``, let ``f = a + 2``.
        and the history is set to code 0; words are taken again from cycle
        ``f + 40``
    * - sync realignment
-     - with ``e`` the first block clk_sym edge after the pulse (clk_mac
-       edge ``S + 8``, above): words of cycles ``e - 8`` to ``e + 5`` give
+     - with ``e`` the block clk_sym edge at clk_mac edge ``S + 8``
+       (above): words of cycles ``e - 8`` to ``e + 5`` give
        no output, those of cycles ``e - 2`` to ``e + 5`` enter the history
        only, and words run again from cycle ``e + 6``; update writes as
        below
@@ -342,8 +371,9 @@ After every flush the lane numbers its words from 0 again, and the
 adaptation delay counts within these numbers, so no update is applied
 sooner than ``D`` words after its own. After a restore, an update
 survives only if the word that writes it (word ``m + D - 1`` for the update
-of word ``m``) was on the pins before cycle ``f``. All other pending
-updates are dropped. A soft reset and a rate change zero the rows, so no
+of word ``m``) was on the pins before cycle ``f``. Such an update is written
+before the restore's first write, so rows 0 to ``R - 1`` hold exactly the
+backup words when the restore ends. All other pending updates are dropped. A soft reset and a rate change zero the rows, so no
 update survives them.
 
 A sync realignment drops update writes by the clk_mac edge, so part of an
@@ -363,7 +393,8 @@ a realignment turns adaptation off first.
 
 After a block reset, a soft reset or a rate change, the first 24 taken
 words of a lane make no update, so the history holds only real symbols
-when adaptation starts.
+when adaptation starts. Words that enter the history only count among
+these 24.
 
 Word spacing is judged by the rate in force at the lane. A word on the
 pins in cycle ``f`` or later is judged by the new rate, counted from the
@@ -406,10 +437,35 @@ words, in ascending address order. Cancellation and adaptation go on
 while it runs. Each saved coefficient is a value that the coefficient held
 during the save, not a snapshot of the whole set. A save runs with or
 without west words. ``saving`` is high until the last word is written.
+Each row is copied when a MAC pass or the save itself reads it, so the
+length of a save depends on the words. For a save command taken in cycle
+``a``, ``saving`` is last high at the latest in the cycle below, and a
+save or restore command taken from that cycle on is accepted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rate
+     - with words at any spacing the rate allows
+     - without words
+   * - 10G
+     - ``a + 69``
+     - ``a + 65``
+   * - 5G
+     - ``a + 158``
+     - ``a + 125``
+   * - 2.5G
+     - ``a + 544``
+     - ``a + 257``
+
+These bounds leave out a sync realignment during the save.
 
 A restore needs ``adapt_en`` at 0. It writes the current rate's words back
 into rows 0 to ``R - 1`` and leaves the other rows alone. ``restoring`` is
-high until the restore ends. A restore always takes ``8R + 16`` cycles.
+high until the restore ends. With ``a`` and ``f`` as in Flushes, a
+restore is under way from cycle ``a + 1`` to ``f + 8R + 14``, and the clear
+after a soft reset or a rate change up to cycle ``f + 41``. A save or
+restore command taken before then is refused.
 
 A backup read returns the word as it stands. A backup write changes one
 word. A soft reset during a save leaves the words written so far new and

@@ -100,9 +100,8 @@ cycle that starts at the first PHY clk_sym edge at or after clk_mac edge
 Runs release the reset on the second clk_mac edge of a cycle, ``reset_mid``
 on the third and then on the fourth, which is the one release edge at which
 a synchronizer one stage short would raise ``cfg_in_ready`` a cycle early.
-The figure of 1041 edges was measured on the RTL of this commit and is not
-yet stated in :doc:`interface`, so until it is, this check holds the RTL to
-its own behaviour rather than to the specification.
+The rule and its figure of 1041 edges are those of :doc:`interface`
+(Reset and start-up), so the check holds the block to the specification.
 
 What runs where
 ---------------
