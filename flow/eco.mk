@@ -138,14 +138,16 @@ $(ECO)/ec_top_patch.json: $(ECO_TOP)/1_synth.v $(TOP)/1_synth.v $(call eco_stamp
 		UNPROVEN=$(ECO)/ec_top_changed.txt RTL_JSON=$(ECO)/ec_top_rtl.json $(YOSYS) -c scripts/eco_changed.tcl)
 	$(call eco_run,top_cones,python3 scripts/eco_cones.py --old $(TOP)/1_synth.v --new $(ECO_TOP)/1_synth.v \
 		--liberty $(ECO_LIBS) $(LANE)/views/ec_lane_SS.lib --unproven $(ECO)/ec_top_changed.txt \
-		--rtl-json $(ECO)/ec_top_rtl.json --top ec_top --out $@)
+		--rtl-json $(ECO)/ec_top_rtl.json --top ec_top --cut-equal --patterns 16384 --out $@)
 
-# Top layout: the ID patch on release 1.0's final top, then the top's own
-# final with the ECO lane's views
+# Top layout: the patch on release 1.0's final top, then the top's own
+# final with the ECO lane's views. The changed nets keep the clock rule's
+# spacing on M4 and above (flow/eco/patch.tcl), since without it the
+# coupling to the clk_sym tap trunks cost flat shift hold at FF 1.6 ps.
 $(ECO_TOP)/7_eco.odb: $(ECO)/ec_top_patch.json $(TOP)/8_final.odb $(call eco_stamp,top_patch,$(SESSION) flow/eco/top_routing.tcl flow/eco/patch.tcl)
 	$(call eco_run,top_patch,DESIGN=ec_top ECO_WORK=$(ECO_TOP) START_DB=$(TOP)/8_final.odb ROUTING_TCL=flow/eco/top_routing.tcl \
 		PATCH_JSON=$< OUT_DB=$@ ECO_SDC=constraints/ec_top.func.sdc ECO_SETUP_MARGIN=40 LANE_VIEWS=$(LANE)/views \
-		FLOW_THREADS=$(ECO_THREADS) $(OPENROAD) flow/eco/patch.tcl)
+		ECO_CLOCK_SPACING=1 FLOW_THREADS=$(ECO_THREADS) $(OPENROAD) flow/eco/patch.tcl)
 
 $(ECO_TOP)/8_final.odb: $(ECO_TOP)/7_eco.odb $(ECO_LANE_VIEW_SET)
 	$(call eco_run,top_final,TOP_BUILD=$(ECO_TOP) LANE_VIEWS=$(ECO_LANE_VIEWS) $(OPENROAD) flow/top/final.tcl)
@@ -197,6 +199,11 @@ eco_paths = DESIGN=$(1) CORNER=$(2) DESIGN_DB=$(3) DESIGN_SPEF=$(4) PATCH_JSON=$
 eco-checks: eco-lane eco-top
 	@mkdir -p $(ECO_CHECKS)
 	bash tests/cases/round_half_up/run.sh $(ECO_SRC)/rtl
+	FIRST_SYNC_PULSE_DIR=$(ECO_CHECKS)/first_sync_pulse bash tests/cases/first_sync_pulse/run.sh $(ECO_SRC)/rtl
+	RESET_ENTRY_DIR=$(ECO_CHECKS)/reset_entry bash tests/cases/reset_entry/run.sh $(ECO_SRC)/rtl
+	RTL_ROOT=$(ECO_SRC)/rtl EARLY_PULSES=1 DIVIDER_PHASE_DIR=$(ECO_CHECKS)/divider_phase bash tests/divider_phase/run.sh
+	$(MAKE) divider-netlist DIVIDER_TOP_NETLIST=$(ECO_TOP)/8_final.v DIVIDER_LANE_NETLIST=$(ECO_LANE)/8_final.v \
+		DIVIDER_NETLIST_DIR=$(ECO_CHECKS)/divider_netlist DIVIDER_NETLIST_ARGS=+early_pulses
 	@for corner in slow fast; do \
 		echo "ec_lane at $$corner, release 1.0 then 1.1"; \
 		$(call eco_paths,ec_lane,$$corner,$(LANE)/8_final.odb,$(LANE)/8_final_$$corner.spef) | grep -E '^(group|u_|check)' || exit 1; \

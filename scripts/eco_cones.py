@@ -100,7 +100,8 @@ class Netlist:
         self.memo = {}
 
     def is_register(self, name):
-        return 'DFF' in self.cells[name]['type'] or 'fake' in self.cells[name]['type']
+        kind = self.cells[name]['type']
+        return 'DFF' in kind or 'ICG' in kind or 'fake' in kind or kind in MACROS
 
     def leaf(self, net):
         """What a cone stops at, in names that both netlists and the layout share."""
@@ -152,11 +153,13 @@ class Netlist:
             stack.pop()
         return self.memo[net]
 
-    def simulate(self, values, width):
+    def simulate(self, values, width, override=None):
         """Values of every net, as bit vectors of the given width, from
-        values of the leaves by name."""
+        values of the leaves by name. Nets in override take the value that
+        its function gives them instead of their own."""
         mask = (1 << width) - 1
         result = {}
+        override = override or {}
 
         def value(net):
             if net in result:
@@ -165,6 +168,10 @@ class Netlist:
             while stack:
                 top = stack[-1]
                 if top in result:
+                    stack.pop()
+                    continue
+                if top in override:
+                    result[top] = override[top]() & mask
                     stack.pop()
                     continue
                 leaf = self.leaf(top)
@@ -198,8 +205,9 @@ class Netlist:
         outputs = self.outputs_of(cell['type'])
         return {pin: net for pin, net in sorted(cell['pins'].items()) if pin not in outputs}
 
-    def cone(self, nets):
-        """Gates between the given nets and their leaves."""
+    def cone(self, nets, cuts=()):
+        """Gates between the given nets and their leaves, or the cut nets
+        that they read."""
         gates = set()
         stack = list(nets)
         seen = set()
@@ -208,7 +216,7 @@ class Netlist:
             if net in seen:
                 continue
             seen.add(net)
-            if self.leaf(net) is not None:
+            if self.leaf(net) is not None or (net in cuts and net not in nets):
                 continue
             name, pin = self.driver[net]
             if name in gates:
@@ -222,6 +230,9 @@ class Netlist:
 
 
 FUNCTIONS = {}
+
+# Hard macros, whose input pins are compared as a register's are
+MACROS = {'ec_lane'}
 
 
 def liberty_outputs(paths):
@@ -262,9 +273,11 @@ def liberty_outputs(paths):
     return outputs_of
 
 
-def rtl_changed_registers(json_path, unproven_path, top):
+def rtl_changed_registers(json_path, unproven_path, top, net_roots=()):
     """Registers of the patched RTL that read a signal which the RTL
-    equivalence left unproven, as register bit names of the netlist."""
+    equivalence left unproven, as register bit names of the netlist, and
+    the macro pins that read one, by instance. A net root is changed at
+    its driver and keeps its loads, so its readers are not changed by it."""
     with open(unproven_path) as handle:
         unproven = [line.strip() for line in handle if line.strip()]
     if not unproven:
@@ -276,6 +289,11 @@ def rtl_changed_registers(json_path, unproven_path, top):
         for index, bit in enumerate(net['bits']):
             offset = net.get('offset', 0)
             names.setdefault(bit, []).append((name, index + offset, len(net['bits'])))
+    root_bits = set()
+    for name in net_roots:
+        if name not in module['netnames']:
+            raise CheckError(f'net root {name} is not in the RTL design')
+        root_bits.update(module['netnames'][name]['bits'])
     start = set()
     for signal in unproven:
         match = re.match(r'^(.*?)(?:\[(\d+)\])?$', signal)
@@ -284,6 +302,7 @@ def rtl_changed_registers(json_path, unproven_path, top):
             raise CheckError(f'changed signal {name} is not in the RTL design')
         bits = module['netnames'][name]['bits']
         start.add(bits[int(index) - module['netnames'][name].get('offset', 0)] if index else bits[0])
+    start -= root_bits
 
     # Bitwise cells and flops pass bit i of an input to bit i of the output
     # only; any other cell passes every input bit to every output bit.
@@ -294,7 +313,15 @@ def rtl_changed_registers(json_path, unproven_path, top):
             if cell['port_directions'].get(port) == 'input':
                 for index, bit in enumerate(bits):
                     readers.setdefault(bit, []).append((cell_name, port, index))
+    # An unproven register output is a register whose next state changed.
+    # Its readers keep their logic, so the search starts from the other
+    # unproven signals.
     registers = set()
+    for cell in module['cells'].values():
+        if 'dff' in cell['type']:
+            registers.update(bit for bit in cell['connections']['Q'] if bit in start)
+    start -= registers
+    macro_pins = {}
     seen = set()
     stack = list(start)
     while stack:
@@ -307,6 +334,10 @@ def rtl_changed_registers(json_path, unproven_path, top):
             kind = cell['type']
             if kind.startswith('$mem'):
                 raise CheckError(f'changed signal reaches memory {cell_name}')
+            if not kind.startswith('$'):
+                width = len(cell['connections'][port])
+                macro_pins.setdefault(cell_name, set()).add(f'{port}[{index}]' if width > 1 else port)
+                continue
             if 'dff' in kind:
                 if port == 'D':
                     registers.add(cell['connections']['Q'][index])
@@ -332,7 +363,7 @@ def rtl_changed_registers(json_path, unproven_path, top):
             raise CheckError(f'a changed register bit {bit} has no name')
         name, index, width = min(candidates, key=lambda n: len(n[0]))
         result.add(f'{name}[{index}]_reg' if width > 1 else f'{name}_reg')
-    return result
+    return result, macro_pins
 
 
 def main():
@@ -344,6 +375,11 @@ def main():
     parser.add_argument('--unproven', required=True, help='signals the RTL equivalence left unproven')
     parser.add_argument('--rtl-json', required=True, help='patched RTL after proc, flatten and memory')
     parser.add_argument('--top', required=True)
+    parser.add_argument('--net-roots', nargs='*', default=[],
+                        help='REGISTER/PIN=[!]SIGNAL: the net on that old pin keeps its loads and takes '
+                             'a new driver of that function')
+    parser.add_argument('--cut-equal', action='store_true',
+                        help='cones stop at nets equal in simulation to a net of the old netlist')
     parser.add_argument('--patterns', type=int, default=4096)
     parser.add_argument('--seed', type=int, default=1)
     args = parser.parse_args()
@@ -355,11 +391,12 @@ def main():
 
         old_registers = {n for n in old.cells if old.is_register(n)}
         new_registers = {n for n in new.cells if new.is_register(n)}
-        if old_registers != new_registers:
-            added = sorted(new_registers - old_registers)
-            removed = sorted(old_registers - new_registers)
-            raise CheckError(f'registers differ: {len(added)} added {added[:4]}, '
-                             f'{len(removed)} removed {removed[:4]}')
+        removed = sorted(old_registers - new_registers)
+        if removed:
+            raise CheckError(f'{len(removed)} registers removed, first {removed[0]}')
+        added = sorted(new_registers - old_registers)
+        if any('DFF' not in new.cells[name]['type'] for name in added):
+            raise CheckError(f'a new register is not a flip-flop: {added}')
 
         # Registers and outputs whose logic changed
         # Both netlists are simulated on the same random values of every
@@ -374,21 +411,66 @@ def main():
                 leaf_values[leaf] = generator.getrandbits(args.patterns)
             return leaf_values[leaf]
         new_value = new.simulate(values, args.patterns)
-        old_value = old.simulate(values, args.patterns)
-        # The RTL equivalence names the changed registers. Random
-        # simulation of both netlists must find no other.
-        formal = rtl_changed_registers(args.rtl_json, args.unproven, args.top)
+
+        # Net roots
+        # Each keeps its net and loads in the layout and takes the new
+        # netlist's driver, so the old netlist is simulated with the new
+        # function on that net.
+        # A root names the old net by its driving register pin and the new
+        # function by a signal of the patched RTL, with ! for its
+        # complement. The new netlist's net of that function with the
+        # smallest cone drives it.
+        mask = (1 << args.patterns) - 1
+        net_roots = {}
+        patch_roots = {}
+        root_names = []
+        for spec in args.net_roots:
+            match = re.match(r'^(\S+)/(\w+)=(!?)(\S+)$', spec)
+            if not match:
+                raise CheckError(f'net root {spec} is not REGISTER/PIN=[!]SIGNAL')
+            register, pin, invert, signal = match.groups()
+            if register not in old.cells or pin not in old.cells[register]['pins']:
+                raise CheckError(f'net root {spec}: no pin {register}/{pin} in the old netlist')
+            old_net = old.cells[register]['pins'][pin]
+            signal_net = resolve(new.alias, signal)
+            if signal_net not in new.driver:
+                raise CheckError(f'net root {spec}: signal {signal} is not driven in the new netlist')
+            target = new_value(signal_net) ^ (mask if invert else 0)
+            candidates = [net for net in new.driver
+                          if new.leaf(net) is None and new_value(net) == target]
+            if not candidates:
+                raise CheckError(f'net root {spec}: no net of the new netlist has that function')
+            new_net = min(candidates, key=lambda net: (len(new.cone([net])), net))
+            net_roots[old_net] = new_net
+            patch_roots[f'{register}/{pin}'] = new_net
+            root_names.append(signal)
+        old_value = old.simulate(values, args.patterns,
+                                 {old_net: (lambda net=new_net: new_value(net)) for old_net, new_net in net_roots.items()})
+
+        # The RTL equivalence names the changed registers and macro pins.
+        # Random simulation of both netlists must find no other.
+        formal, formal_pins = rtl_changed_registers(args.rtl_json, args.unproven, args.top, root_names)
+        for name in formal_pins:
+            if name not in new.cells or not new.is_register(name):
+                raise CheckError(f'macro {name} that reads a changed signal is not in the new netlist')
+        formal |= set(formal_pins)
         # Synthesis removes registers that hold a constant in both releases
         missing = sorted(formal - new_registers)
         formal &= new_registers
         changed = {}
-        for name in sorted(new_registers):
+        for name in sorted(new_registers - set(added)):
             new_inputs = new.register_inputs(name)
             old_inputs = old.register_inputs(name)
             if new.cells[name]['type'] != old.cells[name]['type'] or set(new_inputs) != set(old_inputs):
                 raise CheckError(f'register {name} changed its cell or pins')
             differs = [pin for pin in new_inputs
                        if new_value(new_inputs[pin]) != old_value(old_inputs[pin])]
+            if name in formal_pins:
+                unexpected = sorted(set(differs) - formal_pins[name])
+                if unexpected:
+                    raise CheckError(f'macro {name} pins {unexpected} differ in simulation but not in the RTL')
+                changed[name] = sorted(formal_pins[name])
+                continue
             if differs and name not in formal:
                 raise CheckError(f'register {name} differs in simulation but not in the RTL')
             if name in formal:
@@ -401,10 +483,49 @@ def main():
                            if new_value(resolve(new.alias, p)) != old_value(resolve(old.alias, p))]
         roots = [new.register_inputs(name)[pin] for name, pins in changed.items() for pin in pins]
         roots += changed_outputs
-        gates = new.cone(roots)
+        cuts = set(net_roots.values())
+
+        # Equal nets
+        # With --cut-equal, a cone stops at any net whose simulated values
+        # equal those of a net of the old netlist, which the layout keeps,
+        # and reads that net.
+        equal = {}
+        if args.cut_equal:
+            old_by_value = {}
+            for net in sorted(old.driver):
+                value = old_value(net)
+                if old.leaf(net) is None and net not in net_roots and value not in (0, mask):
+                    old_by_value.setdefault(value, net)
+            for net in new.driver:
+                if new.leaf(net) is None and net not in cuts and new_value(net) in old_by_value:
+                    equal[net] = old_by_value[new_value(net)]
+            cuts |= set(equal)
+        # New registers come with their data cones. Each takes its clock
+        # from a register of the same clock net that it reads, or else from
+        # the first such register by name, so that it hangs on a leaf of
+        # the built tree.
+        clocks = {}
+        for name in added:
+            roots += [net for pin, net in new.register_inputs(name).items() if not pin.startswith('CLK')]
+            clock = new.cells[name]['pins']['CLK']
+            twins = sorted(other for other in old_registers
+                           if 'DFF' in new.cells[other]['type'] and new.cells[other]['pins'].get('CLK') == clock)
+            if not twins:
+                raise CheckError(f'new register {name} has no register on its clock net {clock}')
+            data = [net for pin, net in new.register_inputs(name).items() if not pin.startswith('CLK')]
+            read = set()
+            for gate in new.cone(data):
+                for pin, net in new.cells[gate]['pins'].items():
+                    leaf = new.leaf(net)
+                    if leaf and leaf[0] == 'register':
+                        read.add(leaf[1])
+            read |= {new.leaf(net)[1] for net in data if new.leaf(net) and new.leaf(net)[0] == 'register'}
+            clocks[name] = next((twin for twin in twins if twin in read), twins[0])
+        gates = new.cone(roots, cuts) | new.cone(list(set(net_roots.values())), cuts) | set(added)
         old_roots = [old.register_inputs(name)[pin] for name, pins in changed.items() for pin in pins]
         old_roots += changed_outputs
-        old_gates = old.cone(old_roots)
+        old_gates = old.cone(old_roots, set(net_roots)) | set(
+            old.driver[net][0] for net in net_roots if not old.is_register(old.driver[net][0]))
 
         # Nets the cone reads from outside it
         leaves = {}
@@ -413,9 +534,15 @@ def main():
             for pin, net in cell['pins'].items():
                 if pin in outputs_of(cell['type']):
                     continue
+                if pin.startswith('CLK') and name in clocks:
+                    continue
                 leaf = new.leaf(net)
-                if leaf is not None:
+                if leaf is not None and not (leaf[0] == 'register' and leaf[1] in added):
                     leaves[net] = list(leaf)
+                elif net in equal:
+                    leaves[net] = ['net', equal[net]]
+                elif net in cuts and new.driver[net][0] not in gates:
+                    raise CheckError(f'net root {net} is read but not driven by the patch')
         patch = {
             'registers': changed,
             'outputs': changed_outputs,
@@ -424,6 +551,8 @@ def main():
             'output_roots': {p: resolve(new.alias, p) for p in changed_outputs},
             'cells': {name: new.cells[name] for name in sorted(gates)},
             'leaves': leaves,
+            'net_roots': patch_roots,
+            'clocks': clocks,
             'synthesized_cells_replaced': len(old_gates),
         }
     except (CheckError, OSError) as error:
@@ -436,9 +565,9 @@ def main():
         print(f'eco cones: {len(missing)} registers that read a changed signal are in neither netlist, '
               f'first {missing[0]}')
     print(f'eco cones: {simulated} of the changed registers differ in {args.patterns} random patterns')
-    print(f'eco cones: {len(changed)} registers changed ({sum(len(p) for p in changed.values())} pins), '
-          f'{len(changed_outputs)} outputs, {len(gates)} new gates replace {len(old_gates)} '
-          f'synthesized gates, {len(leaves)} leaf nets')
+    print(f'eco cones: {len(changed)} registers and macros changed ({sum(len(p) for p in changed.values())} pins), '
+          f'{len(changed_outputs)} outputs, {len(patch["net_roots"])} net roots, {len(gates)} new gates replace '
+          f'{len(old_gates)} synthesized gates, {len(leaves)} leaf nets')
     for name in sorted(changed)[:8]:
         print(f'  {name} {",".join(changed[name])}')
     return 0

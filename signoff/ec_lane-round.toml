@@ -79,10 +79,12 @@ load_ff = 10
 # Release 1.1 is an ECO on release 1.0's final lane. The patch replaces
 # the fan-in cones of the 36 result and 24 error-sign registers: 651 cells
 # in with up to 49 buffers from the repair of the new paths, 474 out, no
-# other cell moved or resized. nets_rerouted counts the nets whose pins
-# changed (845 before the repair's buffers), the 474 nets that went with
-# the removed cells, and up to 45 neighbours that the router must move. The placement keep is left out because it fails on every
-# removed cell; cells_moved and cells_removed bound the same.
+# other cell moved or resized. nets_rerouted counts the 845 nets whose
+# pins changed, the 474 nets that went with the removed cells, and up to
+# 45 neighbours that the router must move. These goals were set from the
+# patch before its first route and stay as set. The placement keep is
+# left out because it fails on every removed cell; cells_moved and
+# cells_removed bound the same.
 [frozen]
 start = "build/ec_lane/8_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
@@ -106,4 +108,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1400
+max = 1364

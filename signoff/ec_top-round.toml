@@ -64,29 +64,28 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
 
-# Release 1.1 at the top is an ECO on release 1.0's final top for the ID
-# register's revision field: the fan-in cone of register_data[8] in the
-# configuration decoder, 86 cells in and 14 out, and up to 30 buffers
-# from the slew repair of the register outputs that the new cone loads (21
-# in the trial), no other cell moved or resized.
-# nets_rerouted counts the 215 nets whose pins changed, the 14 nets that
-# went with the removed cells, and the 46 neighbours that the router moved
-# in the trial of the route that keeps the clock nets' wires, each named
-# in runs/eco_round_top_trial_rerouted.txt (275 in all). The goal was 248
-# until then, with up to 20 neighbours, a figure that no route had given.
-# The lanes' new layout comes in through their views.
+# Release 1.1 at the top is an ECO on release 1.0's final top. The patch
+# holds the fan-in cones of the ID register's revision bit, of the sync
+# capture register, of the top's reset register and of the top divider's
+# counter and clock-gate enable, and one new register (reset_held), whose
+# clock comes from reset_reg's leaf net: 38 cells in with the 6 buffers of
+# the repair of the new paths (44), 30 out, no other cell moved or resized.
+# nets_rerouted counts the 131 nets whose pins changed, the 30 nets that
+# went with the removed cells and up to 20 neighbours that the router must
+# move (181). These goals come from the patch before its route and are
+# not raised after it. The lanes' new layout comes in through their views.
 [frozen]
 start = "build/ec_top/8_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "functional ECO on release 1.0's routed top: revision field of the ID register"
+reason = "functional ECO on release 1.0's routed top: revision field of the ID register, first sync pulse at release, reset entry"
 
 [[goal]]
 figure = "cells_added"
-max = 116
+max = 44
 
 [[goal]]
 figure = "cells_removed"
-max = 14
+max = 30
 
 [[goal]]
 figure = "cells_moved"
@@ -98,4 +97,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 275
+max = 181

@@ -92,6 +92,28 @@ foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Net roots
+# A net root keeps its wire's loads and takes its new driver from the
+# patch. Its old driver moves onto a net of its own, where the patch may
+# read it.
+set root_nets {}
+set root_index 0
+if {[dict exists $patch net_roots]} {
+    dict for {target new_name} [dict get $patch net_roots] {
+        regexp {^(.*)/([^/]+)$} $target -> name pin
+        set iterm [[find_inst $name] findITerm $pin]
+        set net [$iterm getNet]
+        if {$iterm eq "NULL" || $net eq "NULL"} {
+            error "eco: net root $target has no net in the database"
+        }
+        set driver_net [odb::dbNet_create $block eco_root_net_[incr root_index]]
+        $iterm disconnect
+        $iterm connect $driver_net
+        puts "eco: net root [$net getName] leaves $target for the patch, which reads $target on [$driver_net getName]"
+        dict set root_nets $new_name $net
+    }
+}
+
 # Nets read from outside the cones
 set leaf_nets {}
 set ties {}
@@ -112,6 +134,13 @@ dict for {net leaf} [dict get $patch leaves] {
             }
             dict set leaf_nets $net [$bterm getNet]
         }
+        net {
+            set db_net [$block findNet [db_name $name]]
+            if {$db_net eq "NULL"} {
+                error "eco: net $name is not in the database"
+            }
+            dict set leaf_nets $net $db_net
+        }
         const {
             if {![dict exists $ties $name]} {
                 set master [$db findMaster [expr {$name ? "TIEHIx1" : "TIELOx1"}]_ASAP7_75t_$kit_main_flavor]
@@ -130,7 +159,7 @@ dict for {net leaf} [dict get $patch leaves] {
 
 # New cells and their nets
 set new_cells {}
-set new_nets {}
+set new_nets $root_nets
 set index 0
 proc eco_net {net} {
     global leaf_nets new_nets block index
@@ -143,17 +172,36 @@ proc eco_net {net} {
     return [dict get $new_nets $net]
 }
 
+# A new register keeps its name and takes its clock from the leaf net of
+# a register on the same clock
+set clocks {}
+if {[dict exists $patch clocks]} {
+    set clocks [dict get $patch clocks]
+}
 set cell_index 0
 dict for {name cell} [dict get $patch cells] {
     set master [$db findMaster [dict get $cell type]]
     if {$master eq "NULL"} {
         error "eco: no master [dict get $cell type]"
     }
-    set inst [odb::dbInst_create $block $master eco_round_[incr cell_index]]
+    if {[dict exists $clocks $name]} {
+        set inst [odb::dbInst_create $block $master $name]
+    } else {
+        set inst [odb::dbInst_create $block $master eco_round_[incr cell_index]]
+    }
     dict for {pin net} [dict get $cell pins] {
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL"} {
             error "eco: [dict get $cell type] has no pin $pin"
+        }
+        if {[dict exists $clocks $name] && $pin eq "CLK"} {
+            set clock_net [[[find_inst [dict get $clocks $name]] findITerm CLK] getNet]
+            if {$clock_net eq "NULL"} {
+                error "eco: [dict get $clocks $name] has no clock net"
+            }
+            $iterm connect $clock_net
+            puts "eco: new register $name on clock net [$clock_net getName] of [dict get $clocks $name]"
+            continue
         }
         $iterm connect [eco_net $net]
     }
@@ -164,21 +212,32 @@ foreach tie [dict keys $ties] {
 }
 
 # Changed registers onto the new cones
+# A pin whose new cone is a wire from a leaf that it already reads keeps
+# its net.
 set touched_nets {}
+set kept_pins 0
 dict for {target net} [dict get $patch roots] {
     regexp {^(.*)/([^/]+)$} $target -> name pin
     set iterm [[find_inst $name] findITerm $pin]
     set old_net [$iterm getNet]
+    set new_net [eco_net $net]
+    if {$old_net eq $new_net} {
+        incr kept_pins
+        continue
+    }
     if {$old_net ne "NULL"} {
         dict set touched_nets [$old_net getName] 1
         $iterm disconnect
     }
-    $iterm connect [eco_net $net]
+    $iterm connect $new_net
 }
 dict for {net db_net} $leaf_nets {
     dict set touched_nets [$db_net getName] 1
 }
-puts "eco: [llength $new_cells] cells added, [dict size [dict get $patch roots]] register pins moved onto them"
+dict for {net db_net} $root_nets {
+    dict set touched_nets [$db_net getName] 1
+}
+puts "eco: [llength $new_cells] cells added, [expr {[dict size [dict get $patch roots]] - $kept_pins}] register and macro pins moved onto them, $kept_pins kept their nets"
 
 # Gates left without loads
 set removed {}
@@ -280,25 +339,17 @@ foreach net [$block getNets] {
 }
 report_worst_slack -max
 
-# The repair may buffer a register output that the new cones load, and
-# the buffer then takes some of the old loads, so those cells are free
-# for this step alone. Their own outputs stay held, so none is resized.
-# A register that drives one of these nets stays held, since the repair
-# would size it up in place.
-set drivers {}
-foreach net [concat [dict values $leaf_nets] [dict values $ties]] {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            dict set drivers [[$iterm getInst] getName] 1
-        }
-    }
-}
+# The repair may buffer a net that the new cones read, and the buffer
+# then takes some of the old loads, so every cell on those nets is free
+# for this step alone. The repair may also size up a driver of such a net,
+# which then gets its own master back, since no cell outside the patch
+# changes.
 set freed {}
 foreach net [concat [dict values $leaf_nets] [dict values $ties]] {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$inst isDoNotTouch] && ![dict exists $drivers [$inst getName]] &&
-                [dict exists $placement_before [$inst getName]]} {
+        if {[$inst isDoNotTouch] && [dict exists $placement_before [$inst getName]] &&
+                ![[$inst getMaster] isBlock]} {
             $inst setDoNotTouch 0
             lappend freed $inst
         }
@@ -310,9 +361,16 @@ foreach net [concat [dict values $leaf_nets] [dict values $ties]] {
 # the 320 ps limit after the route, on register outputs that the new
 # cones load (worst 368.9 ps at SS).
 repair_design -slew_margin 40 -cap_margin 20
+set restored 0
 foreach inst $freed {
+    set master [dict get $masters_before [$inst getName]]
+    if {[[$inst getMaster] getName] ne $master} {
+        $inst swapMaster [$db findMaster $master]
+        incr restored
+    }
     $inst setDoNotTouch 1
 }
+puts "eco: $restored drivers sized by the repair got their own masters back"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
 report_worst_slack -max
 foreach object $held {
@@ -442,12 +500,11 @@ puts "eco: [llength $ndr_nets] nets lose their non-default rule for the route"
 # changed nets get a rule of their own: default widths, and on M4 and
 # above the clock rule's spacing. Below M4 they keep the layer's spacing,
 # since the pins are there and no changed net came near a clock net on
-# those layers. The rule stays on the changed nets. It is set only with
-# ECO_CLOCK_SPACING=1, which the make does not set: in a trial at the top
-# it brought flat shift hold back to +1.3 ps and left no changed net
-# within the clock rule's spacing, but the router moved 143 neighbours
-# (46 without it), against the goal of 275 nets rerouted; in the lane the
-# incremental global route stopped on GRT-0228 with it.
+# those layers. The rule stays on the changed nets. It is set with
+# ECO_CLOCK_SPACING=1, which the make gives the top alone. The router then
+# moves more neighbours (143 against 46 in a trial of the rounding patch),
+# and in the lane the incremental global route stopped on GRT-0228 with
+# it.
 if {[info exists ::env(ECO_CLOCK_SPACING)] && $::env(ECO_CLOCK_SPACING)} {
     set clock_rule [$block findNonDefaultRule CTS_NDR_0]
     if {$clock_rule eq "NULL"} {
