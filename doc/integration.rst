@@ -375,18 +375,27 @@ clk_mac registers of equal depth to every divider: three stages and the
 lane's input register for each lane, four stages for the top's own
 divider. The rest of the block therefore enters and leaves reset
 synchronously, and clk_mac must run while ``rst_n`` is low. A low level
-across two clk_mac edges resets the whole block. The tests hold it low for
-at least 20 clk_mac cycles (``tests/divider_phase``).
+across four clk_mac edges resets the whole block. ``tests/divider_phase``
+holds it low for 24 clk_mac cycles, and with ``SHORT_RESETS=1`` across
+four edges at each phase of the block's clk_sym.
 
 In reset both clock gates of every divider are open, so every register of
-the block is clocked at the clk_mac rate. The gates open on the clk_mac
-edge after the divider's reset rises, the fifth after ``rst_n`` falls. The
-lanes register their reset on clk_mac one stage ahead of their dividers,
-and the top's divider reset also resets the top's clk_sym registers
-directly, so every register is already in reset at that first fast edge
-and no output takes a new word or beat between the block's clk_sym edges.
-The backup SRAMs stay idle in reset, since their enables are gated by the
-reset. The clock power in reset was not measured.
+the block is clocked at the clk_mac rate. The lanes register their reset
+on clk_mac one stage ahead of their dividers, which open on the fifth
+clk_mac edge after ``rst_n`` falls with every lane register already in
+reset. The top's clk_sym registers hang on a reset tree of about 1 ns, too
+slow for a reset that arrives one clk_mac cycle before the edge. So the top
+takes the reset from the first stage of ``u_clock_pipe``, three cycles
+ahead of the dividers, on its next clk_sym edge. Its registers take it on
+the clk_sym edge after that, and only then does the top's divider enter
+reset and open its gate. Until then the top keeps its clk_sym edges, so no
+output takes a new word or beat between them, and every output is at its
+reset value by the ninth clk_mac edge after ``rst_n`` falls. The top's
+divider can enter reset up to five edges after the lanes'. Release is
+unchanged, and the nine dividers leave reset on the same edge, the fifth
+after ``R``. The backup SRAMs stay idle while the gate
+passes every edge, since their enables come from registers that are
+already reset. The clock power in reset was not measured.
 
 After release, each lane zeroes its four SRAMs (64 clk_upd edges) and
 sets its symbol history, and the top zeroes all 256 words of every backup

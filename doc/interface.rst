@@ -115,9 +115,9 @@ Port ``t`` owns lanes ``4t`` to ``4t+3``, and lane ``4t+q`` cancels pair
 ``q`` of port ``t``. Phase 0 is the earliest of the three samples of a word.
 ``cfg_out_valid``, ``cfg_out_data``, ``east_valid`` and ``east_sample``
 are 0, and ``cfg_in_ready`` is low, while the block is in reset. From ``rst_n``
-falling, each output keeps the value launched at the block's last clk_sym
-edge or takes its reset value, and all outputs are at their reset values
-from the fifth clk_mac edge after ``rst_n`` falls.
+falling until the reset takes hold, the outputs change only at the block's
+clk_sym edges, as in normal operation, and all are at their reset values
+from the ninth clk_mac edge after ``rst_n`` falls at the latest.
 
 Reset and start-up
 ------------------
@@ -143,7 +143,9 @@ at or after both ``R + 1041`` and ``S + 76``. A disagreeing pulse before
 then flushes as in traffic, its windows reaching the first words after
 ready, and can delay ready by one clk_sym cycle.
 
-``rst_n`` low across two clk_mac edges resets the whole block.
+``rst_n`` low across four clk_mac edges resets the whole block. After a
+shorter low level the top's clk_sym can be out of phase with the lanes'
+until the first ``sync_pulse``.
 
 There is no reset of one clock domain alone. The three clocks of a
 partition share one reset sequence, and a lane soft reset (below) clears all
@@ -290,11 +292,12 @@ Registers
 The revision tells the two releases of the block apart. Release 1.1
 rounds the estimate half up where release 1.0 rounds it down (see
 :doc:`spec`). Release 1.0 also loses a first ``sync_pulse`` sampled at edge
-``R`` or ``R + 1`` and then never raises ``cfg_in_ready``, and on reset
-entry it can launch one more east word or response beat at the fifth
-clk_mac edge after ``rst_n`` falls, which need not be a clk_sym edge.
-Apart from these and this field, the two releases behave the same at the
-pins.
+``R`` or ``R + 1`` and then never raises ``cfg_in_ready``. On reset entry
+it can launch one more east word or response beat at the fifth clk_mac
+edge after ``rst_n`` falls, which need not be a clk_sym edge, and its
+outputs take their reset values at the sixth, where release 1.1's do so on
+the sixth to the ninth. Apart from these and this field, the two releases
+behave the same at the pins.
 
 .. list-table::
    :header-rows: 1

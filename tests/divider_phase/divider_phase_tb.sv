@@ -53,6 +53,12 @@ module divider_phase_tb;
   longint pulse_edge = -1;
   int     first_grid_edge = 8;
   int     not_ready = 0;
+  longint release_edge = -1;
+  bit     information = 1'b0;
+  int     run_mismatches = 0;
+  longint first_mismatch = -1;
+  longint last_mismatch = -1;
+  int     information_mismatches = 0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -62,17 +68,37 @@ module divider_phase_tb;
 
   always @(posedge clk_mac) edges++;
 
+  // Edges since rst_n was first sampled high, R being the first
+  longint high_edges = 0;
+  always @(posedge clk_mac) high_edges = rst_n === 1'b1 ? high_edges + 1 : 0;
+
   // Compare on the falling edge, once the reset pipelines have reached every divider
   always @(negedge clk_mac) begin
-    if (edges > 12) begin
+    // The top's divider enters reset up to five edges after the lanes', and
+    // all nine leave it at R + 5, so we compare from there on.
+    if (edges > 12 && high_edges >= 6) begin
+      bit out_of_phase;
+      out_of_phase = 1'b0;
       for (int unit = 1; unit < 9; unit++) begin
         if (phase[unit] !== phase[0]) begin
-          mismatches++;
-          if (mismatches <= 5) $display("edge %0d: divider %0d at phase %0d, top at %0d", edges, unit, phase[unit], phase[0]);
+          out_of_phase = 1'b1;
+          if (information) begin
+            information_mismatches++;
+          end else begin
+            mismatches++;
+            if (mismatches <= 5) $display("edge %0d: divider %0d at phase %0d, top at %0d", edges, unit, phase[unit], phase[0]);
+          end
         end
       end
+      if (out_of_phase && release_edge >= 0) begin
+        run_mismatches++;
+        if (first_mismatch < 0) first_mismatch = edges - release_edge;
+        last_mismatch = edges - release_edge;
+        if (run_mismatches <= 4) print_row($sformatf("  at R + %0d", edges - release_edge));
+      end
     end
-    if (pulse_edge >= 0 && edges >= pulse_edge + first_grid_edge && (edges - pulse_edge) % 4 == 0 && phase[0] !== 2'd0) begin
+    if (!information && pulse_edge >= 0 && edges >= pulse_edge + first_grid_edge && (edges - pulse_edge) % 4 == 0 &&
+        phase[0] !== 2'd0) begin
       misplaced++;
       if (misplaced <= 5) $display("edge %0d: no clk_sym edge %0d edges after the pulse", edges, edges - pulse_edge);
     end
@@ -117,6 +143,45 @@ module divider_phase_tb;
       not_ready++;
       $display("cfg_in_ready is %b %0d edges after a first pulse at R + %0d", cfg_in_ready, edges - pulse_edge, offset);
     end
+  endtask
+
+  // Reset with rst_n low across exactly low_edges clk_mac edges, falling in
+  // the low phase after edge G + offset, G a clk_sym edge of the block. The
+  // first pulse is sampled at R + 3.
+  task automatic short_reset(int low_edges, int offset, bit checked);
+    string label;
+
+    label = $sformatf("%0d edges low, G + %0d", low_edges, offset);
+    do @(negedge clk_mac); while (phase[0] !== 2'd0);
+    repeat (offset) @(negedge clk_mac);
+    #0.1;
+    information = !checked;
+    run_mismatches = 0;
+    first_mismatch = -1;
+    last_mismatch = -1;
+    rst_n = 1'b0;
+    pulse_edge = -1;
+    repeat (low_edges) @(negedge clk_mac);
+    #0.1;
+    rst_n = 1'b1;
+    release_edge = edges + 1;
+
+    first_grid_edge = 8;
+    pulse(4);
+    repeat (1100) @(posedge clk_mac);
+    #0.1;
+    print_row(label);
+    if (run_mismatches > 0 && checked) begin
+      $display("  out of phase after release on %0d edges, R + %0d to R + %0d", run_mismatches, first_mismatch, last_mismatch);
+    end else if (run_mismatches > 0) begin
+      $display("  out of phase after release on %0d edges, R + %0d to R + %0d (information only)", run_mismatches, first_mismatch, last_mismatch);
+    end
+    if (cfg_in_ready !== 1'b1) begin
+      if (checked) not_ready++;
+      $display("  cfg_in_ready is %b %0d edges after the first pulse", cfg_in_ready, edges - pulse_edge);
+    end
+    release_edge = -1;
+    information = 1'b0;
   endtask
 
   initial begin
@@ -184,6 +249,16 @@ module divider_phase_tb;
     if ($test$plusargs("early_pulses")) begin
       early_start(0);
       early_start(1);
+    end
+
+    // Resets of four edges are checked. Those of two and three edges are
+    // reported only.
+    if ($test$plusargs("short_resets")) begin
+      for (int offset = 0; offset < 4; offset++) short_reset(4, offset, 1'b1);
+      for (int low_edges = 2; low_edges < 4; low_edges++) begin
+        for (int offset = 0; offset < 4; offset++) short_reset(low_edges, offset, 1'b0);
+      end
+      $display("%0d edges out of phase after the resets of two and three edges (information only)", information_mismatches);
     end
 
     if (mismatches == 0 && misplaced == 0 && not_ready == 0) begin

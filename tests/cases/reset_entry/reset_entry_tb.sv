@@ -112,60 +112,95 @@ module reset_entry_tb;
   int           fall_edge;
   int           grid_edge;
   int           grid_cycle;
+  int           offset_from_grid;
+  int           top_reset_step;
   int           settled_edge;
   logic [287:0] old_sample;
   logic [7:0]   old_valid;
   logic         old_in_ready;
   logic [31:0]  old_out_data;
   logic         old_out_valid;
+  logic         fall_in_ready;
+  logic [31:0]  fall_out_data;
+  logic         fall_out_valid;
   int           window_accesses;
+  int           last_access;
+  logic         read_due = 1'b0;
+  logic [31:0]  block_id;
 
-  // Compare with the values after the previous edge. An output may launch a
-  // new word only at a block clk_sym edge among the first four, and may fall
-  // to its reset value at any time.
+  // Compare with the values after the previous edge. The top takes the reset
+  // at its first clk_sym edge G' at or after edge 2 and its clk_sym registers
+  // take it at G' + 4. Before G' + 4 an output changes only at a grid edge,
+  // and there it takes the value that normal operation gives. From G' + 4 on
+  // every output is at its reset value.
   task automatic check_entry(input int step);
-    bit clk_sym_edge;
-    int word_cycle;
+    bit   grid;
+    int   word_cycle;
+    logic in_ready;
+    logic out_valid;
+    logic [31:0] out_data;
 
-    clk_sym_edge = step > 0 && step <= 4 && (fall_edge + step - grid_edge) % 4 == 0;
-    word_cycle = grid_cycle + (fall_edge + step - grid_edge) / 4 - 9;
+    grid = step > 0 && (offset_from_grid + step) % 4 == 0;
+    word_cycle = grid_cycle + (offset_from_grid + step) / 4 - 9;
 
-    for (int lane = 0; lane < 8; lane++) begin
-      logic [35:0] word;
-      word = east_sample[lane * 36 +: 36];
-      if (word !== old_sample[lane * 36 +: 36] && word !== 36'd0 &&
-          !(clk_sym_edge && word === east_word(word_cycle, lane))) begin
-        fail($sformatf("edge %0d: east_sample lane %0d %h, was %h", step, lane, word, old_sample[lane * 36 +: 36]));
-      end
-      if (step >= 6 && word !== old_sample[lane * 36 +: 36]) begin
-        fail($sformatf("edge %0d: east_sample lane %0d %h, was %h, in reset", step, lane, word, old_sample[lane * 36 +: 36]));
-      end
-      if (east_valid[lane] !== old_valid[lane] && east_valid[lane] !== 1'b0 && !clk_sym_edge) begin
-        fail($sformatf("edge %0d: east_valid[%0d] rises", step, lane));
-      end
-    end
-    if (cfg_in_ready !== old_in_ready && cfg_in_ready !== 1'b0) fail($sformatf("edge %0d: cfg_in_ready rises", step));
-    if (cfg_out_valid !== old_out_valid && cfg_out_valid !== 1'b0) fail($sformatf("edge %0d: cfg_out_valid rises", step));
-    if (cfg_out_data !== old_out_data && cfg_out_data !== 32'd0) begin
-      fail($sformatf("edge %0d: cfg_out_data %h, was %h", step, cfg_out_data, old_out_data));
-    end
-
-    if (step >= 5) begin
+    // reset values
+    if (step >= top_reset_step + 4) begin
       if (east_valid !== 8'd0) fail($sformatf("edge %0d: east_valid %h in reset", step, east_valid));
+      if (east_sample !== 288'd0) fail($sformatf("edge %0d: east_sample not zero in reset", step));
       if (cfg_in_ready !== 1'b0) fail($sformatf("edge %0d: cfg_in_ready high in reset", step));
       if (cfg_out_valid !== 1'b0) fail($sformatf("edge %0d: cfg_out_valid high in reset", step));
       if (cfg_out_data !== 32'd0) fail($sformatf("edge %0d: cfg_out_data %h in reset", step, cfg_out_data));
-    end
-    if (settled_edge < 0 && east_valid === 8'd0 && cfg_in_ready === 1'b0 && cfg_out_valid === 1'b0 && cfg_out_data === 32'd0) begin
-      settled_edge = step;
+
+    // normal traffic at a grid edge
+    // With zero coefficients and a word in every cycle, east carries the
+    // word taken nine cycles earlier on every lane. A read's status beat is
+    // launched at G + 4 and, taken there, its data beat at G + 8.
+    end else if (grid) begin
+      in_ready = fall_in_ready;
+      out_valid = fall_out_valid;
+      out_data = fall_out_data;
+      if (read_due) begin
+        in_ready = 1'b0;
+        out_valid = 1'b1;
+        out_data = offset_from_grid + step == 4 ? 32'h2020_0000 : block_id;
+      end
+      if (east_valid !== 8'hFF) fail($sformatf("edge %0d: east_valid %h at a grid edge before reset", step, east_valid));
+      for (int lane = 0; lane < 8; lane++) begin
+        if (east_sample[lane * 36 +: 36] !== east_word(word_cycle, lane)) begin
+          fail($sformatf("edge %0d: east_sample lane %0d %h, expected %h", step, lane, east_sample[lane * 36 +: 36], east_word(word_cycle, lane)));
+        end
+      end
+      if (cfg_in_ready !== in_ready) fail($sformatf("edge %0d: cfg_in_ready %b, expected %b", step, cfg_in_ready, in_ready));
+      if (cfg_out_valid !== out_valid) fail($sformatf("edge %0d: cfg_out_valid %b, expected %b", step, cfg_out_valid, out_valid));
+      if (cfg_out_data !== out_data) fail($sformatf("edge %0d: cfg_out_data %h, expected %h", step, cfg_out_data, out_data));
+
+    // no change between grid edges
+    end else begin
+      if (east_valid !== old_valid) fail($sformatf("edge %0d: east_valid %h, was %h", step, east_valid, old_valid));
+      for (int lane = 0; lane < 8; lane++) begin
+        if (east_sample[lane * 36 +: 36] !== old_sample[lane * 36 +: 36]) begin
+          fail($sformatf("edge %0d: east_sample lane %0d %h, was %h", step, lane, east_sample[lane * 36 +: 36], old_sample[lane * 36 +: 36]));
+        end
+      end
+      if (cfg_in_ready !== old_in_ready) fail($sformatf("edge %0d: cfg_in_ready %b, was %b", step, cfg_in_ready, old_in_ready));
+      if (cfg_out_valid !== old_out_valid) fail($sformatf("edge %0d: cfg_out_valid %b, was %b", step, cfg_out_valid, old_out_valid));
+      if (cfg_out_data !== old_out_data) fail($sformatf("edge %0d: cfg_out_data %h, was %h", step, cfg_out_data, old_out_data));
     end
 
+    if (east_valid === 8'd0 && east_sample === 288'd0 && cfg_in_ready === 1'b0 && cfg_out_valid === 1'b0 && cfg_out_data === 32'd0) begin
+      if (settled_edge < 0) settled_edge = step;
+    end else begin
+      settled_edge = -1;
+    end
+
+    // backup SRAMs only at grid edges up to G' + 4
     for (int lane = 0; lane < 8; lane++) begin
       if (step == 0 || !accessed[lane]) continue;
       window_accesses++;
-      if ((fall_edge + step - grid_edge) % 4 != 0) begin
+      last_access = step;
+      if (!grid) begin
         fail($sformatf("edge %0d: backup SRAM %0d enabled between clk_sym edges", step, lane));
-      end else if (step >= 5) begin
+      end else if (step > top_reset_step + 4) begin
         fail($sformatf("edge %0d: backup SRAM %0d enabled in reset", step, lane));
       end
     end
@@ -242,14 +277,15 @@ module reset_entry_tb;
     end
   endtask
 
+  logic [31:0] read_value;
+
   task automatic reg_read(input int index, input logic [7:0] address, input logic [31:0] mask, input logic [31:0] expected);
     logic [31:0] status;
-    logic [31:0] value;
     send_beat(header(2, index, address));
     take_beat(status);
-    take_beat(value);
-    if (status !== header(2, index, address) || (value & mask) !== expected) begin
-      fail($sformatf("read of register %h of %0d: status %h, value %h", address, index, status, value));
+    take_beat(read_value);
+    if (status !== header(2, index, address) || (read_value & mask) !== expected) begin
+      fail($sformatf("read of register %h of %0d: status %h, value %h", address, index, status, read_value));
     end
   endtask
 
@@ -284,6 +320,9 @@ module reset_entry_tb;
   task automatic reset_entry(input string variant, input int offset);
     grid_edge = mac_edge;
     grid_cycle = cycle;
+    offset_from_grid = offset;
+    top_reset_step = 4 - offset;
+    if (top_reset_step < 2) top_reset_step += 4;
     if (offset > 0) repeat (offset) @(posedge clk_mac);
     @(negedge clk_mac);
     #100;
@@ -293,8 +332,12 @@ module reset_entry_tb;
     old_in_ready = cfg_in_ready;
     old_out_data = cfg_out_data;
     old_out_valid = cfg_out_valid;
+    fall_in_ready = cfg_in_ready;
+    fall_out_data = cfg_out_data;
+    fall_out_valid = cfg_out_valid;
     settled_edge = -1;
     window_accesses = 0;
+    last_access = -1;
     rst_n = 1'b0;
     sync_edge = -1;
     first_ready = -1;
@@ -305,8 +348,11 @@ module reset_entry_tb;
     repeat (LOW_EDGES) @(posedge clk_mac);
     #200;
     watching = 1'b0;
-    $display("%-14s fall after G + %0d: outputs at reset from edge %0d, %0d backup SRAM accesses, %0d errors",
-             variant, offset, settled_edge, window_accesses, case_errors);
+    if (settled_edge != top_reset_step + 4) begin
+      fail($sformatf("outputs at reset from edge %0d, expected %0d", settled_edge, top_reset_step + 4));
+    end
+    $display("%-14s fall after G + %0d: outputs at reset from edge %0d (G' + 4 = edge %0d), %0d backup SRAM accesses, the last at edge %0d, %0d errors",
+             variant, offset, settled_edge, top_reset_step + 4, window_accesses, last_access, case_errors);
     case_errors = 0;
     cfg_out_ready = 1'b1;
     start_up();
@@ -322,6 +368,8 @@ module reset_entry_tb;
     repeat (30) @(posedge clk_mac);
     #200;
     start_up();
+    reg_read(0, 8'h20, 32'hFFFF_0000, 32'hEC00_0000);
+    block_id = read_value;
 
     // words on both ports
     for (int offset = 0; offset < 4; offset++) begin
@@ -353,6 +401,17 @@ module reset_entry_tb;
       repeat (2) next_cycle();
       if (recent_accesses == 0) fail("no backup SRAM enabled in the cycles before the fall");
       reset_entry("saves", offset);
+    end
+
+    // a read's status beat taken with cfg_out_ready high
+    // The header is taken at G. After G + 3 the top takes the reset only at
+    // G + 8 and its clk_sym registers at G + 12, so there the status beat is
+    // taken and the data beat launched at G + 8, as in normal operation.
+    for (int offset = 0; offset < 4; offset++) begin
+      send_beat(header(2, 0, 8'h20));
+      read_due = 1'b1;
+      reset_entry("read", offset);
+      read_due = 1'b0;
     end
 
     if (errors == 0) begin
