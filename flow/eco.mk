@@ -201,9 +201,9 @@ eco-checks: eco-lane eco-top
 	bash tests/cases/round_half_up/run.sh $(ECO_SRC)/rtl
 	FIRST_SYNC_PULSE_DIR=$(ECO_CHECKS)/first_sync_pulse bash tests/cases/first_sync_pulse/run.sh $(ECO_SRC)/rtl
 	RESET_ENTRY_DIR=$(ECO_CHECKS)/reset_entry bash tests/cases/reset_entry/run.sh $(ECO_SRC)/rtl
-	RTL_ROOT=$(ECO_SRC)/rtl EARLY_PULSES=1 DIVIDER_PHASE_DIR=$(ECO_CHECKS)/divider_phase bash tests/divider_phase/run.sh
+	RTL_ROOT=$(ECO_SRC)/rtl EARLY_PULSES=1 SHORT_RESETS=1 DIVIDER_PHASE_DIR=$(ECO_CHECKS)/divider_phase bash tests/divider_phase/run.sh
 	$(MAKE) divider-netlist DIVIDER_TOP_NETLIST=$(ECO_TOP)/8_final.v DIVIDER_LANE_NETLIST=$(ECO_LANE)/8_final.v \
-		DIVIDER_NETLIST_DIR=$(ECO_CHECKS)/divider_netlist DIVIDER_NETLIST_ARGS=+early_pulses
+		DIVIDER_NETLIST_DIR=$(ECO_CHECKS)/divider_netlist DIVIDER_NETLIST_ARGS="+early_pulses +short_resets"
 	@for corner in slow fast; do \
 		echo "ec_lane at $$corner, release 1.0 then 1.1"; \
 		$(call eco_paths,ec_lane,$$corner,$(LANE)/8_final.odb,$(LANE)/8_final_$$corner.spef) | grep -E '^(group|u_|check)' || exit 1; \

@@ -41,7 +41,7 @@ steps=(signoff_top_function signoff_lane_function lane_smoke top_smoke divider_p
     step round_half_up bash tests/cases/round_half_up/run.sh
     step first_sync_pulse bash tests/cases/first_sync_pulse/run.sh
     step reset_entry bash tests/cases/reset_entry/run.sh
-    step divider_phase_early env RTL_ROOT=build/eco/src/rtl EARLY_PULSES=1 DIVIDER_PHASE_DIR=build/divider_phase_early bash tests/divider_phase/run.sh
+    step divider_phase_early env RTL_ROOT=build/eco/src/rtl EARLY_PULSES=1 SHORT_RESETS=1 DIVIDER_PHASE_DIR=build/divider_phase_early bash tests/divider_phase/run.sh
     step lane_smoke_round env RTL_ROOT=build/eco/src/rtl ROUND=half_up LANE_SMOKE_DIR=build/lane_smoke_round bash tests/lane/run_smoke.sh
     step top_smoke_round env RTL_ROOT=build/eco/src/rtl REVISION=1 TOP_SMOKE_DIR=build/top_smoke_round bash tests/top/run_smoke.sh
     step signoff_lane_round signoff run signoff/ec_lane-round.toml --only lock,design,bench -j 4 --out build/signoff/ci_lane_round
