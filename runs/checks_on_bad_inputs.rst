@@ -119,3 +119,22 @@ in a scratch copy, to see it fail. None of the bad inputs is committed.
        ec00000c, expected ec00010c" and the reverse, exit 1 once the
        test ended with ``$fatal`` (before that it printed FAIL and ended
        with status 0)
+   * - ``tests/cases/first_sync_pulse/run.sh`` and
+       ``tests/cases/reset_entry/run.sh`` (2026-12-24)
+     - release 1.0's RTL, which has neither repair
+     - "FIRST SYNC PULSE FAIL: 1003 errors" (no ready after a first pulse
+       at ``R`` or ``R + 1``) and "RESET ENTRY FAIL: 270 errors" (a word
+       launched at the fifth clk_mac edge, between clk_sym edges), exit 1
+   * - ``tests/divider_phase/run.sh`` with ``EARLY_PULSES=1``
+       (2026-12-24)
+     - release 1.0's RTL
+     - "DIVIDER PHASE FAIL: 0 edges out of phase, 273 misplaced clk_sym
+       edges, 2 starts not ready", exit 1
+   * - ``scripts/eco_cones.py`` (2026-12-24)
+     - the top's netlists of release 1.0 and 1.1 with a net root of the
+       wrong polarity (``reset_reg/QN=sym_reset``), and with none, on an
+       earlier form of the reset repair that ORed ``divider_rst`` into
+       ``sym_reset``
+     - "FAIL register backup_rate[0]_reg differs in simulation but not in
+       the RTL" and "FAIL register u_backup0.cfg_save_reg differs in
+       simulation but not in the RTL", exit 1

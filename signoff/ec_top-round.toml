@@ -69,10 +69,10 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 # capture register, of the top's reset register and of the top divider's
 # counter and clock-gate enable, and one new register (reset_held), whose
 # clock comes from reset_reg's leaf net: 38 cells in with the 6 buffers of
-# the repair of the new paths (44), 30 out, no other cell moved or resized.
-# nets_rerouted counts the 131 nets whose pins changed, the 30 nets that
+# the repair of the new paths (44), 23 out, no other cell moved or resized.
+# nets_rerouted counts the 131 nets whose pins changed, the 23 nets that
 # went with the removed cells and up to 20 neighbours that the router must
-# move (181). These goals come from the patch before its route and are
+# move (174). These goals come from the patch before its route and are
 # not raised after it. The lanes' new layout comes in through their views.
 [frozen]
 start = "build/ec_top/8_final.odb"
@@ -85,7 +85,7 @@ max = 44
 
 [[goal]]
 figure = "cells_removed"
-max = 30
+max = 23
 
 [[goal]]
 figure = "cells_moved"
@@ -97,4 +97,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 181
+max = 174

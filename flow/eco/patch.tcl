@@ -157,6 +157,43 @@ dict for {net leaf} [dict get $patch leaves] {
     }
 }
 
+# Buffered leaves
+# Where a changed pin read an input port through buffers only, such as the
+# hold buffers between sync_pulse and the sync capture register, the new
+# cone reads the port at the end of those buffers, so that the path keeps
+# the delay that the hold repair gave it. The first patch of the sync
+# capture register read the port itself and lost 54 ps of hold at FF
+# (-61.9 ps at SS in flat timing).
+proc buffer_input {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return NULL
+        }
+        return [[$inst findITerm A] getNet]
+    }
+    return NULL
+}
+set buffered 0
+dict for {target net} [dict get $patch roots] {
+    regexp {^(.*)/([^/]+)$} $target -> name pin
+    set end [[[find_inst $name] findITerm $pin] getNet]
+    if {$end eq "NULL" || [buffer_input $end] eq "NULL"} continue
+    set source $end
+    for {set depth 0} {$depth < 16 && [buffer_input $source] ne "NULL"} {incr depth} {
+        set source [buffer_input $source]
+    }
+    dict for {leaf db_net} $leaf_nets {
+        if {[lindex [dict get $patch leaves $leaf] 0] eq "port" && $db_net eq $source} {
+            dict set leaf_nets $leaf $end
+            puts "eco: $target reads [$source getName] through $depth buffers, and the patch reads [$end getName]"
+            incr buffered
+        }
+    }
+}
+puts "eco: $buffered leaves read after their buffers"
+
 # New cells and their nets
 set new_cells {}
 set new_nets $root_nets
