@@ -77,7 +77,8 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 [frozen]
 start = "build/ec_top/8_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "functional ECO on release 1.0's routed top: revision field of the ID register, first sync pulse at release, reset entry"
+except = ["u_startup.reset_held_reg"]
+reason = "functional ECO on release 1.0's routed top: revision field of the ID register, first sync pulse at release, reset entry; the reset-entry repair adds one register, u_startup.reset_held_reg, as a new sink on reset_reg's clk_sym leaf net, and the tree is otherwise unchanged"
 
 [[goal]]
 figure = "cells_added"
