@@ -399,7 +399,8 @@ module ec_top_smoke_tb #(
       #100;
     end
     $display("outputs low %0d clk_mac cycles after rst_n falls", mac_edge - reset_edge);
-    check(mac_edge - reset_edge <= 7, $sformatf("outputs low %0d clk_mac cycles into reset", mac_edge - reset_edge));
+    // by the ninth clk_mac edge, as the interface gives it
+    check(mac_edge - reset_edge <= 9, $sformatf("outputs low %0d clk_mac cycles into reset", mac_edge - reset_edge));
     cfg_out_ready = 1'b1;
     repeat (20) @(posedge clk_mac);
     start_up();
