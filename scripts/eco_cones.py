@@ -539,7 +539,9 @@ def main():
                 leaf = new.leaf(net)
                 if leaf is not None and not (leaf[0] == 'register' and leaf[1] in added):
                     leaves[net] = list(leaf)
-                elif net in equal:
+                elif net in equal and new.driver[net][0] not in gates:
+                    # A net that a patch gate drives stays the patch's own,
+                    # so that no net of the layout gets a second driver
                     leaves[net] = ['net', equal[net]]
                 elif net in cuts and new.driver[net][0] not in gates:
                     raise CheckError(f'net root {net} is read but not driven by the patch')
@@ -555,6 +557,11 @@ def main():
             'clocks': clocks,
             'synthesized_cells_replaced': len(old_gates),
         }
+        for name in gates:
+            cell = new.cells[name]
+            for pin, net in cell['pins'].items():
+                if pin in outputs_of(cell['type']) and net in leaves:
+                    raise CheckError(f'patch cell {name} drives {net}, which the layout drives already')
     except (CheckError, OSError) as error:
         print(f'eco cones: FAIL {error}')
         return 1
