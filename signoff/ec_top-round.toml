@@ -68,11 +68,11 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 # holds the fan-in cones of the ID register's revision bit, of the sync
 # capture register, of the top's reset register and of the top divider's
 # counter and clock-gate enable, and one new register (reset_held), whose
-# clock comes from reset_reg's leaf net: 38 cells in with the 6 buffers of
-# the repair of the new paths (44), 23 out, no other cell moved or resized.
-# nets_rerouted counts the 131 nets whose pins changed, the 23 nets that
+# clock comes from reset_reg's leaf net: 38 cells in with the 4 buffers of
+# the repair of the new paths (42), 23 out, no other cell moved or resized.
+# nets_rerouted counts the 129 nets whose pins changed, the 23 nets that
 # went with the removed cells and up to 20 neighbours that the router must
-# move (174). These goals come from the patch before its route and are
+# move (172). These goals come from the patch before its route and are
 # not raised after it. The lanes' new layout comes in through their views.
 [frozen]
 start = "build/ec_top/8_final.odb"
@@ -82,7 +82,7 @@ reason = "functional ECO on release 1.0's routed top: revision field of the ID r
 
 [[goal]]
 figure = "cells_added"
-max = 44
+max = 42
 
 [[goal]]
 figure = "cells_removed"
@@ -98,4 +98,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 174
+max = 172
