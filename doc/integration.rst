@@ -344,7 +344,7 @@ pin within 0.40 ns of the clk_mac edge at the block's registers, so its
 source must be a clk_mac register of the PHY whose clock is balanced to
 the block's arrival (563.8 ps mean at SS) and which sits close to the
 pin. With that budget the path inside had +235.9, +326.0 and +371.1 ps of
-setup slack at SS, TT and FF (flat timing).
+setup slack at SS, TT and FF (flat timing of release 1.0; release 1.1 reads the port after the same hold buffers, through one more gate).
 
 The capture register is the first of a pipeline of four clk_mac stages.
 The lanes take the third stage into their own input register and the top's

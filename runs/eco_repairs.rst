@@ -1,0 +1,136 @@
+Release 1.1: the start-up and reset-entry repairs in the ECO layout
+====================================================================
+
+Release 1.1 had two faults in the top's clocking and reset logic, found
+in RTL simulation of the rounding ECO. A first ``sync_pulse`` sampled at
+clk_mac edge ``R`` or ``R + 1`` reached the dividers and ``pulse_seen``
+while they were still in reset, so ``cfg_in_ready`` never rose. On reset
+entry the top's divider opened its gate at the fifth clk_mac edge after
+``rst_n`` fell, one edge before ``ec_startup`` had registered the reset on
+clk_sym, so east and ``cfg_out`` launched a new word or beat between
+clk_sym edges. Both repairs are RTL patches in ``eco/`` beside the
+rounding patches, and the whole of release 1.1 is laid out again as one
+ECO on release 1.0's finals.
+
+Repairs
+-------
+
+``sync_start_rtl.patch``: the fourth sync stage feeds a pulse back into
+the capture register while ``reset_stage2`` is high and ``reset_stage4``
+low, that is, for pulses sampled at ``R`` and ``R + 1``. The pulse comes
+round four clk_mac cycles later on the same grid, and the nine dividers
+and ``pulse_seen`` take it on one edge. A pulse sampled before ``R``
+reaches the fourth stage before ``reset_stage2`` rises and is dropped.
+With a first pulse at ``R`` the first clk_sym edge on its grid is
+``R + 12``, since the dividers are in reset up to ``R + 5``; the interface
+now says so.
+
+``reset_entry_rtl.patch``: the first form ORed ``divider_rst`` into the
+reset of the top's clk_sym registers, as the fault's report suggested.
+It passed both new tests in RTL, but the ECO's placement-stage timing
+read -409 ps at SS: the reset tree of those registers takes about 1 ns
+(six placement buffers from ``reset_reg``, 720 ps, then the register's
+own logic), and ``divider_rst`` leaves one clk_mac cycle for it. So the
+make keeps the gate closed instead. ``ec_startup`` takes the reset from
+the first stage of ``u_clock_pipe`` (``reset_early``), three cycles ahead
+of the dividers, on its next clk_sym edge, its registers take it on the
+clk_sym edge after that, and a new register, ``reset_held``, then lets
+the top's divider into reset. Every path stays a single-cycle path in
+the SDC, and release is as before. The lanes' dividers enter reset at
+the fifth edge as before, the top's at most five edges later, and all
+nine leave it together.
+
+Tests
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - release 1.0's RTL
+     - release 1.1's RTL
+   * - ``tests/cases/first_sync_pulse``: first pulse at ``R - 1``, ``R``,
+       ``R + 1``, ``R + 2``, ``R + 3``, ``R + 16``
+     - FAIL, 1003 errors (no ready after pulses at ``R`` and ``R + 1``)
+     - PASS (ready at ``R + 1044``, ``1041``, ``1042``, ``1043``,
+       ``1044``, none after ``R - 1``)
+   * - ``tests/cases/reset_entry``: reset in 10G traffic at each of four
+       phases, words, a held read, a read being taken, saves on all
+       lanes, every output at every clk_mac edge
+     - FAIL, 270 errors (a word launched at the fifth edge)
+     - PASS, outputs at reset values at ``G' + 4`` (edges 8, 7, 6, 9)
+   * - ``tests/divider_phase`` with ``EARLY_PULSES=1 SHORT_RESETS=1``
+     - FAIL (273 misplaced clk_sym edges, 2 starts not ready)
+     - PASS; resets of two and three edges (information only) leave the
+       top's clk_sym out of phase until the first pulse in some phases
+
+The first version of the divider-phase case for a pulse at ``R``
+expected an edge at ``R + 8`` and failed on the repaired RTL. That edge
+would end a three-cycle clk_sym cycle after the last reset edge, so the
+interface now gives ``R + 12`` for that case and the check follows it.
+The phase check skips the entry into reset, where the top's divider now
+lags the lanes' by design, and compares from ``R + 5``.
+
+Layout runs
+-----------
+
+Both levels are patched on release 1.0's finals of a build of this
+session, made from the same sources as every earlier build of 1.0 (its
+sign-off runs passed again: ``ec_lane`` 28 checks, ``ec_top`` 29 checks,
+with unchanged records). The lane's patch is the rounding patch alone, and
+the top's holds the three repairs. ``scripts/eco_cones.py`` now cuts the
+top's cones at nets whose values equal those of a net of release 1.0's
+netlist in 16,384 random patterns (``--cut-equal``), so the patch reads
+the old logic where it can. The sign-off command's ``equiv`` check is the
+proof that the layout matches the patched RTL.
+
+The goals were set from each patch before its route (lane: 651 cells and
+up to 49 repair buffers, 474 out, 845 nets whose pins changed, 474 of the
+removed cells and 45 neighbours; top: the figures of the patch stage
+below and 20 neighbours) and were not raised after it.
+
+First top run (commit 98a1610, 2026-12-24, 02:56 to 03:49 UTC, 8
+threads): 38 cells and 6 repair buffers in, 30 out, 131 nets to route,
+0 violations, 28 of 28 clock nets kept, 93 neighbours moved
+(``scripts/eco_rerouted.py``, one of them the clock net
+``clk_sym_sram_rep2_out``). ``make eco-checks`` failed on flat hold in
+both modes at every corner, worst -61.9 ps at SS and -38.2 ps in shift at
+FF, all on one path: ``sync_pulse`` to ``u_clock_pipe.sync_capture_reg/D``.
+The patch had connected the new OR gate to the port itself, and the seven
+hold buffers that release 1.0's repair had put between the port and the
+register went with the old connection. The patch now reads an input port
+at the end of such buffers, and the top was patched again (commit
+1063390). The first run's flat setup was +15.1 ps at SS, from
+``reset_stage4`` to the top divider's clock-gate enable.
+
+Second top run (commit 1063390, 04:10 to 05:01 UTC, 3,018 s at 8
+threads): 38 cells and 6 repair buffers in, 23 out (the seven hold
+buffers on ``sync_pulse`` stay), 131 nets to route, 0 violations, 28 of 28
+clock nets kept, 70 neighbours moved. The lane, patched in the same
+make with the same scripts, gave 656 cells in, 474 out and 850 changed
+nets, 29 neighbours, 0 violations (581 s). On these finals:
+
+- ``make eco-checks`` passed: the rounding test, ``first_sync_pulse``,
+  ``reset_entry``, ``divider_phase`` with ``EARLY_PULSES=1
+  SHORT_RESETS=1`` and the divider netlist test with the same cases, the
+  changed paths, and flat timing in both modes at SS, TT and FF. Worst
+  flat setup +6.5 ps (function, SS, ``u_clock_pipe.reset_stage4_reg`` to
+  ``u_clocks.u_sym_gate.u_cell/ENA``), worst hold +0.8 ps (shift, FF,
+  ``cfg_in_data[13]`` to ``data[13]_reg/D``, +1.3 ps in release 1.0),
+  no slew over a limit. ``scripts/eco_ndr_spacing.py``: 3 pairs of a
+  changed net and a clock net under the clock rule's spacing at the top,
+  all on M3, where the rule does not apply to the changed nets, and 11 in
+  the lane.
+- ``ec_lane-round``: SIGNOFF PASS, 29 checks, 656 cells in, 474 out, none
+  moved or resized, 1,349 nets rerouted (at most 1,364), setup +17.3 ps
+  at SS, hold +5.0 ps at FF.
+- ``ec_top-round`` failed ``structure``: the old net ``_3041_`` (the
+  inverted top reset) had two drivers, its own inverter and a new one of
+  the patch, because ``scripts/eco_cones.py`` had mapped a net that a
+  patch gate drives onto an equal old net. Every other check that had
+  finished when we stopped the run passed, ``equiv`` among them. The
+  script now keeps such a net the patch's own and fails on a patch cell
+  that drives a leaf, and the top was patched a third time (commit
+  c9b50a9).
+- The views check and the lane-model check were started on these finals
+  and stopped when the third run began, so neither has a result here.
