@@ -639,5 +639,16 @@ estimates until sign-off extracts the routed layout.
      - 15,314
      - 2,061.2
 
+   * - :doc:`eco_repairs` (layout runs of release 1.1 with the start-up and reset-entry repairs, 2026-12-24)
+     - ec_lane-round, ec_top-round
+     - first top run: flat hold -61.9 ps at SS on ``sync_pulse`` (its hold buffers lost); second: flat timing met, ``ec_lane-round`` SIGNOFF PASS, ``ec_top-round`` failed ``structure`` (two drivers on ``_3041_``); third: @THIRD@
+     - @SETUP@
+     - 0
+     - @HOLD@
+     - 0
+     - 0
+     - 29,906 / 15,314
+     - not read
+
 Other records: :doc:`release_1.0` (the release runs and every target figure of release 1.0), :doc:`release_1.0.1` (release 1.0's layout with corrected views), :doc:`top_drc_whole` (the whole-die DRC), :doc:`divider_phase_netlist`, :doc:`top_views` (the top's timing model against flat timing), :doc:`rtl_freeze`, :doc:`top_drc_coverage`, :doc:`mutants_part_select` (the mutant check on the RTL as
-Yosys reads it), :doc:`clock_corners` (clock figures at every corner and clock wire by layer), :doc:`lane_model_check` (the lanes' timing models against flat timing), :doc:`eco_round` (release 1.1's ECO), :doc:`eco_round_tests` (its directed test and bench) and :doc:`checks_on_bad_inputs`.
+Yosys reads it), :doc:`clock_corners` (clock figures at every corner and clock wire by layer), :doc:`lane_model_check` (the lanes' timing models against flat timing), :doc:`eco_round` (release 1.1's ECO), :doc:`eco_round_tests` (its directed test and bench), :doc:`eco_repairs` (release 1.1's start-up and reset-entry repairs and the layout runs with them) and :doc:`checks_on_bad_inputs`.

@@ -15,18 +15,18 @@ ec_lane,timed_endpoints,15026
 ec_lane,wire_length_um,134814
 ec_lane-round,bench_latency_sym_cycles,9
 ec_lane-round,bench_samples_per_sym_cycle,24
-ec_lane-round,cell_area_um2,4366.67
+ec_lane-round,cell_area_um2,4366.3
 ec_lane-round,core_area_um2,10097.2
 ec_lane-round,die_area_um2,10538.1
 ec_lane-round,excepted_endpoints,0
 ec_lane-round,exceptions,4
-ec_lane-round,hold_slack_ns,0.004952
+ec_lane-round,hold_slack_ns,0.004985
 ec_lane-round,period_ns,0.9375
-ec_lane-round,power_mw,37.4505
-ec_lane-round,setup_slack_ns,0.007559
+ec_lane-round,power_mw,37.4509
+ec_lane-round,setup_slack_ns,0.017265
 ec_lane-round,synth_cells,25544
 ec_lane-round,timed_endpoints,15026
-ec_lane-round,wire_length_um,137189
+ec_lane-round,wire_length_um,137168
 ec_top,bench_latency_sym_cycles,9
 ec_top,bench_samples_per_sym_cycle,24
 ec_top,cell_area_um2,2053.43

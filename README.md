@@ -56,27 +56,58 @@ changed, so the sign-off runs of 1.0 stand for it.
 |---|---|---|---|
 | 1.0 | 8bae99c | d24eaad | first sign-off of both levels ([runs/release_1.0.rst](runs/release_1.0.rst)) |
 | 1.0.1 | 8bae99c, with the view and check scripts of 6ea0ce0 and ed060b6 | the commit that adds runs/release_1.0.1.rst | late and early top models with input tables, views check at three corners, clock figures at every corner ([runs/release_1.0.1.rst](runs/release_1.0.1.rst)) |
-| 1.1 (not signed off) | ECO of 8bae99c's layout by the scripts of ad5efca | the commit that adds the clean-make section "Clean make of ad5efca" of runs/eco_round.rst | estimate rounded half up, ID revision 0x01; SIGNOFF PASS for `ec_lane-round` and `ec_top-round`, flat shift hold at FF -0.3 ps ([runs/eco_round.rst](runs/eco_round.rst)) |
+| 1.1 (not released) | ECO of 8bae99c's layout with the patches and scripts of 3d97b55 | the commit that adds runs/eco_repairs.rst | estimate rounded half up, ID revision 0x01, a first sync pulse at `R` or `R + 1` taken, outputs held to clk_sym edges on reset entry; `ec_lane-round` SIGNOFF PASS, `ec_top-round` open on one goal (230 nets rerouted against 172), every project check of 1.1 passing ([runs/eco_repairs.rst](runs/eco_repairs.rst)) |
 
 Release 1.1 rounds the lane's estimate half up and reads revision 0x01
-in the ID register. It is made as an ECO on release 1.0's routed finals
-(`make eco`, patches in `eco/`). The route of the changed nets keeps every
-clock net's wire: with their non-default rule set, the detailed router
-had routed all 28 clock nets of the top and all 12 of the lane again, so
-the rule is off for the route and each wire comes back after it. The
-clean `make -j3 signoff` of commit ad5efca (6,798 s, 2026-12-23) signed
-off release 1.0 again with unchanged records and gave SIGNOFF PASS for
-`ec_lane-round` (661 cells in, 474 out, none moved, 1,346 nets rerouted,
-setup +7.6 ps). It then stopped on the project's flat timing of 1.1:
-shift hold at FF read -0.3 ps into `data[13]_reg`, whose capture clock
-came 2.5 ps later because changed nets run beside a `clk_sym` trunk at
-the layer's spacing instead of the clock rule's. `ec_top-round`, run on
-the same build after the make, gave SIGNOFF PASS (274 nets rerouted
-against 275, hold +4.2 ps through the lanes' models). So 1.1 is not
-released. Keeping the clock rule's spacing on all of the top's changed
-nets brought that hold back to +1.3 ps in a trial but moved 143
-neighbours, over the goal; the make keeps ad5efca's route
-(runs/eco_round.rst, "Clean make of ad5efca").
+in the ID register. It also repairs two faults of the top's clocking: a
+first `sync_pulse` sampled at the release edge `R` or at `R + 1` used to
+be lost, so `cfg_in_ready` never rose, and on reset entry the top's
+divider opened its gate one clk_mac edge before its clk_sym registers had
+the reset, so east and `cfg_out` launched a word or beat between clk_sym
+edges. All three changes are RTL patches in `eco/`, laid out as one ECO
+on release 1.0's routed finals (`make eco`): the lane takes the rounding
+patch, the top the rest. The reset repair keeps the top's divider out of
+reset until its registers have taken the reset, three cycles early from
+the reset pipeline, since an OR of the divider reset into theirs missed
+setup by about 400 ps through their 1 ns reset tree. Outputs are at their
+reset values by the ninth clk_mac edge after `rst_n` falls, and `rst_n`
+must be low across four edges to reset the whole block
+(doc/interface.rst).
+
+The ECO's goals were set from each patch before its route and are not
+raised after it. In the layout run of commit 3d97b55
+(2026-12-24, on release 1.0's finals of the same build, whose sign-off
+passed again at both levels with unchanged records):
+
+- `ec_lane-round`: **SIGNOFF PASS**, 29 checks; 656 cells in (at most
+  700), 474 out, none moved or resized, 1,349 nets rerouted (at most
+  1,364), setup +17.3 ps at SS, hold +5.0 ps at FF.
+- `ec_top-round`: 42 cells in, 23 out, none moved or resized; 230 nets
+  rerouted against the goal of 172, since the router moved 78 neighbours
+  where the goal allowed 20. That miss is listed in
+  [signoff/pending](signoff/pending), so this configuration is not signed
+  off and release 1.1 is not released. The changed nets keep the clock
+  rule's spacing on M4 and above, without which flat shift hold at FF
+  had failed by 0.3 ps (ad5efca).
+- Project checks of 1.1 (`make eco-checks`): the new tests
+  `tests/cases/first_sync_pulse` and `tests/cases/reset_entry` (both fail
+  on release 1.0), the divider phases with first pulses at `R` and `R + 1`
+  and four-edge resets in the RTL and on the final netlists, the
+  rounding test, and flat timing in both modes at SS, TT and FF: worst
+  setup +6.5 ps (SS, from `reset_stage4` to the top divider's clock-gate
+  enable), worst hold +0.8 ps (shift, FF, `cfg_in_data[13]` to
+  `data[13]_reg`).
+
+The details, the two earlier top runs (the first patch lost the hold
+buffers on `sync_pulse` and failed flat hold by 61.9 ps, the second gave
+an old net a second driver) and what was not run are in
+[runs/eco_repairs.rst](runs/eco_repairs.rst). The earlier rounding-only
+ECO ran at commit ad5efca ([runs/eco_round.rst](runs/eco_round.rst)).
+`scripts/eco_cones.py` keeps its `--net-roots` option, which no make
+target uses: it patched the first form of the reset repair (an OR of the
+divider reset into the top's clk_sym reset, in `eco/reset_entry_rtl.patch`
+of commit 97aefa8) on the tree of commit 98a1610, in a run stopped by
+that form's setup miss.
 
 Releases are named by these commits. Tags do not travel with every copy
 of the repository, so no document rests on one.
@@ -178,6 +209,26 @@ sign-off command.
 - The make's time depends on the machine: 5,840 s where the lane route
   took 407 s, and 10,981 s where it took 942 s, on 15 cores each.
 
+- Release 1.1's top divider enters reset up to five clk_mac edges after
+  the lanes', by design, and a reset of fewer than four edges can leave
+  the top's clk_sym out of phase with the lanes' until the first
+  `sync_pulse` (information runs of `tests/divider_phase` with
+  `SHORT_RESETS=1`, 2026-12-24). The lane-to-top paths captured in that
+  window are not timed, since the top then captures only on its own grid
+  edges and its registers are already in reset at the first edge after
+  the lanes' (reasoned from the RTL, not checked by a tool).
+- The top's ECO cones stop at nets whose values equal an old net's in
+  16,384 random patterns. A wrong match would be a functional change,
+  which the sign-off command's `equiv` check of the final netlist against
+  the resynthesized RTL would find.
+- The ECO patch repairs setup only, at SS on placement estimates. Hold is
+  judged after the route by `make eco-checks` and the sign-off, and the
+  patch's one hold measure is to read an input port after the hold
+  buffers that fed the changed pin.
+- Release 1.1's thinnest flat slacks are +6.5 ps of setup at SS into the
+  top divider's clock-gate enable and +0.8 ps of shift hold at FF into
+  `data[13]_reg` (`make eco-checks`, 2026-12-24).
+
 RTL freeze: the RTL is frozen again at commit 05f8777, at 12 coefficients
 per cycle, with the lane's core at 90.990 x 110.970 um (10,097.160 um2),
 its die at 93.150 x 113.130 um (10,538.060 um2), the block's core at
@@ -202,8 +253,8 @@ its die at 93.150 x 113.130 um (10,538.060 um2), the block's core at
 |---|---|
 | `rtl/` | RTL: `common/` (divider, clock gate), `lane/`, `top/`, `models/` (SRAM models for simulation) |
 | `model/`, `tb/` | bit-exact reference model and the self-checking top-level testbench |
-| `tests/` | lane and top smoke tests (either release: `RTL_ROOT`, `ROUND`, `REVISION`), divider phase, four-state and scan shift simulations; `cases/round_half_up`, the rounding test of release 1.1 |
-| `eco/` | release 1.1's patches to the RTL and the model |
+| `tests/` | lane and top smoke tests (either release: `RTL_ROOT`, `ROUND`, `REVISION`), divider phase (`EARLY_PULSES=1`, `SHORT_RESETS=1` for release 1.1's cases), four-state and scan shift simulations; `cases/` holds release 1.1's tests: `round_half_up`, `first_sync_pulse` and `reset_entry` |
+| `eco/` | release 1.1's patches: the rounding (RTL and model), the first sync pulse at release, and reset entry |
 | `constraints/` | SDC of each level in the `func` and `shift` modes |
 | `flow/` | synthesis, floorplan, power grid, scan, placement, clock tree, routing and final stages |
 | `scripts/` | the project's own checks (floorplan, clocks, SLVT share, flat timing, whole-die DRC, the top's timing model) and pictures |
@@ -236,7 +287,7 @@ target installs.
 | `make lane-model-check` | the top's timing through the lanes' models against flat timing at every lane pin (14 minutes) |
 | `make eco-src` | release 1.1's patches in `eco/` applied to a copy of the RTL, model and testbench in `build/eco/src` |
 | `make eco` | release 1.1's ECO on release 1.0's finals of both levels, into `build/eco` |
-| `make eco-signoff` | the sign-off command on `ec_lane-round` and `ec_top-round`, the rounding test, the changed paths before and after, the changed nets' spacing to the clock nets (`scripts/eco_ndr_spacing.py`) and flat timing of release 1.1 |
+| `make eco-signoff` | the sign-off command on `ec_lane-round` and `ec_top-round`, then release 1.1's tests (rounding, first sync pulse, reset entry, divider phases in the RTL and on the final netlists), the changed paths before and after, the changed nets' spacing to the clock nets (`scripts/eco_ndr_spacing.py`) and flat timing of release 1.1 |
 | `make release-eco` | the sign-off command's release run on `ec_lane-round` and then `ec_top-round`, each on 12 jobs into its own folder under `build/signoff` |
 | `make eco-views-check`, `make eco-lane-model-check` | release 1.1's top models and lane models against flat timing of the ECO's netlists, by release 1.0.1's checks |
 | `make pictures` | the layout pictures in `runs/` from the final databases |
