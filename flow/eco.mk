@@ -149,7 +149,8 @@ $(ECO_TOP)/7_eco.odb: $(ECO)/ec_top_patch.json $(TOP)/8_final.odb $(call eco_sta
 		PATCH_JSON=$< OUT_DB=$@ ECO_SDC=constraints/ec_top.func.sdc ECO_SETUP_MARGIN=40 LANE_VIEWS=$(LANE)/views \
 		ECO_CLOCK_SPACING=1 FLOW_THREADS=$(ECO_THREADS) $(OPENROAD) flow/eco/patch.tcl)
 
-$(ECO_TOP)/8_final.odb: $(ECO_TOP)/7_eco.odb $(ECO_LANE_VIEW_SET)
+$(ECO_TOP)/8_final.odb: $(ECO_TOP)/7_eco.odb $(ECO_LANE_VIEW_SET) $(call eco_stamp,top_swap,flow/eco/swap.tcl)
+	$(call eco_run,top_swap,ECO_DB=$(ECO_TOP)/7_eco.odb $(OPENROAD) flow/eco/swap.tcl)
 	$(call eco_run,top_final,TOP_BUILD=$(ECO_TOP) LANE_VIEWS=$(ECO_LANE_VIEWS) $(OPENROAD) flow/top/final.tcl)
 	$(call eco_run,top_final_fast,TOP_BUILD=$(ECO_TOP) LANE_VIEWS=$(ECO_LANE_VIEWS) $(OPENROAD) flow/top/final_hold.tcl)
 

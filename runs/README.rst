@@ -641,10 +641,10 @@ estimates until sign-off extracts the routed layout.
 
    * - :doc:`eco_repairs` (layout runs of release 1.1 with the start-up and reset-entry repairs, 2026-12-24)
      - ec_lane-round, ec_top-round
-     - first top run: flat hold -61.9 ps at SS on ``sync_pulse`` (its hold buffers lost); second: flat timing met, ``ec_lane-round`` SIGNOFF PASS, ``ec_top-round`` failed ``structure`` (two drivers on ``_3041_``); third: @THIRD@
-     - @SETUP@
+     - first top run: flat hold -61.9 ps at SS on ``sync_pulse`` (its hold buffers lost); second: flat timing met, ``ec_lane-round`` SIGNOFF PASS, ``ec_top-round`` failed ``structure`` (two drivers on ``_3041_``); third (3d97b55): ``ec_lane-round`` SIGNOFF PASS (1,349 nets rerouted against 1,364); ``ec_top-round`` fails ``slack`` (function setup at SS -11.5 ps into the top divider's clock-gate enable, also the one flat miss) and misses ``nets_rerouted`` (230 against 172, pending)
+     - +17.3 / -11.5
      - 0
-     - @HOLD@
+     - +5.0 / flat +1.2 (shift, FF)
      - 0
      - 0
      - 29,906 / 15,314

@@ -134,3 +134,29 @@ nets, 29 neighbours, 0 violations (581 s). On these finals:
   c9b50a9).
 - The views check and the lane-model check were started on these finals
   and stopped when the third run began, so neither has a result here.
+
+Third top run (commit 3d97b55, goals committed before its route, 05:31 to
+06:29 UTC, 3,407 s at 8 threads): 38 cells and 4 repair buffers in, 23
+out, 129 nets to route, 0 violations, 28 of 28 clock nets kept, 78
+neighbours moved, two of them clock nets (``clk_sym_sram_rep2_out`` and
+``clkbuf_1_0__f_clk_own_mac_out_group1_out``). The lane's patch gave the
+same figures and neighbour list as in the second run.
+
+- ``ec_lane-round``: SIGNOFF PASS, 29 checks, with the second run's
+  figures (656 in, 474 out, 1,349 nets rerouted against 1,364, setup
+  +17.3 ps, hold +5.0 ps), recorded in ``runs/signoff.csv``.
+- ``make eco-checks``: every test passed, and flat timing passed every
+  figure but one: function setup at SS, -11.5 ps from
+  ``u_clock_pipe.reset_stage4_reg/QN`` to
+  ``u_clocks.u_sym_gate.u_cell/ENA`` (+6.5 ps in the second run). Worst
+  flat hold +1.2 ps (shift, FF), TT setup +248.9 ps, FF setup +336.5 ps.
+- ``ec_top-round``: see below.
+
+The failing path runs from the reset pipeline's fourth stage through an
+old inverter and three patch cells (``eco_round_13`` OR3x1 LVT,
+``eco_round_14`` INVx1 RVT, ``eco_round_33`` AO21x2 RVT) to the top
+divider's clock-gate enable, and ``eco_round_33`` drives 20 fF of wire
+with a 173 ps slew there. The patch's own repair saw it at +40 ps of
+margin on placement estimates. The two RVT cells are new, and their LVT
+twins share the footprint, so a master swap on the routed database needs
+no new route; that stage was not written or run.

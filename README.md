@@ -82,21 +82,28 @@ passed again at both levels with unchanged records):
 - `ec_lane-round`: **SIGNOFF PASS**, 29 checks; 656 cells in (at most
   700), 474 out, none moved or resized, 1,349 nets rerouted (at most
   1,364), setup +17.3 ps at SS, hold +5.0 ps at FF.
-- `ec_top-round`: 42 cells in, 23 out, none moved or resized; 230 nets
-  rerouted against the goal of 172, since the router moved 78 neighbours
-  where the goal allowed 20. That miss is listed in
-  [signoff/pending](signoff/pending), so this configuration is not signed
-  off and release 1.1 is not released. The changed nets keep the clock
+- `ec_top-round`: **not signed off**. 42 cells in, 23 out, none moved or
+  resized; 230 nets rerouted against the goal of 172, since the router
+  moved 78 neighbours where the goal allowed 20 (listed in
+  [signoff/pending](signoff/pending)). The changed nets keep the clock
   rule's spacing on M4 and above, without which flat shift hold at FF
-  had failed by 0.3 ps (ad5efca).
+  had failed by 0.3 ps (ad5efca). Its `slack` check fails on one path:
+  function setup at SS, -11.5 ps from `u_clock_pipe.reset_stage4_reg` to
+  the top divider's clock-gate enable, through two RVT cells of the
+  patch. `equiv`, `rtl`, `structure`, `frozen`, `lvs`, `routing` and the
+  other checks that had finished when this was written passed.
 - Project checks of 1.1 (`make eco-checks`): the new tests
   `tests/cases/first_sync_pulse` and `tests/cases/reset_entry` (both fail
   on release 1.0), the divider phases with first pulses at `R` and `R + 1`
-  and four-edge resets in the RTL and on the final netlists, the
-  rounding test, and flat timing in both modes at SS, TT and FF: worst
-  setup +6.5 ps (SS, from `reset_stage4` to the top divider's clock-gate
-  enable), worst hold +0.8 ps (shift, FF, `cfg_in_data[13]` to
-  `data[13]_reg`).
+  and four-edge resets in the RTL and on the final netlists, and the
+  rounding test passed. Flat timing in both modes at SS, TT and FF failed
+  the same setup path (-11.5 ps) and passed every other figure, worst hold
+  +1.2 ps (shift, FF, `cfg_in_data[13]` to `data[13]_reg`).
+
+So release 1.1 is not released. The next step is `flow/eco/swap.tcl`,
+which gives the patch's RVT cells their LVT twins on the routed top (same
+footprint, no new route) before the top's final; it was written but not
+run in this session.
 
 The details, the two earlier top runs (the first patch lost the hold
 buffers on `sync_pulse` and failed flat hold by 61.9 ps, the second gave
