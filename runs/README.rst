@@ -641,10 +641,10 @@ estimates until sign-off extracts the routed layout.
 
    * - :doc:`eco_repairs` (layout runs of release 1.1 with the start-up and reset-entry repairs, 2026-12-24)
      - ec_lane-round, ec_top-round
-     - first top run: flat hold -61.9 ps at SS on ``sync_pulse`` (its hold buffers lost); second: flat timing met, ``ec_lane-round`` SIGNOFF PASS, ``ec_top-round`` failed ``structure`` (two drivers on ``_3041_``); third (3d97b55): ``ec_lane-round`` SIGNOFF PASS (1,349 nets rerouted against 1,364); ``ec_top-round`` fails ``slack`` (function setup at SS -11.5 ps into the top divider's clock-gate enable, also the one flat miss) and misses ``nets_rerouted`` (230 against 172, pending)
-     - +17.3 / -11.5
+     - first top run: flat hold -61.9 ps at SS on ``sync_pulse`` (its hold buffers lost); second: flat timing met, ``ec_lane-round`` SIGNOFF PASS, ``ec_top-round`` failed ``structure`` (two drivers on ``_3041_``); third (3d97b55): ``ec_lane-round`` SIGNOFF PASS (1,349 nets rerouted against 1,364); ``ec_top-round`` failed ``slack`` (function setup at SS -11.5 ps into the top divider's clock-gate enable, also the one flat miss); after the LVT swap of the patch's RVT cells (9da6a7d) flat timing passes and ``ec_top-round`` is SIGNOFF OPEN, 29 checks, open on ``nets_rerouted`` (230 against 172, pending)
+     - +17.3 / +25.6
      - 0
-     - +5.0 / flat +1.2 (shift, FF)
+     - +5.0 / +5.9 (FF)
      - 0
      - 0
      - 29,906 / 15,314

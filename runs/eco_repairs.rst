@@ -150,7 +150,9 @@ same figures and neighbour list as in the second run.
   ``u_clock_pipe.reset_stage4_reg/QN`` to
   ``u_clocks.u_sym_gate.u_cell/ENA`` (+6.5 ps in the second run). Worst
   flat hold +1.2 ps (shift, FF), TT setup +248.9 ps, FF setup +336.5 ps.
-- ``ec_top-round``: see below.
+- ``ec_top-round`` (06:41 to 07:03): SIGNOFF FAIL, 28 checks passed,
+  ``slack`` failed on the same path (-11.5 ps), ``goals`` open on
+  ``nets_rerouted`` (230 against 172, listed in ``signoff/pending``).
 
 The failing path runs from the reset pipeline's fourth stage through an
 old inverter and three patch cells (``eco_round_13`` OR3x1 LVT,
@@ -159,4 +161,60 @@ divider's clock-gate enable, and ``eco_round_33`` drives 20 fF of wire
 with a 173 ps slew there. The patch's own repair saw it at +40 ps of
 margin on placement estimates. The two RVT cells are new, and their LVT
 twins share the footprint, so a master swap on the routed database needs
-no new route; that stage was not written or run.
+no new route. ``flow/eco/swap.tcl`` (commit 9da6a7d) now runs before the
+top's final and swaps every RVT cell of the patch to its LVT twin.
+
+Swap and sign-off (commit 9da6a7d, 07:08 to 07:35 UTC, on the third run's
+routed top):
+
+- ``eco swap: 7 cells of the patch swapped to LVT``; the top's final
+  report then read clk_mac WNS +25.6 ps at SS.
+- ``make eco-checks``: passed. Flat setup +20.5 / +267.6 / +336.5 ps at SS
+  / TT / FF in function (+25.6 ps on the clock-gate path), flat hold
+  +17.9 / +11.5 / +5.8 ps in function and +17.9 / +8.8 / +1.2 ps in
+  shift, no slew over a limit.
+- ``ec_top-round``: SIGNOFF OPEN, 29 checks passed, ``goals`` open on
+  ``nets_rerouted`` (230 against 172) and every other goal met (42 cells
+  in, 23 out, none moved or resized), setup +25.6 ps at SS, hold +5.9 ps
+  at FF, ``frozen`` passing with the one excepted clock sink.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal or limit
+     - lane
+     - top
+   * - cells added
+     - 700 / 42
+     - 656
+     - 42
+   * - cells removed
+     - 474 / 23
+     - 474
+     - 23
+   * - nets rerouted
+     - 1,364 / 172
+     - 1,349
+     - 230 (pending)
+   * - neighbours moved (``scripts/eco_rerouted.py``)
+     - 45 / 20 in the goals
+     - 29
+     - 78
+   * - setup at SS, sign-off
+     - 0
+     - +17.3 ps
+     - +25.6 ps
+   * - hold at FF, sign-off
+     - 0
+     - +5.0 ps
+     - +5.9 ps
+
+Not run on release 1.1 in this session: the views check
+(``make eco-views-check``) and the lane-model check, which were started
+on the second run's finals and stopped; ``make release-eco``; the clock
+figures of 1.1. Release 1.0's project checks, whole-die DRC and views
+were not run again on this build; its sign-off runs were.

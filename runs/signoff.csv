@@ -46,18 +46,18 @@ ec_top,timed_endpoints,12136
 ec_top,wire_length_um,408556
 ec_top-round,bench_latency_sym_cycles,9
 ec_top-round,bench_samples_per_sym_cycle,24
-ec_top-round,cell_area_um2,2061.22
+ec_top-round,cell_area_um2,2055.09
 ec_top-round,core_area_um2,116406
 ec_top-round,die_area_um2,118041
 ec_top-round,excepted_endpoints,3400
 ec_top-round,exceptions,12
-ec_top-round,hold_slack_ns,0.004249
+ec_top-round,hold_slack_ns,0.005854
 ec_top-round,latency_spread_sym_cycles,0
 ec_top-round,max_delays_ns,0.9375
 ec_top-round,multicycles,7
 ec_top-round,period_ns,0.9375
-ec_top-round,power_mw,313.437
-ec_top-round,setup_slack_ns,0.087974
-ec_top-round,synth_cells,6705
-ec_top-round,timed_endpoints,12136
-ec_top-round,wire_length_um,410486
+ec_top-round,power_mw,313.387
+ec_top-round,setup_slack_ns,0.025589
+ec_top-round,synth_cells,6700
+ec_top-round,timed_endpoints,12138
+ec_top-round,wire_length_um,410094

@@ -56,7 +56,7 @@ changed, so the sign-off runs of 1.0 stand for it.
 |---|---|---|---|
 | 1.0 | 8bae99c | d24eaad | first sign-off of both levels ([runs/release_1.0.rst](runs/release_1.0.rst)) |
 | 1.0.1 | 8bae99c, with the view and check scripts of 6ea0ce0 and ed060b6 | the commit that adds runs/release_1.0.1.rst | late and early top models with input tables, views check at three corners, clock figures at every corner ([runs/release_1.0.1.rst](runs/release_1.0.1.rst)) |
-| 1.1 (not released) | ECO of 8bae99c's layout with the patches and scripts of 3d97b55 | the commit that adds runs/eco_repairs.rst | estimate rounded half up, ID revision 0x01, a first sync pulse at `R` or `R + 1` taken, outputs held to clk_sym edges on reset entry; `ec_lane-round` SIGNOFF PASS, `ec_top-round` open on one goal (230 nets rerouted against 172), every project check of 1.1 passing ([runs/eco_repairs.rst](runs/eco_repairs.rst)) |
+| 1.1 (not released) | ECO of 8bae99c's layout with the patches and scripts of 3d97b55 | the commit that adds runs/eco_repairs.rst | estimate rounded half up, ID revision 0x01, a first sync pulse at `R` or `R + 1` taken, outputs held to clk_sym edges on reset entry; `ec_lane-round` SIGNOFF PASS, `ec_top-round` SIGNOFF OPEN on one goal (230 nets rerouted against 172), every project check of 1.1 passing ([runs/eco_repairs.rst](runs/eco_repairs.rst)) |
 
 Release 1.1 rounds the lane's estimate half up and reads revision 0x01
 in the ID register. It also repairs two faults of the top's clocking: a
@@ -82,28 +82,28 @@ passed again at both levels with unchanged records):
 - `ec_lane-round`: **SIGNOFF PASS**, 29 checks; 656 cells in (at most
   700), 474 out, none moved or resized, 1,349 nets rerouted (at most
   1,364), setup +17.3 ps at SS, hold +5.0 ps at FF.
-- `ec_top-round`: **not signed off**. 42 cells in, 23 out, none moved or
-  resized; 230 nets rerouted against the goal of 172, since the router
-  moved 78 neighbours where the goal allowed 20 (listed in
-  [signoff/pending](signoff/pending)). The changed nets keep the clock
-  rule's spacing on M4 and above, without which flat shift hold at FF
-  had failed by 0.3 ps (ad5efca). Its `slack` check fails on one path:
-  function setup at SS, -11.5 ps from `u_clock_pipe.reset_stage4_reg` to
-  the top divider's clock-gate enable, through two RVT cells of the
-  patch. `equiv`, `rtl`, `structure`, `frozen`, `lvs`, `routing` and the
-  other checks that had finished when this was written passed.
-- Project checks of 1.1 (`make eco-checks`): the new tests
+- `ec_top-round`: **SIGNOFF OPEN**, 29 checks passed, open on one goal.
+  42 cells in, 23 out, none moved or resized; 230 nets rerouted against
+  the goal of 172, since the router moved 78 neighbours where the goal
+  allowed 20 (listed in [signoff/pending](signoff/pending)). Setup
+  +25.6 ps at SS, hold +5.9 ps at FF. The changed nets keep the clock
+  rule's spacing on M4 and above, without which flat shift hold at FF had
+  failed by 0.3 ps (ad5efca). The route left function setup at SS
+  -11.5 ps into the top divider's clock-gate enable, through two RVT cells
+  of the patch, so the make's step `flow/eco/swap.tcl` gives the patch's
+  seven RVT cells their LVT twins (same footprint, no new route) before
+  the top's final; the figures above are after it.
+- Project checks of 1.1 (`make eco-checks`, after the swap): the new tests
   `tests/cases/first_sync_pulse` and `tests/cases/reset_entry` (both fail
   on release 1.0), the divider phases with first pulses at `R` and `R + 1`
-  and four-edge resets in the RTL and on the final netlists, and the
-  rounding test passed. Flat timing in both modes at SS, TT and FF failed
-  the same setup path (-11.5 ps) and passed every other figure, worst hold
-  +1.2 ps (shift, FF, `cfg_in_data[13]` to `data[13]_reg`).
+  and four-edge resets in the RTL and on the final netlists, the rounding
+  test, and flat timing in both modes at SS, TT and FF, all passing:
+  worst setup +20.5 ps (SS, in a lane's output stage; +25.6 ps into the
+  top divider's clock-gate enable), worst hold +1.2 ps (shift, FF,
+  `cfg_in_data[13]` to `data[13]_reg`).
 
-So release 1.1 is not released. The next step is `flow/eco/swap.tcl`,
-which gives the patch's RVT cells their LVT twins on the routed top (same
-footprint, no new route) before the top's final; it was written but not
-run in this session.
+So release 1.1 is not released: its top configuration is open on the
+`nets_rerouted` goal.
 
 The details, the two earlier top runs (the first patch lost the hold
 buffers on `sync_pulse` and failed flat hold by 61.9 ps, the second gave
@@ -232,9 +232,11 @@ sign-off command.
   judged after the route by `make eco-checks` and the sign-off, and the
   patch's one hold measure is to read an input port after the hold
   buffers that fed the changed pin.
-- Release 1.1's thinnest flat slacks are +6.5 ps of setup at SS into the
-  top divider's clock-gate enable and +0.8 ps of shift hold at FF into
-  `data[13]_reg` (`make eco-checks`, 2026-12-24).
+- Release 1.1's thinnest flat slacks are +20.5 ps of setup at SS in a
+  lane's output stage, +25.6 ps into the top divider's clock-gate enable
+  (after the LVT swap; -11.5 ps before it), and +1.2 ps of shift hold at
+  FF into `data[13]_reg` (`make eco-checks` on the build of 9da6a7d,
+  2026-12-24).
 
 RTL freeze: the RTL is frozen again at commit 05f8777, at 12 coefficients
 per cycle, with the lane's core at 90.990 x 110.970 um (10,097.160 um2),
