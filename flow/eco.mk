@@ -143,11 +143,12 @@ $(ECO)/ec_top_patch.json: $(ECO_TOP)/1_synth.v $(TOP)/1_synth.v $(call eco_stamp
 # Top layout: the patch on release 1.0's final top, then the top's own
 # final with the ECO lane's views. The changed nets keep the clock rule's
 # spacing on M4 and above (flow/eco/patch.tcl), since without it the
-# coupling to the clk_sym tap trunks cost flat shift hold at FF 1.6 ps.
-$(ECO_TOP)/7_eco.odb: $(ECO)/ec_top_patch.json $(TOP)/8_final.odb $(call eco_stamp,top_patch,$(SESSION) flow/eco/top_routing.tcl flow/eco/patch.tcl)
+# coupling to the clk_sym tap trunks cost flat shift hold at FF 1.6 ps,
+# and every other net keeps its wire, fixed for the route.
+$(ECO_TOP)/7_eco.odb: $(ECO)/ec_top_patch.json $(TOP)/8_final.odb $(call eco_stamp,top_patch,$(SESSION) flow/eco/top_routing.tcl flow/eco/patch.tcl flow/eco/wire_type.tcl)
 	$(call eco_run,top_patch,DESIGN=ec_top ECO_WORK=$(ECO_TOP) START_DB=$(TOP)/8_final.odb ROUTING_TCL=flow/eco/top_routing.tcl \
 		PATCH_JSON=$< OUT_DB=$@ ECO_SDC=constraints/ec_top.func.sdc ECO_SETUP_MARGIN=40 LANE_VIEWS=$(LANE)/views \
-		ECO_CLOCK_SPACING=1 FLOW_THREADS=$(ECO_THREADS) $(OPENROAD) flow/eco/patch.tcl)
+		ECO_CLOCK_SPACING=1 ECO_FIXED_WIRES=1 FLOW_THREADS=$(ECO_THREADS) $(OPENROAD) flow/eco/patch.tcl)
 
 $(ECO_TOP)/8_final.odb: $(ECO_TOP)/7_eco.odb $(ECO_LANE_VIEW_SET) $(call eco_stamp,top_swap,flow/eco/swap.tcl)
 	$(call eco_run,top_swap,ECO_DB=$(ECO_TOP)/7_eco.odb $(OPENROAD) flow/eco/swap.tcl)
@@ -202,6 +203,7 @@ eco-checks: eco-lane eco-top
 	bash tests/cases/round_half_up/run.sh $(ECO_SRC)/rtl
 	FIRST_SYNC_PULSE_DIR=$(ECO_CHECKS)/first_sync_pulse bash tests/cases/first_sync_pulse/run.sh $(ECO_SRC)/rtl
 	RESET_ENTRY_DIR=$(ECO_CHECKS)/reset_entry bash tests/cases/reset_entry/run.sh $(ECO_SRC)/rtl
+	bash tests/cases/eco_wire_type/run.sh $(TOP)/8_final.odb
 	RTL_ROOT=$(ECO_SRC)/rtl EARLY_PULSES=1 SHORT_RESETS=1 DIVIDER_PHASE_DIR=$(ECO_CHECKS)/divider_phase bash tests/divider_phase/run.sh
 	$(MAKE) divider-netlist DIVIDER_TOP_NETLIST=$(ECO_TOP)/8_final.v DIVIDER_LANE_NETLIST=$(ECO_LANE)/8_final.v \
 		DIVIDER_NETLIST_DIR=$(ECO_CHECKS)/divider_netlist DIVIDER_NETLIST_ARGS="+early_pulses +short_resets"

@@ -538,10 +538,10 @@ puts "eco: [llength $ndr_nets] nets lose their non-default rule for the route"
 # above the clock rule's spacing. Below M4 they keep the layer's spacing,
 # since the pins are there and no changed net came near a clock net on
 # those layers. The rule stays on the changed nets. It is set with
-# ECO_CLOCK_SPACING=1, which the make gives the top alone. The router then
-# moves more neighbours (143 against 46 in a trial of the rounding patch),
-# and in the lane the incremental global route stopped on GRT-0228 with
-# it.
+# ECO_CLOCK_SPACING=1, which the make gives the top alone. With it the
+# router moved more neighbours (143 against 46 in a trial of the rounding
+# patch), which the fixed wires below prevent, and in the lane the
+# incremental global route stopped on GRT-0228 with it.
 if {[info exists ::env(ECO_CLOCK_SPACING)] && $::env(ECO_CLOCK_SPACING)} {
     set clock_rule [$block findNonDefaultRule CTS_NDR_0]
     if {$clock_rule eq "NULL"} {
@@ -575,7 +575,41 @@ if {[info exists ::env(ECO_CLOCK_SPACING)] && $::env(ECO_CLOCK_SPACING)} {
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 puts "eco: [dict size $touched_nets] nets to route"
 
+# Fixed wires of the other nets
+# The detailed router rips up and routes again any ROUTED net next to a
+# violation of a new wire, and with the clock rule's spacing on the
+# changed nets it moved 78 neighbours at the top in the route of 3d97b55
+# (20 planned). A net whose wire is FIXED it keeps, and it routes the new
+# wires round it instead. So, with ECO_FIXED_WIRES=1, which the make gives
+# the top alone, every other routed net gets the type FIXED for the route
+# and ROUTED back after it (flow/eco/wire_type.tcl). Each such wire must
+# come back with the encoding it had before; a wire that the router
+# changed is named and fails the step. The router writes fixed wires back
+# as they were in any case, but from its 23rd iteration on (near-marker
+# rip-up) it may route through a fixed net in its own copy, so a route
+# that reaches that iteration fails the step too.
+set fixed_code {}
+if {[info exists ::env(ECO_FIXED_WIRES)] && $::env(ECO_FIXED_WIRES)} {
+    source flow/eco/wire_type.tcl
+    set fixed_code [eco_fix_wires $block $touched_nets]
+    puts "eco: [dict size $fixed_code] other nets have fixed wires for the route"
+}
+
 tee -variable route_log [list detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1]
+if {[dict size $fixed_code]} {
+    set last [eco_route_last_iteration $route_log]
+    puts "eco: the route ended after iteration $last"
+    if {$last >= 23} {
+        write_db $work/7_eco_failed.odb
+        error "eco: the route reached iteration $last, where the router may rip up fixed wires"
+    }
+    set fixed_changed [eco_unfix_wires $block $fixed_code]
+    if {[llength $fixed_changed]} {
+        write_db $work/7_eco_failed.odb
+        error "eco: the router changed [llength $fixed_changed] fixed wires: [join [lrange $fixed_changed 0 9] {, }]"
+    }
+    puts "eco: [dict size $fixed_code] fixed wires are ROUTED again, each as it was"
+}
 set ndr_moved {}
 foreach item $ndr_nets {
     lassign $item net rule copy points
