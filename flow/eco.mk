@@ -143,12 +143,14 @@ $(ECO)/ec_top_patch.json: $(ECO_TOP)/1_synth.v $(TOP)/1_synth.v $(call eco_stamp
 # Top layout: the patch on release 1.0's final top, then the top's own
 # final with the ECO lane's views. The changed nets keep the clock rule's
 # spacing on M4 and above (flow/eco/patch.tcl), since without it the
-# coupling to the clk_sym tap trunks cost flat shift hold at FF 1.6 ps,
-# and every other net keeps its wire, fixed for the route.
+# coupling to the clk_sym tap trunks cost flat shift hold at FF 1.6 ps.
+# The fixed wires of flow/eco/wire_type.tcl (ECO_FIXED_WIRES and
+# ECO_FIXED_FIRST_ITERATIONS in flow/eco/patch.tcl) are not set here: no
+# route with them has ended clean (runs/eco_repairs.rst).
 $(ECO_TOP)/7_eco.odb: $(ECO)/ec_top_patch.json $(TOP)/8_final.odb $(call eco_stamp,top_patch,$(SESSION) flow/eco/top_routing.tcl flow/eco/patch.tcl flow/eco/wire_type.tcl)
 	$(call eco_run,top_patch,DESIGN=ec_top ECO_WORK=$(ECO_TOP) START_DB=$(TOP)/8_final.odb ROUTING_TCL=flow/eco/top_routing.tcl \
 		PATCH_JSON=$< OUT_DB=$@ ECO_SDC=constraints/ec_top.func.sdc ECO_SETUP_MARGIN=40 LANE_VIEWS=$(LANE)/views \
-		ECO_CLOCK_SPACING=1 ECO_FIXED_WIRES=1 FLOW_THREADS=$(ECO_THREADS) $(OPENROAD) flow/eco/patch.tcl)
+		ECO_CLOCK_SPACING=1 FLOW_THREADS=$(ECO_THREADS) $(OPENROAD) flow/eco/patch.tcl)
 
 $(ECO_TOP)/8_final.odb: $(ECO_TOP)/7_eco.odb $(ECO_LANE_VIEW_SET) $(call eco_stamp,top_swap,flow/eco/swap.tcl)
 	$(call eco_run,top_swap,ECO_DB=$(ECO_TOP)/7_eco.odb $(OPENROAD) flow/eco/swap.tcl)
@@ -221,6 +223,10 @@ eco-checks: eco-lane eco-top
 	python3 scripts/eco_ndr_spacing.py --def $(ECO_TOP)/8_final.def --changed $(ECO_TOP)/reports/eco_nets.txt \
 		--widths $(ECO_WIDTHS) > $(ECO_CHECKS)/ndr_spacing_top.txt
 	tail -n 1 $(ECO_CHECKS)/ndr_spacing_top.txt
+	python3 scripts/eco_rerouted.py --start $(LANE)/8_final.def --final $(ECO_LANE)/8_final.def \
+		--changed $(ECO_LANE)/reports/eco_nets.txt --out $(ECO_CHECKS)/rerouted_lane.txt
+	python3 scripts/eco_rerouted.py --start $(TOP)/8_final.def --final $(ECO_TOP)/8_final.def \
+		--changed $(ECO_TOP)/reports/eco_nets.txt --out $(ECO_CHECKS)/rerouted_top.txt
 	$(MAKE) flat-timing CHECKS=$(ECO_CHECKS) FLAT_TOP_NETLIST=$(ECO_TOP)/8_final.v FLAT_TOP_SPEF=$(ECO_TOP)/8_final.spef \
 		FLAT_LANE_NETLIST=$(ECO_LANE)/8_final.v FLAT_LANE_SPEF_SS=$(ECO_LANE)/8_final_slow.spef \
 		FLAT_LANE_SPEF_TT=$(ECO_LANE)/8_final_typical.spef FLAT_LANE_SPEF_FF=$(ECO_LANE)/8_final_fast.spef FLAT_TABLE=

@@ -138,3 +138,10 @@ in a scratch copy, to see it fail. None of the bad inputs is committed.
      - "FAIL register backup_rate[0]_reg differs in simulation but not in
        the RTL" and "FAIL register u_backup0.cfg_save_reg differs in
        simulation but not in the RTL", exit 1
+   * - ``tests/cases/eco_wire_type/run.sh`` (2026-12-24; the comparison
+       and iteration count of ``flow/eco/patch.tcl``'s fixed wires)
+     - in its own run, one wire destroyed and one grown between fixing and
+       unfixing, and a router output without an iteration; then release
+       1.0's placed lane (``4_place.odb``), which has no routed net
+     - the two wires named and the output refused (the case checks for
+       that); on the placed lane "ECO WIRE TYPE FAIL: status 1", exit 1

@@ -178,6 +178,47 @@ routed top):
   in, 23 out, none moved or resized), setup +25.6 ps at SS, hold +5.9 ps
   at FF, ``frozen`` passing with the one excepted clock sink.
 
+Routes with fixed neighbours (2026-12-24, not used)
+--------------------------------------------------
+
+To bring the top's neighbours moved down to the goal's 20, the other
+nets' wires were given the type FIXED for the detailed route
+(``flow/eco/wire_type.tcl``; ``ECO_FIXED_WIRES`` in
+``flow/eco/patch.tcl``), since the router keeps fixed wires and routes
+the new ones round them. The make does not set it, and release 1.1's top
+stays the third run's with the swap of 9da6a7d.
+
+- Run of commit 60183f7 (8 threads, 07:54 to 10:12 UTC): 16,231 wires
+  fixed. Violations by iteration 1,638, 193, 99, 66, 48, 39, 39, 17, then
+  17 to 11 by the sixteenth and 0 only in the 23rd. The router's source
+  (``FlexDR_init.cpp``, near-marker rip-up) clears wires near a marker
+  without asking whether the net is fixed, from iteration 23 on, and the
+  write-back keeps fixed wires as they were, so such a database may hold
+  violations that the router no longer sees. The script's guard then
+  counted only "optimization" iterations and let it pass; it now counts
+  every kind ("guides tiles", "stubborn tiles"). The step then stopped on
+  a Tcl error, because ``patch.tcl`` was edited while openroad read it,
+  and wrote no database.
+- Scratch run with the scripts of the next commit and
+  ``ECO_FIXED_FIRST_ITERATIONS=8`` (8 threads, 09:35 UTC on): the first
+  route ended with the same 17 violations, which named 8 fixed nets
+  (``_0055_``, ``_1170_``, ``_3472_``, ``_3505_``, ``_4377_``, ``_4742_``,
+  ``_4764_``, ``net11443``); they were released and the full route run
+  again. That route stopped after iteration 6 with 29 violations: the
+  router kept the first call's limit of eight iterations. The step failed
+  on its violation count, as it should.
+- Not tried: a second route with the limit set back
+  (``-droute_end_iter`` given explicitly), and releasing more nets.
+- ``tests/cases/eco_wire_type`` (in ``make eco-checks``) passes on
+  release 1.0's top: 16,341 wires round-trip to the same encoding, and a
+  destroyed and a grown wire are named.
+
+In the same session the lane's patch ran again with these scripts (no
+fixed wires in the lane), and its final DEF and netlist were byte-equal
+to the earlier ones. ``make eco-views-check`` ran on the finals of
+9da6a7d and passed every figure at SS, TT and FF (07:45 to 07:48 UTC).
+The lane-model check was started and stopped, and has no result.
+
 Figures
 -------
 
@@ -213,8 +254,7 @@ Figures
      - +5.0 ps
      - +5.9 ps
 
-Not run on release 1.1 in this session: the views check
-(``make eco-views-check``) and the lane-model check, which were started
-on the second run's finals and stopped; ``make release-eco``; the clock
-figures of 1.1. Release 1.0's project checks, whole-die DRC and views
+Not run on release 1.1: the lane-model check (``make
+eco-lane-model-check``), ``make release-eco`` and the clock figures of
+1.1. Release 1.0's project checks, whole-die DRC and views
 were not run again on this build; its sign-off runs were.

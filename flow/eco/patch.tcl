@@ -595,6 +595,43 @@ if {[info exists ::env(ECO_FIXED_WIRES)] && $::env(ECO_FIXED_WIRES)} {
     puts "eco: [dict size $fixed_code] other nets have fixed wires for the route"
 }
 
+# Released neighbours
+# With every other wire fixed, the route of 60183f7 came down to 17
+# violations by its seventh iteration and to 0 only in its 23rd, where a
+# new wire needs a neighbour's track. Neither option is set by the make:
+# with both, the full route after the release kept the first route's
+# iteration limit (the router's setting stays for its next call) and
+# ended at 29 violations. With ECO_FIXED_FIRST_ITERATIONS=N, a first
+# route ends after N iterations, and the fixed nets that its violations
+# name get ROUTED wires again (their encoding checked as above) for the
+# full route that follows. Only those may move; they are listed in
+# reports/eco_released.txt for scripts/eco_rerouted.py --released.
+set released {}
+if {[dict size $fixed_code] && [info exists ::env(ECO_FIXED_FIRST_ITERATIONS)]} {
+    tee -variable first_log [list detailed_route -output_drc $reports/eco_route_drc_first.rpt \
+        -droute_end_iter $::env(ECO_FIXED_FIRST_ITERATIONS) -verbose 1]
+    set first_violations [lindex [regexp -all -inline {Number of violations = (\d+)} $first_log] end]
+    if {$first_violations eq ""} {
+        error "eco: no violation count in the first route's output"
+    }
+    if {$first_violations > 0} {
+        set released [eco_marker_nets $reports/eco_route_drc_first.rpt $fixed_code]
+        set subset [dict filter $fixed_code script {name code} {expr {$name in $released}}]
+        set changed [eco_unfix_wires $block $subset]
+        if {[llength $changed]} {
+            error "eco: the first route changed [llength $changed] fixed wires: [join [lrange $changed 0 9] {, }]"
+        }
+        foreach name $released {
+            dict unset fixed_code $name
+        }
+    }
+    puts "eco: the first route left $first_violations violations, and [llength $released] fixed nets that\
+        they name are released: [join $released {, }]"
+}
+set file [open $reports/eco_released.txt w]
+puts -nonewline $file [join $released \n]
+close $file
+
 tee -variable route_log [list detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1]
 if {[dict size $fixed_code]} {
     set last [eco_route_last_iteration $route_log]

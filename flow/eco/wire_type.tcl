@@ -181,3 +181,30 @@ proc eco_route_last_iteration {log} {
     }
     return [lindex $iterations end]
 }
+
+# The nets of a detailed router's violation report (srcs: net:NAME) that
+# are in the dict of fixed wires, or an error if the report holds
+# violations and names no source
+proc eco_marker_nets {report fixed} {
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set violations [regexp -all -line {^\s*violation type:} $text]
+    set sources 0
+    set nets {}
+    foreach {line list} [regexp -all -line -inline {^\s*srcs:(.*)$} $text] {
+        incr sources
+        foreach token $list {
+            if {[string match net:* $token]} {
+                set name [string map {\\ {}} [string range $token 4 end]]
+                if {[dict exists $fixed $name]} {
+                    dict set nets $name 1
+                }
+            }
+        }
+    }
+    if {$violations && $sources != $violations} {
+        error "eco: $violations violations and $sources source lines in $report"
+    }
+    return [lsort [dict keys $nets]]
+}

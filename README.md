@@ -103,7 +103,11 @@ passed again at both levels with unchanged records):
   `cfg_in_data[13]` to `data[13]_reg`).
 
 So release 1.1 is not released: its top configuration is open on the
-`nets_rerouted` goal.
+`nets_rerouted` goal. Routes that kept every other net's wire fixed
+(`flow/eco/wire_type.tcl`, options of `flow/eco/patch.tcl` that the make
+does not set) did not end clean, and are described in
+`runs/eco_repairs.rst`. `make eco-views-check` passed on 1.1's finals;
+the lane-model check and `make release-eco` of 1.1 were not run.
 
 The details, the two earlier top runs (the first patch lost the hold
 buffers on `sync_pulse` and failed flat hold by 61.9 ps, the second gave
