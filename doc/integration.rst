@@ -374,10 +374,11 @@ Behind the synchronizer, ``u_clock_pipe`` passes the reset on through
 clk_mac registers of equal depth to every divider: three stages and the
 lane's input register for each lane, four stages for the top's own
 divider. The rest of the block therefore enters and leaves reset
-synchronously, and clk_mac must run while ``rst_n`` is low. A low level
-across four clk_mac edges resets the whole block. ``tests/divider_phase``
+synchronously, and clk_mac must run while ``rst_n`` is low, for as many
+edges as :doc:`interface` (Reset and start-up) gives. ``tests/divider_phase``
 holds it low for 24 clk_mac cycles, and with ``SHORT_RESETS=1`` across
-four edges at each phase of the block's clk_sym.
+four edges at each phase of the block's clk_sym, with no ``sync_pulse``
+near the fall.
 
 In reset both clock gates of every divider are open, so every register of
 the block is clocked at the clk_mac rate. The lanes register their reset
@@ -389,13 +390,20 @@ takes the reset from the first stage of ``u_clock_pipe``, three cycles
 ahead of the dividers, on its next clk_sym edge. Its registers take it on
 the clk_sym edge after that, and only then does the top's divider enter
 reset and open its gate. Until then the top keeps its clk_sym edges, so no
-output takes a new word or beat between them, and every output is at its
-reset value by the ninth clk_mac edge after ``rst_n`` falls. The top's
-divider can enter reset up to five edges after the lanes'. Release is
-unchanged, and the nine dividers leave reset on the same edge, the fifth
-after ``R``. The backup SRAMs stay idle while the gate
-passes every edge, since their enables come from registers that are
-already reset. The clock power in reset was not measured.
+output takes a new word or beat between them. A disagreeing ``sync_pulse``
+near the fall of ``rst_n`` stretches one of those clk_sym cycles to up to
+seven clk_mac cycles, and so delays the reset of the outputs, which
+:doc:`interface` (Ports) bounds. The top's divider thus enters reset some
+cycles after the lanes'. When ``rst_n`` stays low long enough
+(:doc:`interface`, Reset and start-up), all nine dividers are in phase
+after release, and the lanes' leave reset on the fifth edge after ``R``.
+After a shorter low level the top's divider can miss the reset and run on
+out of phase with the lanes' until the next ``sync_pulse``. At power-up
+the top's divider, its reset registers and the sync pipeline start in any
+state and can hold back the top's first two clk_sym edges, so power-up has
+figures of its own there. The backup SRAMs stay idle while the gate passes
+every edge, since their enables come from registers that are already
+reset. The clock power in reset was not measured.
 
 After release, each lane zeroes its four SRAMs (64 clk_upd edges) and
 sets its symbol history, and the top zeroes all 256 words of every backup

@@ -117,7 +117,15 @@ Port ``t`` owns lanes ``4t`` to ``4t+3``, and lane ``4t+q`` cancels pair
 are 0, and ``cfg_in_ready`` is low, while the block is in reset. From ``rst_n``
 falling until the reset takes hold, the outputs change only at the block's
 clk_sym edges, as in normal operation, and all are at their reset values
-from the ninth clk_mac edge after ``rst_n`` falls at the latest.
+from the ninth clk_mac edge after ``rst_n`` falls at the latest, or from
+the twelfth when a disagreeing ``sync_pulse`` is sampled between the third
+clk_mac edge before and the fourth after ``rst_n`` falls, and from the
+fifteenth whatever ``sync_pulse`` does. At power-up, they are at their
+reset values from the twentieth clk_mac edge with ``rst_n`` low. These
+bounds, and the low levels in Reset and start-up, hold for every state of
+the block and every ``sync_pulse`` that Clocking and cycle numbering
+allows (pulses at least four clk_mac cycles apart); they come from a run
+over all of them (``make eco-reset-bounds``, ``runs/reset_bounds.rst``).
 
 Reset and start-up
 ------------------
@@ -143,9 +151,11 @@ at or after both ``R + 1041`` and ``S + 76``. A disagreeing pulse before
 then flushes as in traffic, its windows reaching the first words after
 ready, and can delay ready by one clk_sym cycle.
 
-``rst_n`` low across four clk_mac edges resets the whole block. After a
+``rst_n`` low across nine clk_mac edges resets the whole block, whatever
+``sync_pulse`` does, and across fourteen edges at power-up. After a
 shorter low level the top's clk_sym can be out of phase with the lanes'
-until the first ``sync_pulse``.
+until the next ``sync_pulse``, and at power-up the outputs can miss their
+reset values.
 
 There is no reset of one clock domain alone. The three clocks of a
 partition share one reset sequence, and a lane soft reset (below) clears all
@@ -295,9 +305,9 @@ rounds the estimate half up where release 1.0 rounds it down (see
 ``R`` or ``R + 1`` and then never raises ``cfg_in_ready``. On reset entry
 it can launch one more east word or response beat at the fifth clk_mac
 edge after ``rst_n`` falls, which need not be a clk_sym edge, and its
-outputs take their reset values at the sixth, where release 1.1's do so on
-the sixth to the ninth. Apart from these and this field, the two releases
-behave the same at the pins.
+outputs take their reset values at the sixth, where release 1.1's do so
+as Ports gives. Apart from these and this field, the two releases behave
+the same at the pins.
 
 .. list-table::
    :header-rows: 1

@@ -261,3 +261,11 @@ eco-lane-model-check: $(ECO_TOP)/8_final.v $(ECO_TOP)/8_final.spef $(ECO_LANE_VI
 		LANE_MODEL_LANE_NETLIST=$(ECO_LANE)/8_final.v LANE_MODEL_LANE_SPEF_SS=$(ECO_LANE)/8_final_slow.spef \
 		LANE_MODEL_LANE_SPEF_FF=$(ECO_LANE)/8_final_fast.spef LANE_MODEL_LIB_SS=$(ECO_LANE_VIEWS)/ec_lane_SS.lib \
 		LANE_MODEL_LIB_FF=$(ECO_LANE_VIEWS)/ec_lane_FF.lib
+
+# Reset entry bounds of release 1.1: every state of the reset and sync
+# path (the RTL's own modules) and every sync_pulse pattern that the
+# interface allows, in Verilator; figures and derivation in
+# runs/reset_bounds.rst. About 21 minutes in 8 processes; not in CI.
+.PHONY: eco-reset-bounds
+eco-reset-bounds: $(ECO_SRC)/applied
+	RESET_BOUNDS_DIR=$(ECO_CHECKS)/reset_bounds bash scripts/reset_bounds/run.sh $(ECO_SRC)/rtl

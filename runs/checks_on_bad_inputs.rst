@@ -145,3 +145,10 @@ in a scratch copy, to see it fail. None of the bad inputs is committed.
        1.0's placed lane (``4_place.odb``), which has no routed net
      - the two wires named and the output refused (the case checks for
        that); on the placed lane "ECO WIRE TYPE FAIL: status 1", exit 1
+   * - ``scripts/reset_bounds/run.sh`` (``make eco-reset-bounds``,
+       2026-12-24)
+     - a missing RTL folder; then the power-up pulse window cut to four
+       edges (``RESET_BOUNDS_WINDOW=4``)
+     - "RESET BOUNDS FAIL: no /tmp/nowhere/common/ec_divider.sv", exit 1;
+       "RESET BOUNDS FAIL: power-up pulses end at edge 4, short of the
+       figures", exit 1

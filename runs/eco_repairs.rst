@@ -30,15 +30,18 @@ reset of the top's clk_sym registers, as the fault's report suggested.
 It passed both new tests in RTL, but the ECO's placement-stage timing
 read -409 ps at SS: the reset tree of those registers takes about 1 ns
 (six placement buffers from ``reset_reg``, 720 ps, then the register's
-own logic), and ``divider_rst`` leaves one clk_mac cycle for it. So the
-make keeps the gate closed instead. ``ec_startup`` takes the reset from
+own logic), and ``divider_rst`` leaves one clk_mac cycle for it. That run
+was stopped; it patched the tree of commit 98a1610 with the
+``--net-roots`` option of ``scripts/eco_cones.py``, which no make target
+uses. So the make keeps the gate closed instead. ``ec_startup`` takes the reset from
 the first stage of ``u_clock_pipe`` (``reset_early``), three cycles ahead
 of the dividers, on its next clk_sym edge, its registers take it on the
 clk_sym edge after that, and a new register, ``reset_held``, then lets
 the top's divider into reset. Every path stays a single-cycle path in
 the SDC, and release is as before. The lanes' dividers enter reset at
-the fifth edge as before, the top's at most five edges later, and all
-nine leave it together.
+the fifth edge as before, and the top's when its registers have taken the
+reset; how late that can be, and how long ``rst_n`` must stay low for all
+nine to leave reset in phase, is in :doc:`reset_bounds`.
 
 Tests
 -----
@@ -209,6 +212,32 @@ stays the third run's with the swap of 9da6a7d.
   on its violation count, as it should.
 - Not tried: a second route with the limit set back
   (``-droute_end_iter`` given explicitly), and releasing more nets.
+
+The scratch run's database and reports were read again on 2026-12-24
+(later session), against the finals of 9da6a7d:
+
+- The first route's 17 violations lie at four spots, three of them on
+  the pins of a new cell set between old ones in a full row
+  (``eco_round_22`` at x = 110.43 um, y = 395.82 um, ``eco_round_27`` at
+  110.92, 414.99 and ``eco_round_4`` at 115.40, 501.93; shorts and
+  end-of-line spacing on M2 and M3), and one an M5 spacing 0.5 um from
+  ``eco_round_34``. The patch places each new cell at the mean of the
+  cells it connects to, and there the M2 and M3 tracks over it are taken
+  by other nets; with their wires fixed the new pins have no access.
+- In the failed database the eight released nets have no wire at all,
+  and the second route's 29 violations are shorts between them or the
+  changed nets and further fixed nets at the same spots.
+- 332 other nets have wire over the new cells (680 within 0.3 um of
+  them), so releasing by area frees many nets that the router's rip-up
+  in those tiles may move.
+- The 78 neighbours that the route of 3d97b55 moved changed only within
+  x = 93 to 126 um and y = 375 to 503 um, the strip of the patch's cells
+  (72 of them within x = 102 to 116 um), not along the changed nets'
+  longer routes.
+
+So the moves come from pin access of new cells placed in full rows. A
+placement of the new cells where the tracks over them are free is the
+next step, and the goal stays missed.
 - ``tests/cases/eco_wire_type`` (in ``make eco-checks``) passes on
   release 1.0's top: 16,341 wires round-trip to the same encoding, and a
   destroyed and a grown wire are named.

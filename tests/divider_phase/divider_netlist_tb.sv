@@ -82,7 +82,8 @@ module divider_netlist_tb;
 
   // Compare on the falling edge, once the reset pipelines have reached every divider
   always @(negedge clk_mac) begin
-    // The top's divider enters reset up to five edges after the lanes', and
+    // With no sync_pulse near the fall of rst_n, as in these runs, the top's
+    // divider enters reset up to five edges after the lanes', and
     // all nine leave it at R + 5, so we compare from there on.
     if (edges > 12 && high_edges >= 6) begin
       bit out_of_phase;

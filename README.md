@@ -59,20 +59,13 @@ changed, so the sign-off runs of 1.0 stand for it.
 | 1.1 (not released) | ECO of 8bae99c's layout with the patches and scripts of 3d97b55 | the commit that adds runs/eco_repairs.rst | estimate rounded half up, ID revision 0x01, a first sync pulse at `R` or `R + 1` taken, outputs held to clk_sym edges on reset entry; `ec_lane-round` SIGNOFF PASS, `ec_top-round` SIGNOFF OPEN on one goal (230 nets rerouted against 172), every project check of 1.1 passing ([runs/eco_repairs.rst](runs/eco_repairs.rst)) |
 
 Release 1.1 rounds the lane's estimate half up and reads revision 0x01
-in the ID register. It also repairs two faults of the top's clocking: a
-first `sync_pulse` sampled at the release edge `R` or at `R + 1` used to
-be lost, so `cfg_in_ready` never rose, and on reset entry the top's
-divider opened its gate one clk_mac edge before its clk_sym registers had
-the reset, so east and `cfg_out` launched a word or beat between clk_sym
-edges. All three changes are RTL patches in `eco/`, laid out as one ECO
-on release 1.0's routed finals (`make eco`): the lane takes the rounding
-patch, the top the rest. The reset repair keeps the top's divider out of
-reset until its registers have taken the reset, three cycles early from
-the reset pipeline, since an OR of the divider reset into theirs missed
-setup by about 400 ps through their 1 ns reset tree. Outputs are at their
-reset values by the ninth clk_mac edge after `rst_n` falls, and `rst_n`
-must be low across four edges to reset the whole block
-(doc/interface.rst).
+in the ID register. A first `sync_pulse` sampled at the release edge `R`
+or at `R + 1` counts for all nine dividers, and on reset entry the
+outputs change only at the block's clk_sym edges. When the outputs reach
+their reset values, and how long `rst_n` must stay low, are given in
+doc/interface.rst (Ports; Reset and start-up). All three changes are RTL
+patches in `eco/`, laid out as one ECO on release 1.0's routed finals
+(`make eco`): the lane takes the rounding patch, the top the rest.
 
 The ECO's goals were set from each patch before its route and are not
 raised after it. In the layout run of commit 3d97b55
@@ -109,16 +102,11 @@ does not set) did not end clean, and are described in
 `runs/eco_repairs.rst`. `make eco-views-check` passed on 1.1's finals;
 the lane-model check and `make release-eco` of 1.1 were not run.
 
-The details, the two earlier top runs (the first patch lost the hold
-buffers on `sync_pulse` and failed flat hold by 61.9 ps, the second gave
-an old net a second driver) and what was not run are in
+The details, the earlier top runs and what was not run are in
 [runs/eco_repairs.rst](runs/eco_repairs.rst). The earlier rounding-only
 ECO ran at commit ad5efca ([runs/eco_round.rst](runs/eco_round.rst)).
-`scripts/eco_cones.py` keeps its `--net-roots` option, which no make
-target uses: it patched the first form of the reset repair (an OR of the
-divider reset into the top's clk_sym reset, in `eco/reset_entry_rtl.patch`
-of commit 97aefa8) on the tree of commit 98a1610, in a run stopped by
-that form's setup miss.
+The `--net-roots` option of `scripts/eco_cones.py` is used by no make
+target; it runs on the tree of commit 98a1610 (runs/eco_repairs.rst).
 
 Releases are named by these commits. Tags do not travel with every copy
 of the repository, so no document rests on one.
@@ -220,14 +208,22 @@ sign-off command.
 - The make's time depends on the machine: 5,840 s where the lane route
   took 407 s, and 10,981 s where it took 942 s, on 15 cores each.
 
-- Release 1.1's top divider enters reset up to five clk_mac edges after
-  the lanes', by design, and a reset of fewer than four edges can leave
-  the top's clk_sym out of phase with the lanes' until the first
-  `sync_pulse` (information runs of `tests/divider_phase` with
-  `SHORT_RESETS=1`, 2026-12-24). The lane-to-top paths captured in that
-  window are not timed, since the top then captures only on its own grid
-  edges and its registers are already in reset at the first edge after
-  the lanes' (reasoned from the RTL, not checked by a tool).
+- Release 1.1's top divider enters reset some clk_mac edges after the
+  lanes', by design, and a low level shorter than doc/interface.rst
+  gives (Reset and start-up) can leave the top's clk_sym out of phase
+  with the lanes' until the next `sync_pulse` (runs/reset_bounds.rst;
+  information runs of `tests/divider_phase` with `SHORT_RESETS=1`,
+  2026-12-24). The lanes' registers take the reset on the fifth edge
+  after `rst_n` falls. Without a disagreeing `sync_pulse` near the fall,
+  the top's next clk_sym edge after that finds its own registers in
+  reset, so the lane-to-top paths launched there need no timing. When
+  such a pulse stretches the top's clk_sym cycle, the top's next edge
+  can come one to three clk_mac cycles after the lanes' fifth edge with
+  its own registers not yet in reset, and it captures lane
+  outputs over a path timed only as a whole clk_sym cycle; the word or
+  beat launched from such a capture may be wrong, though it changes only
+  at a clk_sym edge and is cleared at the next one. Reasoned from the
+  RTL, not simulated at gate level or timed.
 - The top's ECO cones stop at nets whose values equal an old net's in
   16,384 random patterns. A wrong match would be a functional change,
   which the sign-off command's `equiv` check of the final netlist against
@@ -303,6 +299,7 @@ target installs.
 | `make eco-signoff` | the sign-off command on `ec_lane-round` and `ec_top-round`, then release 1.1's tests (rounding, first sync pulse, reset entry, divider phases in the RTL and on the final netlists), the changed paths before and after, the changed nets' spacing to the clock nets (`scripts/eco_ndr_spacing.py`) and flat timing of release 1.1 |
 | `make release-eco` | the sign-off command's release run on `ec_lane-round` and then `ec_top-round`, each on 12 jobs into its own folder under `build/signoff` |
 | `make eco-views-check`, `make eco-lane-model-check` | release 1.1's top models and lane models against flat timing of the ECO's netlists, by release 1.0.1's checks |
+| `make eco-reset-bounds` | release 1.1's reset entry bounds: every state of the block's reset and sync path and every `sync_pulse` pattern that the interface allows, in Verilator (runs/reset_bounds.rst) |
 | `make pictures` | the layout pictures in `runs/` from the final databases |
 
 `build/` is the build folder. Each stage leaves its database there and
