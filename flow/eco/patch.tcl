@@ -453,6 +453,38 @@ if {$moved} {
 }
 puts "eco: new cells placed, no other cell moved"
 
+# New cells under free tracks
+# With every other wire fixed (below), the route of 60183f7 kept its last
+# violations on the pins of new cells that sit in full rows under other
+# nets' M2 and M3 wires. With ECO_ACCESS_RADIUS=R, which the make gives the
+# top alone (3 um), each new cell moves to the free stretch within R um
+# where those wires cover the least of it (flow/eco/access_place.tcl), and
+# the legalizer and the checks above run again.
+if {[info exists ::env(ECO_ACCESS_RADIUS)]} {
+    source flow/eco/access_place.tcl
+    set access_moved [eco_access_place $block $new_cells $touched_nets $::env(ECO_ACCESS_RADIUS)]
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $new_cells $inst] < 0 && [$inst getPlacementStatus] ni {NONE UNPLACED}} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    check_placement -verbose
+    dict for {name state} $placement_before {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setPlacementStatus [lindex $state 0]
+        }
+    }
+    dict for {name state} $placement_before {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [$inst getLocation] ne [lrange $state 1 2]} {
+            error "eco: $name moved, which is outside the patch"
+        }
+    }
+    puts "eco: $access_moved new cells moved under freer tracks, no other cell moved"
+}
+
 # Route of the changed nets
 # Nets whose pins changed lose their wires, and the incremental global
 # route gives them guides. The detailed router routes nets without wires
@@ -598,10 +630,12 @@ if {[info exists ::env(ECO_FIXED_WIRES)] && $::env(ECO_FIXED_WIRES)} {
 # Released neighbours
 # With every other wire fixed, the route of 60183f7 came down to 17
 # violations by its seventh iteration and to 0 only in its 23rd, where a
-# new wire needs a neighbour's track. Neither option is set by the make:
-# with both, the full route after the release kept the first route's
-# iteration limit (the router's setting stays for its next call) and
-# ended at 29 violations. With ECO_FIXED_FIRST_ITERATIONS=N, a first
+# new wire needs a neighbour's track. The make does not set this option:
+# with it, the full route after the release kept the first route's
+# iteration limit (the router's setting stays for its next call, so the
+# full route now gives its own) and ended at 29 violations. With the new
+# cells under free tracks (above) no release is needed. With
+# ECO_FIXED_FIRST_ITERATIONS=N, a first
 # route ends after N iterations, and the fixed nets that its violations
 # name get ROUTED wires again (their encoding checked as above) for the
 # full route that follows. Only those may move; they are listed in
@@ -632,7 +666,13 @@ set file [open $reports/eco_released.txt w]
 puts -nonewline $file [join $released \n]
 close $file
 
-tee -variable route_log [list detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1]
+# With fixed wires the route stops at the 23rd iteration, from which the
+# router may rip them up (the guard below then fails the step)
+set route_limit {}
+if {[dict size $fixed_code]} {
+    set route_limit {-droute_end_iter 23}
+}
+tee -variable route_log [list detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1 {*}$route_limit]
 if {[dict size $fixed_code]} {
     set last [eco_route_last_iteration $route_log]
     puts "eco: the route ended after iteration $last"
