@@ -235,18 +235,89 @@ The scratch run's database and reports were read again on 2026-12-24
   (72 of them within x = 102 to 116 um), not along the changed nets'
   longer routes.
 
-So the moves come from pin access of new cells placed in full rows. A
-placement of the new cells where the tracks over them are free is the
-next step, and the goal stays missed.
 - ``tests/cases/eco_wire_type`` (in ``make eco-checks``) passes on
   release 1.0's top: 16,341 wires round-trip to the same encoding, and a
   destroyed and a grown wire are named.
+
+So the moves come from pin access of new cells placed in full rows; the
+fourth run below places them where the tracks over them are freer.
 
 In the same session the lane's patch ran again with these scripts (no
 fixed wires in the lane), and its final DEF and netlist were byte-equal
 to the earlier ones. ``make eco-views-check`` ran on the finals of
 9da6a7d and passed every figure at SS, TT and FF (07:45 to 07:48 UTC).
 The lane-model check was started and stopped, and has no result.
+
+Make again at commit 3198f4e (2026-12-24, later session)
+--------------------------------------------------------
+
+``make -j2 eco-lane eco-top`` at 3198f4e (15:40 to 16:43 UTC, 8 threads
+a route) patched both levels again on the same build's finals of release
+1.0. The final DEF and netlist of both levels and the top's SPEF (its
+date line aside) are byte-equal to the finals of 9da6a7d, so the make
+reproduces release 1.1. On them:
+
+- ``ec_lane-round``: SIGNOFF PASS, 29 checks, records unchanged (13 min
+  at 4 jobs); ``ec_top-round``: SIGNOFF OPEN, 29 checks passed, open on
+  ``nets_rerouted`` (230 against 172), records unchanged (22 min at 8
+  jobs).
+- ``make eco-checks``: passed with the figures of 9da6a7d above.
+- ``make eco-views-check``: passed, 12 figures.
+- ``make eco-lane-model-check``: passed, 40 figures; worst flat hold at a
+  lane pin +13.5 ps (lane to top, FF), largest model optimism 120.9 ps
+  (top to lane setup, SS, against 130).
+- ``make release-eco``: ``ec_lane-round`` SIGNOFF PASS, 30 checks;
+  ``ec_top-round`` SIGNOFF FAIL on ``goals`` alone, since a release run
+  does not take the pending row.
+- The sign-off's DRC of ``ec_top-round`` alone (15:30 to 15:57 UTC, 4
+  jobs) passed and noted again that the deck ran on 242 of 1,210 windows,
+  so the 'tool:' row stays.
+
+Fourth top run: new cells under free tracks (2026-12-24, not used)
+------------------------------------------------------------------
+
+``flow/eco/access_place.tcl`` moves each new cell, the most covered
+first, to the free stretch of a row within 3 um where other nets' M2 and
+M3 wires cover the least of it, and only where the cover drops by a
+tenth; every other net's wire is FIXED for the route, which now stops at
+the router's 23rd iteration (``ECO_ACCESS_RADIUS=3``,
+``ECO_FIXED_WIRES=1``). Run in a scratch folder with the code of commit
+6f3953a (its comments then older) and the make's other settings, 8
+threads, 16:08 to 17:39 UTC:
+
+- 37 new cells moved 0.5 to 3.0 um, their cover down from 0.12 to 0.65
+  to 0.00 to 0.34 of their box; no other cell moved.
+- Violations by iteration 1,300, 109, 71, 4, 3, 3, 0: clean at the sixth,
+  and all 16,231 fixed wires came back as they were.
+- On its finals (swap, final): 129 nets rerouted, 23 removed and no
+  neighbour moved, so 152 against the goal of 172; final report clk_mac
+  setup +59.2 ps at SS (+25.6 ps in 9da6a7d), hold +5.5 ps at FF.
+
+That route was taken into the build (commit 6f3953a set both options in
+the make). ``make -j2 eco-lane eco-top`` then gave the lane's finals
+byte-equal to 9da6a7d's and the top's to the scratch run's.
+``make eco-checks`` passed (flat setup +20.5 / +274.0 / +333.1 ps at SS /
+TT / FF, flat hold in shift at FF +1.2 ps), and so did the views and
+lane-model checks, but ``ec_top-round`` (17:18 UTC on, 18 minutes) ended
+SIGNOFF FAIL: ``goals`` met ``nets_rerouted`` (and asked for the pending
+row to go), while ``routing`` and ``drc`` each found one M3 corner
+spacing (M3.S.6, 20 nm) between the changed net ``divider_rst`` and the
+fixed neighbour ``net1714`` at x = 108.171 um, y = 423.729 um. The router
+had not seen it: it does not check that rule between a new wire and a
+fixed one.
+
+``flow/eco/drc_repair.tcl`` was written for that (19:12 to 19:55 UTC, in
+a scratch copy of the routed top): the router's checker over the patch's
+area with every wire ROUTED found 50 markers, two nets of them on a
+changed net (``divider_rst`` and ``net1714``); every other wire FIXED,
+the repair route went from 31 violations to 0 in two iterations, but 178
+of the fixed wires came back with another encoding (the changed nets,
+which carry the clock-spacing rule, among them), and the step failed, as
+it should. There was no time in the session to find whether only the
+encoding or the wires changed, so the make sets neither option, runs no
+repair, and release 1.1's top stays the third run's with the swap of
+9da6a7d (the build's top was put back to those finals). The scripts stay
+in the tree for the next try.
 
 Figures
 -------
@@ -283,7 +354,5 @@ Figures
      - +5.0 ps
      - +5.9 ps
 
-Not run on release 1.1: the lane-model check (``make
-eco-lane-model-check``), ``make release-eco`` and the clock figures of
-1.1. Release 1.0's project checks, whole-die DRC and views
+Not run on release 1.1: the clock figures of 1.1. Release 1.0's project checks, whole-die DRC and views
 were not run again on this build; its sign-off runs were.

@@ -96,11 +96,16 @@ passed again at both levels with unchanged records):
   `cfg_in_data[13]` to `data[13]_reg`).
 
 So release 1.1 is not released: its top configuration is open on the
-`nets_rerouted` goal. Routes that kept every other net's wire fixed
-(`flow/eco/wire_type.tcl`, options of `flow/eco/patch.tcl` that the make
-does not set) did not end clean, and are described in
-`runs/eco_repairs.rst`. `make eco-views-check` passed on 1.1's finals;
-the lane-model check and `make release-eco` of 1.1 were not run.
+`nets_rerouted` goal. The make at commit 3198f4e gave the same finals
+byte for byte, and on them `make eco-views-check` and
+`make eco-lane-model-check` passed and `make release-eco` passed the
+lane and failed the top on that goal alone (2026-12-24). A route of
+commit 6f3953a that put the new cells under freer tracks and kept every other wire fixed
+(options of `flow/eco/patch.tcl` that the make does not set) moved no
+neighbour, but left one M3 corner spacing to a fixed wire that the
+router does not check, and its repair (`flow/eco/drc_repair.tcl`, not
+in the make) failed its own wire check; all of this is in
+`runs/eco_repairs.rst`.
 
 The details, the earlier top runs and what was not run are in
 [runs/eco_repairs.rst](runs/eco_repairs.rst). The earlier rounding-only
@@ -224,6 +229,11 @@ sign-off command.
   beat launched from such a capture may be wrong, though it changes only
   at a clk_sym edge and is cleared at the next one. Reasoned from the
   RTL, not simulated at gate level or timed.
+- With fixed wires, the detailed router does not check M3 corner
+  spacing between a new wire and a fixed one (the sign-off's routing
+  and DRC checks found one such pair after a clean route of commit
+  6f3953a), so a fixed-wire route needs a check with every wire ROUTED
+  after it.
 - The top's ECO cones stop at nets whose values equal an old net's in
   16,384 random patterns. A wrong match would be a functional change,
   which the sign-off command's `equiv` check of the final netlist against
