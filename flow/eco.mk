@@ -144,16 +144,27 @@ $(ECO)/ec_top_patch.json: $(ECO_TOP)/1_synth.v $(TOP)/1_synth.v $(call eco_stamp
 # final with the ECO lane's views. The changed nets keep the clock rule's
 # spacing on M4 and above (flow/eco/patch.tcl), since without it the
 # coupling to the clk_sym tap trunks cost flat shift hold at FF 1.6 ps.
-# The fixed wires of flow/eco/wire_type.tcl (ECO_FIXED_WIRES and
-# ECO_FIXED_FIRST_ITERATIONS in flow/eco/patch.tcl) and the new cells
-# under free tracks (ECO_ACCESS_RADIUS, flow/eco/access_place.tcl) are
-# not set here: their one clean route, of commit 6f3953a, left an M3
-# corner spacing to a fixed wire that the router had not checked, and
-# flow/eco/drc_repair.tcl did not repair it (runs/eco_repairs.rst).
-$(ECO_TOP)/7_eco.odb: $(ECO)/ec_top_patch.json $(TOP)/8_final.odb $(call eco_stamp,top_patch,$(SESSION) flow/eco/top_routing.tcl flow/eco/patch.tcl flow/eco/wire_type.tcl)
+# Every other net keeps its wire (ECO_FIXED_WIRES, flow/eco/wire_type.tcl),
+# and the new cells move to free stretches within 3 um where other nets'
+# M2 and M3 wires leave their pins room (ECO_ACCESS_RADIUS,
+# flow/eco/access_place.tcl), so the router moves no neighbour. The
+# top's route takes about 1.5 hours at 8 threads.
+$(ECO_TOP)/7_patch.odb: $(ECO)/ec_top_patch.json $(TOP)/8_final.odb $(call eco_stamp,top_patch,$(SESSION) flow/eco/top_routing.tcl flow/eco/patch.tcl flow/eco/wire_type.tcl flow/eco/access_place.tcl)
 	$(call eco_run,top_patch,DESIGN=ec_top ECO_WORK=$(ECO_TOP) START_DB=$(TOP)/8_final.odb ROUTING_TCL=flow/eco/top_routing.tcl \
 		PATCH_JSON=$< OUT_DB=$@ ECO_SDC=constraints/ec_top.func.sdc ECO_SETUP_MARGIN=40 LANE_VIEWS=$(LANE)/views \
-		ECO_CLOCK_SPACING=1 FLOW_THREADS=$(ECO_THREADS) $(OPENROAD) flow/eco/patch.tcl)
+		ECO_CLOCK_SPACING=1 ECO_FIXED_WIRES=1 ECO_ACCESS_RADIUS=3 FLOW_THREADS=$(ECO_THREADS) $(OPENROAD) flow/eco/patch.tcl)
+
+# The router does not check M3 corner spacing between a new wire and a
+# fixed one, and the route leaves one such pair, which a neighbour's M4
+# jog one track up clears (flow/eco/wire_jog.tcl; the router's checker on
+# the area before the move, and in a session of its own after it)
+$(ECO_TOP)/7_eco.odb: $(ECO_TOP)/7_patch.odb $(call eco_stamp,top_jog,$(SESSION) flow/eco/top_routing.tcl flow/eco/wire_type.tcl flow/eco/wire_jog.tcl)
+	cp $< $(ECO_TOP)/7_jog.odb
+	$(call eco_run,top_jog,ECO_DB=$(ECO_TOP)/7_jog.odb ECO_REPORTS=$(ECO_TOP)/reports ROUTING_TCL=flow/eco/top_routing.tcl \
+		LANE_VIEWS=$(LANE)/views FLOW_THREADS=$(ECO_THREADS) $(OPENROAD) flow/eco/wire_jog.tcl)
+	$(call eco_run,top_jog_check,ECO_DB=$(ECO_TOP)/7_jog.odb ECO_REPORTS=$(ECO_TOP)/reports ROUTING_TCL=flow/eco/top_routing.tcl \
+		LANE_VIEWS=$(LANE)/views FLOW_THREADS=$(ECO_THREADS) ECO_JOG_CHECK=1 $(OPENROAD) flow/eco/wire_jog.tcl)
+	mv $(ECO_TOP)/7_jog.odb $@
 
 $(ECO_TOP)/8_final.odb: $(ECO_TOP)/7_eco.odb $(ECO_LANE_VIEW_SET) $(call eco_stamp,top_swap,flow/eco/swap.tcl)
 	$(call eco_run,top_swap,ECO_DB=$(ECO_TOP)/7_eco.odb $(OPENROAD) flow/eco/swap.tcl)

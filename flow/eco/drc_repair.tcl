@@ -14,10 +14,13 @@
 # back in place only after a repair; the step runs again on its own
 # output without effect. A check that finds no area, a route that leaves
 # violations or reaches the 23rd iteration, and a fixed wire that comes
-# back changed fail the step. The make does not run it: on the route of
-# 6f3953a the repair route ended clean, and 178 fixed wires, the changed
-# nets and others with a non-default rule among them, came back with an
-# encoding other than before (runs/eco_repairs.rst).
+# back changed fail the step (a failed repair is written beside ECO_DB as
+# *_drc_failed.odb). The make does not run it. On the route of 6f3953a,
+# with the fixed nets' rules kept, the repair route ended clean but wrote
+# 178 fixed wires back in another encoding; with the rules taken off as
+# below, it stayed at 31 violations through its third iteration and was
+# stopped (runs/eco_repairs.rst). flow/eco/wire_jog.tcl clears the one
+# marker instead.
 
 set session_corners slow
 source flow/common/session.tcl
@@ -124,8 +127,21 @@ for {set round 1} {1} {incr round} {
         dict set keep [string map {[ \\[ ] \\]} $name] 1
         lappend released_all $name
     }
+    # Fixed nets route without their non-default rule, as in the patch's
+    # route: with it, the router wrote 178 fixed wires of such nets back
+    # in an encoding of its own. The rule stays on each path of the wire,
+    # and the net gets it back after the route.
+    set rules {}
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && ![dict exists $keep [$net getName]]} {
+            dict set rules [$net getName] $rule
+            $net setNonDefaultRule NULL
+        }
+    }
     set fixed_code [eco_fix_wires $block $keep]
-    puts "eco drc: [llength $named] nets repaired ([join $named {, }]), [dict size $fixed_code] fixed"
+    puts "eco drc: [llength $named] nets repaired ([join $named {, }]), [dict size $fixed_code] fixed,\
+        [dict size $rules] of them without their non-default rule for the route"
     tee -variable route_log [list detailed_route -output_drc $reports/eco_drc_route_$round.rpt -verbose 1 \
         -droute_end_iter 23]
     set last [eco_route_last_iteration $route_log]
@@ -134,7 +150,11 @@ for {set round 1} {1} {incr round} {
         error "eco drc: the repair route ended after iteration $last with [expr {$violations eq {} ? {no count of} : $violations}] violations"
     }
     set fixed_changed [eco_unfix_wires $block $fixed_code]
+    dict for {name rule} $rules {
+        [$block findNet $name] setNonDefaultRule $rule
+    }
     if {[llength $fixed_changed]} {
+        write_db [file rootname $::env(ECO_DB)]_drc_failed.odb
         error "eco drc: the router changed [llength $fixed_changed] fixed wires: [join [lrange $fixed_changed 0 9] {, }]"
     }
     incr repaired

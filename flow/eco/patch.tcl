@@ -456,8 +456,8 @@ puts "eco: new cells placed, no other cell moved"
 # New cells under free tracks
 # With every other wire fixed (below), the route of 60183f7 kept its last
 # violations on the pins of new cells that sit in full rows under other
-# nets' M2 and M3 wires. With ECO_ACCESS_RADIUS=R, which the make does not
-# set (runs/eco_repairs.rst), each new cell moves to the free stretch within R um
+# nets' M2 and M3 wires. With ECO_ACCESS_RADIUS=R, which the make gives the
+# top alone (3 um), each new cell moves to the free stretch within R um
 # where those wires cover the least of it (flow/eco/access_place.tcl), and
 # the legalizer and the checks above run again.
 if {[info exists ::env(ECO_ACCESS_RADIUS)]} {
@@ -612,8 +612,8 @@ puts "eco: [dict size $touched_nets] nets to route"
 # violation of a new wire, and with the clock rule's spacing on the
 # changed nets it moved 78 neighbours at the top in the route of 3d97b55
 # (20 planned). A net whose wire is FIXED it keeps, and it routes the new
-# wires round it instead. So, with ECO_FIXED_WIRES=1, which the make does
-# not set, every other routed net gets the type FIXED for the route
+# wires round it instead. So, with ECO_FIXED_WIRES=1, which the make gives
+# the top alone, every other routed net gets the type FIXED for the route
 # and ROUTED back after it (flow/eco/wire_type.tcl). Each such wire must
 # come back with the encoding it had before; a wire that the router
 # changed is named and fails the step. The router writes fixed wires back

@@ -4,8 +4,11 @@
 # the new wires instead, while it may rip up and route again any ROUTED
 # net next to a violation. The type is written in each path of the wire,
 # so eco_wire_retype decodes the wire and encodes it again, path by path,
-# with the new type. Everything else of the wire (layers, points and their
-# extensions, vias, patches and pin connections) is copied as it is, and
+# with the new type. With moves, a dict of "x y" to "x y" in database
+# units, each point of the wire at a key's place goes to its value's, and
+# the vias there go with it (flow/eco/wire_jog.tcl). Everything else of
+# the wire (layers, points and their extensions, vias, patches and pin
+# connections) is copied as it is, and
 # the junction ids of branches are mapped to the new encoding, and a
 # path's non-default rule stays on the path. A wire with a coloured path
 # or an opcode that this copy does not know is an error, not a skip. Via colours are not read here (the decoder
@@ -13,7 +16,7 @@
 # after the round trip back to ROUTED with the one before it
 # (eco_wire_code), which a lost colour would change.
 
-proc eco_wire_retype {net type} {
+proc eco_wire_retype {net type {moves {}}} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         error "eco: [$net getName] has no wire to give the type $type"
@@ -103,10 +106,16 @@ proc eco_wire_retype {net type} {
             } \
             4 {
                 lassign [lindex $item 1] x y
+                if {[dict exists $moves "$x $y"]} {
+                    lassign [dict get $moves "$x $y"] x y
+                }
                 dict set ids [lindex $item 2] [$encoder addPoint $x $y]
             } \
             5 {
                 lassign [lindex $item 1] x y ext
+                if {[dict exists $moves "$x $y"]} {
+                    lassign [dict get $moves "$x $y"] x y
+                }
                 dict set ids [lindex $item 2] [$encoder addPoint $x $y $ext]
             } \
             6 {
