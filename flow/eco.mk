@@ -51,7 +51,7 @@ define eco_run
 	@mkdir -p $(ECO)/logs
 	@start=$$(date +%s); \
 	( $(2) ) > $(CURDIR)/$(ECO)/logs/$(1).log 2>&1 || { tail -n 30 $(ECO)/logs/$(1).log; echo "$(1) failed, see $(ECO)/logs/$(1).log"; exit 1; }; \
-	grep -h -E '^(synth|eco|eco cones|eco changed|final|views|check):' $(ECO)/logs/$(1).log || true; \
+	grep -h -E '^(synth|eco|eco cones|eco changed|eco jog|final|views|check):' $(ECO)/logs/$(1).log || true; \
 	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(ECO)/logs/$(1).log
 endef
 
@@ -275,6 +275,26 @@ eco-lane-model-check: $(ECO_TOP)/8_final.v $(ECO_TOP)/8_final.spef $(ECO_LANE_VI
 		LANE_MODEL_LANE_NETLIST=$(ECO_LANE)/8_final.v LANE_MODEL_LANE_SPEF_SS=$(ECO_LANE)/8_final_slow.spef \
 		LANE_MODEL_LANE_SPEF_FF=$(ECO_LANE)/8_final_fast.spef LANE_MODEL_LIB_SS=$(ECO_LANE_VIEWS)/ec_lane_SS.lib \
 		LANE_MODEL_LIB_FF=$(ECO_LANE_VIEWS)/ec_lane_FF.lib
+
+# Whole-die DRC of release 1.1 by release 1.0's check (flow/drc.mk): the
+# sign-off's DRC draws a fifth of the top's windows, and the top's route
+# kept every other wire fixed, where the router does not check every
+# rule. About an hour at eight jobs; not in CI.
+.PHONY: eco-drc-whole
+eco-drc-whole: $(ECO_TOP)/8_final.gds $(ECO_LANE)/8_final.gds
+	$(MAKE) drc-whole DRC_TOP_GDS=$(ECO_TOP)/8_final.gds DRC_LANE_GDS=$(ECO_LANE)/8_final.gds \
+		DRC_WHOLE=$(ECO_CHECKS)/drc_whole DRC_LANE_PART_DIR=$(ECO_CHECKS)/drc_whole_lane DRC_AFTER=
+
+# Picture of the top's jog (flow/eco/wire_jog.tcl): the route, and the
+# routed database after the move, in one small PNG under runs/
+ECO_JOG_BOX := 107.95 423.45 109.4 424.05
+.PHONY: eco-jog-picture
+eco-jog-picture: $(ECO_TOP)/7_eco.odb
+	@mkdir -p $(ECO_CHECKS)
+	LAYOUT_DB=$(ECO_TOP)/7_patch.odb BOX="$(ECO_JOG_BOX)" SHAPES=$(ECO_CHECKS)/jog_route.txt $(OPENROAD) scripts/eco_wire_dump.tcl
+	LAYOUT_DB=$(ECO_TOP)/7_eco.odb BOX="$(ECO_JOG_BOX)" SHAPES=$(ECO_CHECKS)/jog_moved.txt $(OPENROAD) scripts/eco_wire_dump.tcl
+	BEFORE=$(ECO_CHECKS)/jog_route.txt AFTER=$(ECO_CHECKS)/jog_moved.txt BOX="$(ECO_JOG_BOX)" \
+		PICTURE=runs/eco_top_jog.png $(PICTURE_PYTHON) scripts/eco_jog_png.py
 
 # Reset entry bounds of release 1.1: every state of the reset and sync
 # path (the RTL's own modules) and every sync_pulse pattern that the

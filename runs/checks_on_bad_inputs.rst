@@ -152,3 +152,20 @@ in a scratch copy, to see it fail. None of the bad inputs is committed.
      - "RESET BOUNDS FAIL: no /tmp/nowhere/common/ec_divider.sv", exit 1;
        "RESET BOUNDS FAIL: power-up pulses end at edge 4, short of the
        figures", exit 1
+   * - ``flow/eco/drc_repair.tcl`` (2026-12-24; not in the make)
+     - the routed top of commit 6f3953a's fixed-wire route, whose repair
+       route, with the fixed nets' non-default rules still on, rewrote
+       wires that the step had fixed
+     - "eco drc: the router changed 178 fixed wires: _0004_, ...", exit 1
+   * - ``flow/eco/wire_jog.tcl`` (2026-12-24)
+     - a copy of the script that moves ``net1714``'s jog to the occupied
+       M4 track at y 423.660 um, on a scratch copy of the same route; then
+       the check phase (``ECO_JOG_CHECK=1``) on the unmoved route
+     - "markers after the move that were not there before or name
+       net1714: Short {net:_1073_ net:net1714} ...", exit 1; "net1714's
+       jog is not at y 423.756 um", exit 1
+   * - ``scripts/eco_wire_dump.tcl`` and ``scripts/eco_jog_png.py``
+       (``make eco-jog-picture``, 2026-12-24)
+     - a box off the die; a net name that has no shape in the box
+     - "eco wire dump: no shape in the box -10 -10 -5 -5 um of ...",
+       exit 1; "eco_jog_png: no shape of nothere in the box", exit 1

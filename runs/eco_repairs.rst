@@ -273,8 +273,8 @@ reproduces release 1.1. On them:
   jobs) passed and noted again that the deck ran on 242 of 1,210 windows,
   so the 'tool:' row stays.
 
-Fourth top run: new cells under free tracks (2026-12-24, not used)
-------------------------------------------------------------------
+Fourth top run: new cells under free tracks (2026-12-24)
+-------------------------------------------------------
 
 ``flow/eco/access_place.tcl`` moves each new cell, the most covered
 first, to the free stretch of a row within 3 um where other nets' M2 and
@@ -316,11 +316,90 @@ which carry the clock-spacing rule, among them), and the step failed, as
 it should. There was no time in the session to find whether only the
 encoding or the wires changed, so the make sets neither option, runs no
 repair, and release 1.1's top stays the third run's with the swap of
-9da6a7d (the build's top was put back to those finals). The scripts stay
-in the tree for the next try.
+9da6a7d (the build's top was put back to those finals). The scripts stayed
+in the tree, and the fifth run below takes this route up again.
+
+Fifth top run: the fourth run's route with one jog moved (2026-12-24, later session)
+-------------------------------------------------------------------------------------
+
+``flow/eco/drc_repair.tcl`` was first changed to take the fixed nets'
+non-default rules off for its route, as the patch's route does (with a
+rule on, the router routes such a net again wherever it lies). On a
+scratch copy of the fourth run's routed top (20:46 to 21:40 UTC, 8
+threads) its check found the same 50 markers and the same two nets, and
+its route stood at 31 violations after iterations 0, 1 and 2; it was
+stopped in the third. Its report is written only at the end, so those
+violations were not read. The make does not run the step.
+
+The one marker was read from the database instead. ``net1714`` rises on
+M3 at x = 108.153 um to an M3 to M4 via at y = 423.708 um, whose M3
+landing ends at (108.162, 423.725) um; ``divider_rst`` leaves its pin
+through a via stack at (108.189, 423.747) um, whose M3 landing starts at
+(108.180, 423.733) um: 18 nm apart in x and 8 nm in y, 19.7 nm corner to
+corner against the rule's 20. The M4 track below the jog (y = 423.660
+um) is taken by ``_1073_``; the track above (y = 423.756 um) holds no
+M4 shape from x = 107.9 to 109.5 um, and ``net1714``'s M3 at
+x = 109.305 um already spans y = 423.666 to 423.954 um.
+
+``flow/eco/wire_jog.tcl`` moves the jog to that track: both vias go with
+it and the M3 at x = 108.153 um grows by 48 nm, so that it runs beside
+``divider_rst``'s at the layer's spacing of 18 nm. The router's checker
+runs on the 4 by 3 um around it before the move and, in a session of its
+own (it reads the design once a session), after it. On the scratch copy:
+one marker before (that corner spacing) and none after. A copy of the
+script that moves the jog to the taken track instead failed on a short
+with ``_1073_`` (runs/checks_on_bad_inputs.rst). ``runs/eco_top_jog.png``
+(``make eco-jog-picture``) shows the route and the moved jog.
+
+Scratch finals of the moved route (swap, final): 130 nets routed again,
+129 of the ECO and one neighbour (``net1714``), 23 removed, so 153 against
+the goal of 172; final report clk_mac setup +59.1 ps at SS, hold +5.5 ps
+at FF. ``ec_top-round`` on them, in a scratch worktree whose build held
+them and the ECO lane's views (21:49 to 22:36 UTC, 4 jobs): ``routing``
+and ``drc`` passed, ``goals`` met ``nets_rerouted`` with 153 and asked for
+the pending row to go. ``levels`` failed, since that folder held no run
+of the lane's configuration, and ``record`` on power (13.8 mW against
+313.4 recorded; the lanes' share did not come in without that run) and
+on setup, which moved from +25.6 to +59.1 ps; the make's sign-off run
+below records the new figures.
+
+The make at commit 2a0bcda (``make eco-lane eco-top``, 21:45 to 23:50
+UTC, 7,536 s, 8 threads a route) patched both levels again on the same
+build's finals of release 1.0: the lane in 576 s, with finals byte-equal
+to those of 9da6a7d, and the top in 6,572 s, with the fourth run's
+violations by iteration (1,300, 109, 71, 4, 3, 3, 0), all 16,231 fixed
+wires back as they were and a routed database byte-equal to the scratch
+run's. ``flow/eco/wire_jog.tcl`` moved the jog (7 s) and its check found
+the one marker gone and none new (7 s). The top's final DEF, netlist and
+SPEF (its date line aside) equal the scratch finals above. On them:
+
+- ``ec_lane-round``: SIGNOFF PASS, 29 checks, records unchanged (16 min at
+  4 jobs, beside the top's route).
+- ``ec_top-round``: SIGNOFF PASS, 30 checks (24 min at 6 jobs), recorded:
+  ``nets_rerouted`` 153 against 172, setup +59.1 ps at SS (was +25.6),
+  hold +5.5 ps at FF (was +5.9), wire 410,163 um. The pending row on
+  ``nets_rerouted`` is removed.
+- ``make eco-checks``: passed. Flat setup +20.5 / +274.0 / +333.1 ps at SS
+  / TT / FF, flat hold in shift +17.9 / +8.1 / +1.2 ps; the changed top
+  paths at SS read +59.1 ps into the top divider's clock-gate enable.
+  ``scripts/eco_rerouted.py``: lane 850 of the ECO and 29 neighbours, top
+  129 and one (``net1714``). ``scripts/eco_ndr_spacing.py``: 2 pairs of a
+  changed net and a clock net under the clock rule's spacing at the top,
+  both on M3 (18 nm to ``clknet_0_clk_own_mac_out``), where the rule does
+  not apply to the changed nets, and 11 in the lane.
+- ``make eco-views-check``: passed, 12 figures.
+- ``make eco-lane-model-check``: passed, 40 figures; worst flat hold at a
+  lane pin +13.7 ps (lane to top, FF), largest model optimism 120.9 ps
+  (top to lane setup, SS, against 130).
+
+``make release-eco`` and ``make eco-drc-whole`` on this build had not
+ended when this was written.
+
 
 Figures
 -------
+
+From the sign-off runs on the make of commit 2a0bcda.
 
 .. list-table::
    :header-rows: 1
@@ -340,19 +419,19 @@ Figures
    * - nets rerouted
      - 1,364 / 172
      - 1,349
-     - 230 (pending)
+     - 153
    * - neighbours moved (``scripts/eco_rerouted.py``)
      - 45 / 20 in the goals
      - 29
-     - 78
+     - 1
    * - setup at SS, sign-off
      - 0
      - +17.3 ps
-     - +25.6 ps
+     - +59.1 ps
    * - hold at FF, sign-off
      - 0
      - +5.0 ps
-     - +5.9 ps
+     - +5.5 ps
 
 Not run on release 1.1: the clock figures of 1.1. Release 1.0's project checks, whole-die DRC and views
 were not run again on this build; its sign-off runs were.

@@ -51,13 +51,13 @@ ec_top-round,core_area_um2,116406
 ec_top-round,die_area_um2,118041
 ec_top-round,excepted_endpoints,3400
 ec_top-round,exceptions,12
-ec_top-round,hold_slack_ns,0.005854
+ec_top-round,hold_slack_ns,0.005533
 ec_top-round,latency_spread_sym_cycles,0
 ec_top-round,max_delays_ns,0.9375
 ec_top-round,multicycles,7
 ec_top-round,period_ns,0.9375
 ec_top-round,power_mw,313.387
-ec_top-round,setup_slack_ns,0.025589
+ec_top-round,setup_slack_ns,0.059149
 ec_top-round,synth_cells,6700
 ec_top-round,timed_endpoints,12138
-ec_top-round,wire_length_um,410094
+ec_top-round,wire_length_um,410163

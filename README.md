@@ -56,7 +56,7 @@ changed, so the sign-off runs of 1.0 stand for it.
 |---|---|---|---|
 | 1.0 | 8bae99c | d24eaad | first sign-off of both levels ([runs/release_1.0.rst](runs/release_1.0.rst)) |
 | 1.0.1 | 8bae99c, with the view and check scripts of 6ea0ce0 and ed060b6 | the commit that adds runs/release_1.0.1.rst | late and early top models with input tables, views check at three corners, clock figures at every corner ([runs/release_1.0.1.rst](runs/release_1.0.1.rst)) |
-| 1.1 (not released) | ECO of 8bae99c's layout with the patches and scripts of 3d97b55 | the commit that adds runs/eco_repairs.rst | estimate rounded half up, ID revision 0x01, a first sync pulse at `R` or `R + 1` taken, outputs held to clk_sym edges on reset entry; `ec_lane-round` SIGNOFF PASS, `ec_top-round` SIGNOFF OPEN on one goal (230 nets rerouted against 172), every project check of 1.1 passing ([runs/eco_repairs.rst](runs/eco_repairs.rst)) |
+| 1.1 (release runs not ended) | ECO of 8bae99c's layout with the patches and scripts of 2a0bcda | the commit that adds the fifth top run to runs/eco_repairs.rst | estimate rounded half up, ID revision 0x01, a first sync pulse at `R` or `R + 1` taken, outputs held to clk_sym edges on reset entry; `ec_lane-round` and `ec_top-round` SIGNOFF PASS (153 nets rerouted against 172 at the top), every project check of 1.1 passing ([runs/eco_repairs.rst](runs/eco_repairs.rst)) |
 
 Release 1.1 rounds the lane's estimate half up and reads revision 0x01
 in the ID register. A first `sync_pulse` sampled at the release edge `R`
@@ -68,44 +68,39 @@ patches in `eco/`, laid out as one ECO on release 1.0's routed finals
 (`make eco`): the lane takes the rounding patch, the top the rest.
 
 The ECO's goals were set from each patch before its route and are not
-raised after it. In the layout run of commit 3d97b55
-(2026-12-24, on release 1.0's finals of the same build, whose sign-off
-passed again at both levels with unchanged records):
+raised after it. The make at commit 2a0bcda (2026-12-24, on release
+1.0's finals of the same build, whose sign-off passed again at both
+levels with unchanged records) routes the top's patch with every other
+net's wire fixed and the new cells under free M2 and M3 tracks, and then
+moves one neighbour's M4 jog one track up (`flow/eco/wire_jog.tcl`),
+since the router does not check M3 corner spacing to a fixed wire and
+left one such pair (19.7 nm against 20) between the changed net
+`divider_rst` and `net1714`. On its finals:
 
 - `ec_lane-round`: **SIGNOFF PASS**, 29 checks; 656 cells in (at most
   700), 474 out, none moved or resized, 1,349 nets rerouted (at most
   1,364), setup +17.3 ps at SS, hold +5.0 ps at FF.
-- `ec_top-round`: **SIGNOFF OPEN**, 29 checks passed, open on one goal.
-  42 cells in, 23 out, none moved or resized; 230 nets rerouted against
-  the goal of 172, since the router moved 78 neighbours where the goal
-  allowed 20 (listed in [signoff/pending](signoff/pending)). Setup
-  +25.6 ps at SS, hold +5.9 ps at FF. The changed nets keep the clock
-  rule's spacing on M4 and above, without which flat shift hold at FF had
-  failed by 0.3 ps (ad5efca). The route left function setup at SS
-  -11.5 ps into the top divider's clock-gate enable, through two RVT cells
-  of the patch, so the make's step `flow/eco/swap.tcl` gives the patch's
-  seven RVT cells their LVT twins (same footprint, no new route) before
-  the top's final; the figures above are after it.
-- Project checks of 1.1 (`make eco-checks`, after the swap): the new tests
+- `ec_top-round`: **SIGNOFF PASS**, 30 checks; 42 cells in (at most 42),
+  23 out, none moved or resized, 153 nets rerouted (at most 172: the 129
+  nets whose pins changed, the 23 of the removed cells and `net1714`),
+  setup +59.1 ps at SS, hold +5.5 ps at FF. The changed nets keep the
+  clock rule's spacing on M4 and above, without which flat shift hold at
+  FF had failed by 0.3 ps (ad5efca), and the make's step
+  `flow/eco/swap.tcl` gives the patch's seven RVT cells their LVT twins
+  (same footprint, no new route) before the top's final, since an earlier
+  route missed function setup at SS by 11.5 ps through two of them.
+- Project checks of 1.1 (`make eco-checks`): the new tests
   `tests/cases/first_sync_pulse` and `tests/cases/reset_entry` (both fail
   on release 1.0), the divider phases with first pulses at `R` and `R + 1`
   and four-edge resets in the RTL and on the final netlists, the rounding
   test, and flat timing in both modes at SS, TT and FF, all passing:
-  worst setup +20.5 ps (SS, in a lane's output stage; +25.6 ps into the
+  worst setup +20.5 ps (SS, in a lane's output stage; +59.1 ps into the
   top divider's clock-gate enable), worst hold +1.2 ps (shift, FF,
   `cfg_in_data[13]` to `data[13]_reg`).
 
-So release 1.1 is not released: its top configuration is open on the
-`nets_rerouted` goal. The make at commit 3198f4e gave the same finals
-byte for byte, and on them `make eco-views-check` and
-`make eco-lane-model-check` passed and `make release-eco` passed the
-lane and failed the top on that goal alone (2026-12-24). A route of
-commit 6f3953a that put the new cells under freer tracks and kept every other wire fixed
-(options of `flow/eco/patch.tcl` that the make does not set) moved no
-neighbour, but left one M3 corner spacing to a fixed wire that the
-router does not check, and its repair (`flow/eco/drc_repair.tcl`, not
-in the make) failed its own wire check; all of this is in
-`runs/eco_repairs.rst`.
+The release runs of 1.1 (`make release-eco`) and its whole-die DRC
+(`make eco-drc-whole`) had not ended when this was written; their
+results go into runs/eco_repairs.rst.
 
 The details, the earlier top runs and what was not run are in
 [runs/eco_repairs.rst](runs/eco_repairs.rst). The earlier rounding-only
@@ -230,10 +225,12 @@ sign-off command.
   at a clk_sym edge and is cleared at the next one. Reasoned from the
   RTL, not simulated at gate level or timed.
 - With fixed wires, the detailed router does not check M3 corner
-  spacing between a new wire and a fixed one (the sign-off's routing
-  and DRC checks found one such pair after a clean route of commit
-  6f3953a), so a fixed-wire route needs a check with every wire ROUTED
-  after it.
+  spacing between a new wire and a fixed one. The sign-off's routing and
+  DRC checks found one such pair after the top's route, which
+  `flow/eco/wire_jog.tcl` clears by moving the neighbour's jog by hand,
+  for this route only: it fails on any other. The router's own repair of
+  such a pair with every other wire fixed (`flow/eco/drc_repair.tcl`, not
+  in the make) did not end clean.
 - The top's ECO cones stop at nets whose values equal an old net's in
   16,384 random patterns. A wrong match would be a functional change,
   which the sign-off command's `equiv` check of the final netlist against
@@ -243,9 +240,9 @@ sign-off command.
   patch's one hold measure is to read an input port after the hold
   buffers that fed the changed pin.
 - Release 1.1's thinnest flat slacks are +20.5 ps of setup at SS in a
-  lane's output stage, +25.6 ps into the top divider's clock-gate enable
-  (after the LVT swap; -11.5 ps before it), and +1.2 ps of shift hold at
-  FF into `data[13]_reg` (`make eco-checks` on the build of 9da6a7d,
+  lane's output stage, +59.1 ps into the top divider's clock-gate enable
+  (after the LVT swap), and +1.2 ps of shift hold at FF into
+  `data[13]_reg` (`make eco-checks` on the make of 2a0bcda,
   2026-12-24).
 
 RTL freeze: the RTL is frozen again at commit 05f8777, at 12 coefficients
@@ -310,6 +307,8 @@ target installs.
 | `make release-eco` | the sign-off command's release run on `ec_lane-round` and then `ec_top-round`, each on 12 jobs into its own folder under `build/signoff` |
 | `make eco-views-check`, `make eco-lane-model-check` | release 1.1's top models and lane models against flat timing of the ECO's netlists, by release 1.0.1's checks |
 | `make eco-reset-bounds` | release 1.1's reset entry bounds: every state of the block's reset and sync path and every `sync_pulse` pattern that the interface allows, in Verilator (runs/reset_bounds.rst) |
+| `make eco-drc-whole` | `make drc-whole` on release 1.1's GDS of both levels, into `build/eco/checks` (about an hour at eight jobs) |
+| `make eco-jog-picture` | `runs/eco_top_jog.png`: the top's route and the jog that `flow/eco/wire_jog.tcl` moved |
 | `make pictures` | the layout pictures in `runs/` from the final databases |
 
 `build/` is the build folder. Each stage leaves its database there and
