@@ -650,5 +650,16 @@ estimates until sign-off extracts the routed layout.
      - 29,906 / 15,314
      - not read
 
+   * - :doc:`eco_repairs` (fifth top run: the make of 2a0bcda, the fourth run's route with every other wire fixed and one neighbour's jog moved, 2026-12-24)
+     - ec_lane-round, ec_top-round
+     - ``ec_lane-round`` SIGNOFF PASS (29 checks, records unchanged); ``ec_top-round`` SIGNOFF PASS (30 checks, recorded), 153 nets rerouted against 172, one neighbour moved; ``make eco-checks``, views and lane-model checks pass; flat shift hold at FF +1.2 ps
+     - +17.3 / +59.1
+     - 0
+     - +5.0 / +5.5 (FF)
+     - 0
+     - 0
+     - 29,901 / 15,239
+     - 4,366.3 / 2,055.1
+
 Other records: :doc:`release_1.0` (the release runs and every target figure of release 1.0), :doc:`release_1.0.1` (release 1.0's layout with corrected views), :doc:`top_drc_whole` (the whole-die DRC), :doc:`divider_phase_netlist`, :doc:`top_views` (the top's timing model against flat timing), :doc:`rtl_freeze`, :doc:`top_drc_coverage`, :doc:`mutants_part_select` (the mutant check on the RTL as
 Yosys reads it), :doc:`clock_corners` (clock figures at every corner and clock wire by layer), :doc:`lane_model_check` (the lanes' timing models against flat timing), :doc:`eco_round` (release 1.1's ECO), :doc:`eco_round_tests` (its directed test and bench), :doc:`eco_repairs` (release 1.1's start-up and reset-entry repairs and the layout runs with them), :doc:`reset_bounds` (release 1.1's reset entry bounds) and :doc:`checks_on_bad_inputs`.

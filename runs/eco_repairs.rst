@@ -188,8 +188,9 @@ To bring the top's neighbours moved down to the goal's 20, the other
 nets' wires were given the type FIXED for the detailed route
 (``flow/eco/wire_type.tcl``; ``ECO_FIXED_WIRES`` in
 ``flow/eco/patch.tcl``), since the router keeps fixed wires and routes
-the new ones round them. The make does not set it, and release 1.1's top
-stays the third run's with the swap of 9da6a7d.
+the new ones round them. The make did not set it after these routes,
+and release 1.1's top stayed the third run's with the swap of 9da6a7d
+until the fifth run below.
 
 - Run of commit 60183f7 (8 threads, 07:54 to 10:12 UTC): 16,231 wires
   fixed. Violations by iteration 1,638, 193, 99, 66, 48, 39, 39, 17, then
@@ -392,8 +393,14 @@ SPEF (its date line aside) equal the scratch finals above. On them:
   lane pin +13.7 ps (lane to top, FF), largest model optimism 120.9 ps
   (top to lane setup, SS, against 130).
 
-``make release-eco`` and ``make eco-drc-whole`` on this build had not
-ended when this was written.
+- ``make release-eco`` (6 jobs, 00:21 to 00:53 UTC on 2026-12-25, beside
+  the whole-die DRC): ``ec_lane-round`` SIGNOFF PASS, 30 checks;
+  ``ec_top-round`` SIGNOFF PASS, 31 checks.
+- ``make eco-drc-whole`` (release 1.0's check on 1.1's GDS of both
+  levels): DRC WHOLE PASS, no marker of a judged rule; part 1 (back-end
+  rules on the whole top) 368 s at 8 threads, part 2 (the lane's 120
+  windows) 1,180 s at 4 jobs, part 3 (the top's 570 windows outside its
+  lanes) 1,036 s at 8 jobs.
 
 
 Figures
@@ -433,5 +440,6 @@ From the sign-off runs on the make of commit 2a0bcda.
      - +5.0 ps
      - +5.5 ps
 
-Not run on release 1.1: the clock figures of 1.1. Release 1.0's project checks, whole-die DRC and views
-were not run again on this build; its sign-off runs were.
+Not run on release 1.1: the clock figures of 1.1. Release 1.0's project
+checks, whole-die DRC and views were not run again on this build; its
+sign-off runs were, in an earlier session.

@@ -56,7 +56,7 @@ changed, so the sign-off runs of 1.0 stand for it.
 |---|---|---|---|
 | 1.0 | 8bae99c | d24eaad | first sign-off of both levels ([runs/release_1.0.rst](runs/release_1.0.rst)) |
 | 1.0.1 | 8bae99c, with the view and check scripts of 6ea0ce0 and ed060b6 | the commit that adds runs/release_1.0.1.rst | late and early top models with input tables, views check at three corners, clock figures at every corner ([runs/release_1.0.1.rst](runs/release_1.0.1.rst)) |
-| 1.1 (release runs not ended) | ECO of 8bae99c's layout with the patches and scripts of 2a0bcda | the commit that adds the fifth top run to runs/eco_repairs.rst | estimate rounded half up, ID revision 0x01, a first sync pulse at `R` or `R + 1` taken, outputs held to clk_sym edges on reset entry; `ec_lane-round` and `ec_top-round` SIGNOFF PASS (153 nets rerouted against 172 at the top), every project check of 1.1 passing ([runs/eco_repairs.rst](runs/eco_repairs.rst)) |
+| 1.1 | ECO of 8bae99c's layout with the patches and scripts of 2a0bcda | the commit that adds the fifth top run to runs/eco_repairs.rst | estimate rounded half up, ID revision 0x01, a first sync pulse at `R` or `R + 1` taken, outputs held to clk_sym edges on reset entry; `ec_lane-round` and `ec_top-round` SIGNOFF PASS (153 nets rerouted against 172 at the top), every project check of 1.1 passing ([runs/eco_repairs.rst](runs/eco_repairs.rst)) |
 
 Release 1.1 rounds the lane's estimate half up and reads revision 0x01
 in the ID register. A first `sync_pulse` sampled at the release edge `R`
@@ -98,15 +98,21 @@ left one such pair (19.7 nm against 20) between the changed net
   top divider's clock-gate enable), worst hold +1.2 ps (shift, FF,
   `cfg_in_data[13]` to `data[13]_reg`).
 
-The release runs of 1.1 (`make release-eco`) and its whole-die DRC
-(`make eco-drc-whole`) had not ended when this was written; their
-results go into runs/eco_repairs.rst.
+`make release-eco` on the same build then gave SIGNOFF PASS for
+`ec_lane-round` (30 checks) and `ec_top-round` (31 checks) in 1,907 s at
+6 jobs, so release 1.1 is released. `make eco-drc-whole` found no marker
+of a judged rule on release 1.1's GDS: the back-end rules on the whole
+top, every window of the lane and every window of the top outside its
+lanes (368, 1,180 and 1,036 s).
 
 The details, the earlier top runs and what was not run are in
 [runs/eco_repairs.rst](runs/eco_repairs.rst). The earlier rounding-only
 ECO ran at commit ad5efca ([runs/eco_round.rst](runs/eco_round.rst)).
 The `--net-roots` option of `scripts/eco_cones.py` is used by no make
 target; it runs on the tree of commit 98a1610 (runs/eco_repairs.rst).
+`flow/eco/drc_repair.tcl` and the option `ECO_FIXED_FIRST_ITERATIONS` of
+`flow/eco/patch.tcl` are used by no make target either; both run at
+commit 2a0bcda on a routed top (runs/eco_repairs.rst).
 
 Releases are named by these commits. Tags do not travel with every copy
 of the repository, so no document rests on one.
