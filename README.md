@@ -56,7 +56,7 @@ changed, so the sign-off runs of 1.0 stand for it.
 |---|---|---|---|
 | 1.0 | 8bae99c | d24eaad | first sign-off of both levels ([runs/release_1.0.rst](runs/release_1.0.rst)) |
 | 1.0.1 | 8bae99c, with the view and check scripts of 6ea0ce0 and ed060b6 | the commit that adds runs/release_1.0.1.rst | late and early top models with input tables, views check at three corners, clock figures at every corner ([runs/release_1.0.1.rst](runs/release_1.0.1.rst)) |
-| 1.1 | ECO of 8bae99c's layout with the patches and scripts of 2a0bcda | the commit that adds the fifth top run to runs/eco_repairs.rst | estimate rounded half up, ID revision 0x01, a first sync pulse at `R` or `R + 1` taken, outputs held to clk_sym edges on reset entry; `ec_lane-round` and `ec_top-round` SIGNOFF PASS (153 nets rerouted against 172 at the top), every project check of 1.1 passing ([runs/eco_repairs.rst](runs/eco_repairs.rst)) |
+| 1.1 | ECO of 8bae99c's layout with the patches and scripts of 2a0bcda | 45b1978, d581203 | estimate rounded half up, ID revision 0x01, a first sync pulse at `R` or `R + 1` taken, outputs held to clk_sym edges on reset entry; `ec_lane-round` and `ec_top-round` SIGNOFF PASS (153 nets rerouted against 172 at the top), every project check of 1.1 passing ([runs/eco_repairs.rst](runs/eco_repairs.rst)) |
 
 Release 1.1 rounds the lane's estimate half up and reads revision 0x01
 in the ID register. A first `sync_pulse` sampled at the release edge `R`
