@@ -30,6 +30,9 @@ slvt-top:
 # reports TT and FF against them. Each corner has a session of its own,
 # since a generated clock's latency mixes the corners that are loaded.
 final_spef = $(if $(filter %/8_final.odb,$(1)),$(if $(wildcard $(2)),CHECK_SPEF=$(2)))
+# Folders of the final SPEFs that go with CHECK_LANE_DB and CHECK_TOP_DB
+CLOCK_LANE ?= $(LANE)
+CLOCK_TOP ?= $(TOP)
 
 CLOCK_CORNERS := SS TT FF
 CLOCK_THREADS := 4
@@ -39,10 +42,10 @@ clock_spef_FF := fast
 clock_suffix = $(if $(filter SS,$(1)),,_$(1))
 
 clock_lane_session = CORNER=$(1) CHECK_DB=$(CHECK_LANE_DB) CLOCK_FIGURES=$(CHECKS)/clock/ec_lane$(call clock_suffix,$(1)).txt \
-	$(call final_spef,$(CHECK_LANE_DB),$(LANE)/8_final_$(clock_spef_$(1)).spef) \
+	$(call final_spef,$(CHECK_LANE_DB),$(CLOCK_LANE)/8_final_$(clock_spef_$(1)).spef) \
 	$(OPENROAD) -threads $(CLOCK_THREADS) scripts/clock_report.tcl
 clock_top_session = CORNER=$(1) CHECK_DB=$(CHECK_TOP_DB) CLOCK_FIGURES=$(CHECKS)/clock/ec_top$(call clock_suffix,$(1)).txt \
-	LANE_CLOCKS=$(CHECKS)/clock/ec_lane$(call clock_suffix,$(1)).txt $(call final_spef,$(CHECK_TOP_DB),$(TOP)/8_final.spef) \
+	LANE_CLOCKS=$(CHECKS)/clock/ec_lane$(call clock_suffix,$(1)).txt $(call final_spef,$(CHECK_TOP_DB),$(CLOCK_TOP)/8_final.spef) \
 	$(OPENROAD) -threads $(CLOCK_THREADS) scripts/clock_report.tcl
 
 clock-lane:

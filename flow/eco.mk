@@ -276,6 +276,25 @@ eco-lane-model-check: $(ECO_TOP)/8_final.v $(ECO_TOP)/8_final.spef $(ECO_LANE_VI
 		LANE_MODEL_LANE_SPEF_FF=$(ECO_LANE)/8_final_fast.spef LANE_MODEL_LIB_SS=$(ECO_LANE_VIEWS)/ec_lane_SS.lib \
 		LANE_MODEL_LIB_FF=$(ECO_LANE_VIEWS)/ec_lane_FF.lib
 
+# Clock figures of release 1.1: release 1.0.1's clock report on the
+# ECO's finals at SS, TT and FF, lane then top, and the clock wire by layer
+.PHONY: eco-clock
+eco-clock: $(ECO_LANE)/8_final.odb $(ECO_LANE_SPEFS) $(ECO_TOP)/8_final.odb $(ECO_TOP)/8_final.spef $(ECO_LANE_VIEW_SET)
+	$(MAKE) clock-corners clock-layers CHECKS=$(ECO_CHECKS) CHECK_LANE_DB=$(ECO_LANE)/8_final.odb \
+		CHECK_TOP_DB=$(ECO_TOP)/8_final.odb CLOCK_LANE=$(ECO_LANE) CLOCK_TOP=$(ECO_TOP) LANE_VIEWS=$(ECO_LANE_VIEWS)
+
+# Page of slacks of release 1.1 (doc/slack_table.rst): flat timing of the
+# ECO's netlists and parasitics, with the lane's ECO sign-off report and
+# the ECO's divider phase log
+ECO_DIVIDER_LOG := $(ECO_CHECKS)/divider_phase/run.log
+.PHONY: eco-slack-table
+eco-slack-table: $(ECO_TOP)/8_final.v $(ECO_TOP)/8_final.spef $(ECO_LANE)/8_final.v $(ECO_LANE_SPEFS)
+	$(MAKE) flat-timing CHECKS=$(ECO_CHECKS) FLAT_TOP_NETLIST=$(ECO_TOP)/8_final.v FLAT_TOP_SPEF=$(ECO_TOP)/8_final.spef \
+		FLAT_LANE_NETLIST=$(ECO_LANE)/8_final.v FLAT_LANE_SPEF_SS=$(ECO_LANE)/8_final_slow.spef \
+		FLAT_LANE_SPEF_TT=$(ECO_LANE)/8_final_typical.spef FLAT_LANE_SPEF_FF=$(ECO_LANE)/8_final_fast.spef \
+		FLAT_TABLE=doc/slack_table.rst FLAT_LANE_REPORT=build/signoff/ec_lane-round/report.json \
+		FLAT_DIVIDER_LOG=$(ECO_DIVIDER_LOG)
+
 # Whole-die DRC of release 1.1 by release 1.0's check (flow/drc.mk): the
 # sign-off's DRC draws a fifth of the top's windows, and the top's route
 # kept every other wire fixed, where the router does not check every
