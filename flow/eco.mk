@@ -283,6 +283,14 @@ eco-clock: $(ECO_LANE)/8_final.odb $(ECO_LANE_SPEFS) $(ECO_TOP)/8_final.odb $(EC
 	$(MAKE) clock-corners clock-layers CHECKS=$(ECO_CHECKS) CHECK_LANE_DB=$(ECO_LANE)/8_final.odb \
 		CHECK_TOP_DB=$(ECO_TOP)/8_final.odb CLOCK_LANE=$(ECO_LANE) CLOCK_TOP=$(ECO_TOP) LANE_VIEWS=$(ECO_LANE_VIEWS)
 
+# Scan shift through every chain of release 1.1's finals, by release
+# 1.0's test; the ECO keeps every chain's order
+.PHONY: eco-scan-shift
+eco-scan-shift: $(ECO_LANE)/8_final.odb $(ECO_TOP)/8_final.odb
+	SCAN_SHIFT_DIR=$(ECO_CHECKS)/scan_shift LANE_DB=$(ECO_LANE)/8_final.odb tests/scan_shift/run.sh lane
+	SCAN_SHIFT_DIR=$(ECO_CHECKS)/scan_shift LANE_DB=$(ECO_LANE)/8_final.odb TOP_DB=$(ECO_TOP)/8_final.odb \
+		tests/scan_shift/run.sh top
+
 # Page of slacks of release 1.1 (doc/slack_table.rst): flat timing of the
 # ECO's netlists and parasitics, with the lane's ECO sign-off report and
 # the ECO's divider phase log

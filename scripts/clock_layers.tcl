@@ -13,11 +13,16 @@ set design [$block getName]
 # Traced from the clk_mac port through repeaters and clock gates to the
 # register, macro and lane pins. The divider gates that the SDC names
 # (u_clocks u_upd_gate and u_sym_gate) start clk_upd and clk_sym, and any
-# other gate passes its input's clock on.
+# other gate passes its input's clock on. A register is a sink, even one
+# whose only signal input is D (a flop without scan), so a cell with a
+# clock pin is no repeater.
 proc repeater {master} {
     set inputs 0
     set outputs 0
     foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "CLOCK"} {
+            return 0
+        }
         if {[$mterm getSigType] ne "SIGNAL"} continue
         switch [$mterm getIoType] {
             INPUT {incr inputs}

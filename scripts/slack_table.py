@@ -103,6 +103,15 @@ def read_lane_report(path):
 
 
 def read_divider_log(path):
+    """Steps of the divider phase log, each with its phases.
+
+    A step ends in a line of phases, one per divider. The bench prints
+    during a step an indented row "at R + n" for each edge at which the
+    dividers disagreed, and after the step's line an indented line that
+    ends in "(information only)" when the step lies outside the checked
+    cases. Every other step must show all dividers in one phase, and any
+    other line fails.
+    """
     lines = path.read_text().splitlines()
     if [line for line in lines if line.startswith("DIVIDER PHASE")] != ["DIVIDER PHASE PASS"]:
         fail(f"{path} does not show the divider phase simulation passing")
@@ -111,16 +120,44 @@ def read_divider_log(path):
         fail(f"{path} has no table of phases")
     dividers = lines[start].split()[2:]
     steps = []
+    notes = []
+    pending = []
     for line in lines[start + 1:]:
         if line.startswith("DIVIDER PHASE"):
             break
+        if line.endswith("(information only)"):
+            if not line.startswith(" "):
+                notes.append(line.strip())
+            elif not steps or steps[-1]["information"] or len(steps[-1]["rows"]) < 2 or pending:
+                fail(f"{path}: line {line!r} follows no step with rows out of phase")
+            else:
+                steps[-1]["information"] = line.strip()
+            continue
         words = line.split()
-        if len(words) <= len(dividers) or len(set(words[-len(dividers):])) != 1:
-            fail(f"{path}: line {line!r} does not show every divider in one phase")
-        steps.append(" ".join(words[:-len(dividers)]))
+        if len(words) <= len(dividers) or not all(word.isdigit() for word in words[-len(dividers):]):
+            fail(f"{path}: line {line!r} not understood")
+        phases = words[-len(dividers):]
+        label = " ".join(words[:-len(dividers)])
+        if line.startswith(" "):
+            if not label.startswith("at R + "):
+                fail(f"{path}: line {line!r} not understood")
+            pending.append((label, phases))
+        else:
+            steps.append({"name": label, "rows": pending + [(label, phases)], "information": None})
+            pending = []
+    if pending:
+        fail(f"{path}: rows {pending[0][0]!r} and on end no step")
     if not steps:
         fail(f"{path} has no phases")
-    return dividers, steps
+    for step in steps:
+        if step["information"]:
+            continue
+        for label, phases in step["rows"]:
+            if len(set(phases)) != 1:
+                fail(f"{path}: step {step['name']!r} ({label}) does not show every divider in one phase")
+    if notes and not any(step["information"] for step in steps):
+        fail(f"{path}: {notes[0]!r} names no step")
+    return dividers, steps, notes
 
 
 def name(clock, place, by_level):
@@ -188,7 +225,9 @@ def main():
     rows = read_rows(arguments.flat)
     estimate, files = read_inputs(arguments.flat / "inputs.txt")
     report, lane, layouts = read_lane_report(arguments.lane_report)
-    dividers, steps = read_divider_log(arguments.divider_log)
+    dividers, steps, notes = read_divider_log(arguments.divider_log)
+    checked = [step["name"] for step in steps if not step["information"]]
+    information = [step for step in steps if step["information"]]
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True,
                             check=True).stdout.strip()
 
@@ -252,8 +291,19 @@ def main():
             entry["slack"][row["corner"], row["check"]] = row["slack"]
     if len(named) != 2:
         fail("the function mode rows lack the top-to-lane or lane-to-top clk_sym pair")
-    phase = (f"The log ``{arguments.divider_log}`` shows all {len(dividers)} dividers in one phase at each "
-             f"of its {len(steps)} steps ({', '.join(steps)}) and ends in ``DIVIDER PHASE PASS``.")
+    phase = (f"The log ``{arguments.divider_log}`` shows all {len(dividers)} dividers in one phase at the end "
+             f"of each of its {len(steps)} steps ({', '.join(step['name'] for step in steps)}) and ends in "
+             f"``DIVIDER PHASE PASS``.")
+    if information:
+        phase += (" During " + "; ".join(
+            f"step \"{step['name']}\" they were "
+            + step["information"].replace(" (information only)", "").replace("out of phase after release on ",
+                                                                              "out of phase on ")
+            for step in information) + ", which the bench reports for information only")
+        phase += "".join(f", and it counts {note.replace(' (information only)', '')}" for note in notes)
+        phase += (". ``doc/interface.rst`` (Reset and start-up) asks for ``rst_n`` low across nine clk_mac "
+                  "edges: after a shorter low level the top's clk_sym can be out of phase with the lanes' "
+                  "until the next ``sync_pulse``.")
     out += [
         "Top to lane on clk_sym",
         "----------------------",

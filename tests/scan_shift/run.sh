@@ -8,7 +8,7 @@ lane_db=${LANE_DB:-build/ec_lane/4_place.odb}
 top_db=${TOP_DB:-build/ec_top/4_place.odb}
 lane_order=${LANE_SCAN_ORDER:-build/ec_lane/4_scan_order.txt}
 top_order=${TOP_SCAN_ORDER:-build/ec_top/4_scan_order.txt}
-work=build/checks/scan_shift/$level
+work=${SCAN_SHIFT_DIR:-build/checks/scan_shift}/$level
 models=$FLOW_HOME/platforms/asap7/verilog/stdcell
 mkdir -p $work
 
