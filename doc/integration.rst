@@ -15,13 +15,17 @@ on M9 straps that run the full height of the block.
 
 The block is built at 12 coefficients per cycle (``ec_size_pkg``), and its
 ID register reads ``0xEC00_000C`` in releases 1.0 and 1.0.1 and
-``0xEC00_010C`` in release 1.1 (:doc:`interface`). It is signed off at both levels. The
-clean build of commit 8bae99c, one ``make -j3 signoff`` from an empty
-build folder, gave SIGNOFF PASS for the lane and the top with every
-project check passing, and the release run then passed at both levels on
-the same databases. What the pins do is specified in :doc:`interface` and
-is not repeated here. Every figure below names the run that made it, and
-the runs are listed under Figures at the end.
+``0xEC00_010C`` in release 1.1 (:doc:`interface`). These notes describe
+release 1.1, which is signed off at both levels: it is an ECO of release
+1.0's routed layout, and on the finals of the make of commit 2a0bcda the
+sign-off command gave SIGNOFF PASS for the lane and the top, in their
+whole and release runs, with every project check of release 1.1 passing.
+The pins, floorplan and grid are release 1.0's, and so is the clock tree
+but for one register added on a leaf. What the pins
+do is specified in :doc:`interface` and is not repeated here. Every
+figure below names the run that made it, and the runs are listed under
+Figures at the end. The figures that the specification's targets judge
+are in the README's targets table and are not repeated here.
 
 Pins
 ----
@@ -219,100 +223,55 @@ clk_sym, a generated clock on the output of the top's divider gate
 (``u_clocks.u_sym_gate.u_cell/GCLK``, clk_mac edges 1, 2 and 9), and the
 multicycle paths to and from the lane pins. ``constraints/ec_top.func.sdc``
 defines them, and the final stage writes them out resolved
-(``build/ec_top/8_final.sdc``).
+(``build/eco/ec_top/8_final.sdc`` for release 1.1).
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
 clk_mac runs from the west pin to the middle of the vertical channel,
 along it north and south, and into the row channels to each lane's clock
-pin, and the top builds its own clk_sym leaves to the lanes' arrival. The
-figures are from the clean build's final top and lane. ``make clock-top``
-and ``make clock-lane`` measure them at SS and judge them against the
-specification's targets, which are set at that corner. The TT and FF
-figures are from the clock-corners run of the release 1.0 build,
-2026-12-23 (``make clock-corners``, runs/clock_corners.rst), which times
+pin, and the top builds its own clk_sym leaves to the lanes' arrival.
+The ECO of release 1.1 kept both levels' trees and hung its one new
+register on a leaf of the top's clk_sym tree. The clock report (figures
+run) measures the insertion and skew of both levels at SS, TT and FF,
 each corner in a session of its own with that corner's views and
-parasitics. It repeated the SS figures exactly, and none of its TT or FF
-figures is over the SS limit. The sign-off run gives the mean arrival at
-the top's own registers at every corner, which is what the port budgets
-count from.
+parasitics. The specification's targets are set at SS: the SS figures
+are in the README's targets table, and the figures of every corner,
+with the arrival at each lane's clock pin, in
+runs/release_1.1_figures.rst. No TT or FF figure is over its SS target.
+
+The port budgets count from the mean clock arrival at the top's own
+registers, which the top sign-off gives at every corner:
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 10 10 10 10 24
+   :widths: 40 15 15 15 15
 
-   * - figure (ps)
+   * - mean arrival at the top's registers (ps)
      - SS
      - TT
      - FF
-     - limit
      - run
-   * - clk_mac, latest register (lane registers through the lane's view)
-     - 580.7
-     - 444.9
-     - 365.0
-     - 595
-     - clock-top (SS), clock-corners
-   * - clk_mac at the lanes' clock pins
-     - 349.6 to 374.8
-     - 267.7 to 287.6
-     - 221.1 to 237.7
-     -
-     - clock-top (SS), clock-corners
-   * - clk_mac, the lane's own tree, latest register
-     - 204.8
-     - 151.5
-     - 122.3
-     - 350
-     - clock-lane (SS), clock-corners
-   * - clk_mac, mean of the top's own registers
+   * - clk_mac
      - 563.8
      - 429.1
      - 350.4
-     -
      - top sign-off
-   * - clk_sym, latest register
-     - 581.3
-     - 439.9
-     - 359.7
-     - 714
-     - clock-top (SS), clock-corners
-   * - clk_sym, mean of the top's own registers
-     - 545.9
+   * - clk_sym
+     - 546.0
      - 411.4
      - 335.1
-     -
      - top sign-off
-   * - clk_upd (lanes only), latest register
-     - 549.5
-     - 417.3
-     - 343.4
-     - 714
-     - clock-top (SS), clock-corners
-   * - clk_sym skew over the block
-     - 81.8
-     - 63.1
-     - 54.7
-     - 100
-     - clock-top (SS), clock-corners
-   * - clk_mac against clk_sym, worst pair
-     - 47.5
-     - 38.1
-     - 30.6
-     - 100
-     - clock-top (SS), clock-corners
-   * - clk_sym spread at the port registers
-     - 46.4
-     - 34.5
-     - 29.4
-     -
+   * - scan_clk (shift)
+     - 546.1
+     - 411.6
+     - 335.3
      - top sign-off
 
 The top takes more than its planned 245 ps to the lane pin, which the
 lane's short tree leaves room for. The latest-register figures take the
-part inside each lane from the lane's own clock report (``make
-clock-lane``), added to the arrival at the lane's clock pin.
+part inside each lane from the lane's own clock report of the same
+corner, added to the arrival at the lane's clock pin.
 
 clk_sym and the neighbours' words
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -342,9 +301,10 @@ Sync pulse
 at once by ``u_clock_pipe.sync_capture_reg`` on clk_mac. It must reach the
 pin within 0.40 ns of the clk_mac edge at the block's registers, so its
 source must be a clk_mac register of the PHY whose clock is balanced to
-the block's arrival (563.8 ps mean at SS) and which sits close to the
-pin. With that budget the path inside had +235.9, +326.0 and +371.1 ps of
-setup slack at SS, TT and FF (flat timing of release 1.0; release 1.1 reads the port after the same hold buffers, through one more gate).
+the block's mean clk_mac arrival (Insertion delay) and which sits close to
+the pin. With that budget the path inside has the slack of the
+``sync_pulse`` rows of :doc:`slack_table` (flat timing); release 1.1 reads
+the port after release 1.0's hold buffers, through one more gate.
 
 The capture register is the first of a pipeline of four clk_mac stages.
 The lanes take the third stage into their own input register and the top's
@@ -367,8 +327,8 @@ Reset
 synchronizer (``u_reset_sync``) asynchronously and is released on
 clk_mac. The SDC bounds the wire from the pin to both stages to 0.9375 ns
 and checks no hold on it, so the chip needs no timing relation between
-``rst_n`` and ``clk_mac``. The recovery check had +916.3 ps of slack at SS
-(flat timing).
+``rst_n`` and ``clk_mac``. The slack of that bound is in the ``rst_n``
+rows of :doc:`slack_table` (flat timing).
 
 Behind the synchronizer, ``u_clock_pipe`` passes the reset on through
 clk_mac registers of equal depth to every divider: three stages and the
@@ -422,8 +382,8 @@ The block has 36 chains, four in each lane and four in the top's own
 flops, each on its own ``scan_in`` and ``scan_out`` bit. Chain ``4l + i``
 is chain ``i`` of lane ``l``, and chains 32 to 35 are the top's. All scan
 ports are on the north edge. The lengths below were read on
-the top's final netlist (scan-shift-top), and all 36 chains shifted
-without error.
+release 1.1's final netlists (scan shift, figures run), and all 36
+chains shifted without error.
 
 .. list-table::
    :header-rows: 1
@@ -447,8 +407,8 @@ them only while the clock is quiet. ``test_mode`` opens every divider's
 clock gates, so in shift every register sees scan_clk on the ``clk_mac``
 pin, and ``scan_en`` selects the scan input of every flop. Capture, with
 ``test_mode`` high and ``scan_en`` low, is not a timed mode of the block.
-The worst hold in shift was +6.0 ps at FF in the top sign-off and +1.3 ps
-in flat timing.
+The worst hold in shift is in the README's targets table, from the top
+sign-off and from flat timing, and per clock pair in :doc:`slack_table`.
 
 Power
 -----
@@ -501,29 +461,27 @@ and the top's own cells, and 1% for the lane, from its M5 pins down.
 
    * - level
      - share
-     - measured, VDD / VSS
+     - worst drop, VDD / VSS
      - power counted
      - run
    * - top
      - 2.0%
-     - 1.50% / 1.39% (10.5 / 9.7 mV), worst at ``u_lane4`` and ``u_lane6``
-     - 313.2 mW, the whole block
+     - 10.5 / 9.7 mV, worst at the west column's lanes (``u_lane0``,
+       ``2``, ``4`` and ``6``)
+     - 313.4 mW, the whole block
      - top sign-off
    * - lane
      - 1.0%
-     - 0.54% / 0.50% (3.8 / 3.5 mV), worst at a coefficient SRAM
-     - 37.4 mW per lane
+     - 3.8 / 3.5 mV, worst at a coefficient SRAM
+     - 37.5 mW per lane
      - lane sign-off
-   * - block
-     - 3.0%
-     - at most 2.04% / 1.89% (the sum of the two)
-     -
-     -
 
-Both analyses are static at 0.70 V (TT). The power comes from the
-testbench's ``workload`` run, all eight lanes at 10G with adaptation on.
-At the top each lane counts with the 37.4 mW of its own run, and the
-block's 313.2 mW at 0.70 V is a current of about 447 mA on each rail. The
+The drops as a share of the supply, per level and summed over the two,
+are in the README's targets table. Both analyses are static at 0.70 V
+(TT). The power comes from the testbench's ``workload`` run, all eight
+lanes at 10G with adaptation on. At the top each lane counts with the
+37.5 mW of its own run, and the block's 313.4 mW at 0.70 V is a current
+of about 448 mA on each rail. The
 activity comes from a simulation without cell delays, so glitch power is
 left out, and the SRAMs count with 1.5 mW for each 64 x 64 and 0.4 mW for
 each 256 x 32. The power and the drops are therefore estimates.
@@ -537,59 +495,12 @@ column's lanes, which cross the other column on M6 and M7. The lanes route
 on M1 to M5. M8 and M9 carry only the grid. In the top sign-off run no
 signal net ran above M7 and no wire ran on M8 or M9. The global route
 gives the clock nets M4 to M7, but their leaves reach the flops on M2 and
-M3. In the clock-corners run of the release 1.0 build, 2026-12-23
-(``make clock-layers``, runs/clock_corners.rst), the clock wire of the
-final databases lay on these layers:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 20 20 20
-
-   * - layer
-     - lane, all clocks
-     - top clk_mac
-     - top clk_sym
-     - top, all clocks
-   * - M2
-     - 27.9%
-     - 1.3%
-     - 20.6%
-     - 17.6%
-   * - M3
-     - 32.7%
-     - 3.4%
-     - 25.6%
-     - 22.1%
-   * - M4
-     - 20.9%
-     - 29.8%
-     - 27.0%
-     - 27.4%
-   * - M5
-     - 18.5%
-     - 44.0%
-     - 25.2%
-     - 28.2%
-   * - M6
-     - 0%
-     - 7.7%
-     - 1.0%
-     - 2.0%
-   * - M7
-     - 0%
-     - 13.9%
-     - 0.7%
-     - 2.7%
-   * - routed length
-     - 6,110.5 um
-     - 1,580.3 um
-     - 8,481.2 um
-     - 10,061.5 um
-
-No clock wire runs on M1, M8 or M9. The top's clk_mac, which carries the
-trunk to the lanes, has a fifth of its wire on M6 and M7, while the top's
-clk_sym, which serves only the top's own registers, has all but 1.7% of its
-wire on M2 to M5. The top's figures leave out the wire inside the lanes.
+M3. No clock wire runs on M1, M8 or M9. The top's clk_mac, which
+carries the trunk to the lanes, has a fifth of its wire on M6 and M7,
+while the top's clk_sym, which serves only the top's own registers, has
+all but 1.7% of its wire on M2 to M5. The routed clock wire of each level
+by layer and clock is in runs/release_1.1_figures.rst (figures run); the
+top's figures leave out the wire inside the lanes.
 
 The chip must route nothing over the block on any layer from M1 to M9,
 and no feedthrough channel is kept inside it. Chip wires to the pins end
@@ -600,9 +511,11 @@ checked at chip level.
 Views and corners
 -----------------
 
-``make views`` writes the hand-off views of both levels into
-``build/ec_lane/views`` and ``build/ec_top/views``. None of them is
-committed.
+``make eco`` writes release 1.1's hand-off views of both levels into
+``build/eco/ec_lane/views`` and ``build/eco/ec_top/views``. None of them
+is committed. They hold every view below but the shift constraints
+(``ec_*.shift.sdc``), which only ``make views`` writes, for release 1.0
+(README, Known weaknesses).
 
 .. list-table::
    :header-rows: 1
@@ -647,12 +560,11 @@ libraries, the early model is the min version of the late one. Both give
 the cell ``ec_top`` with the same pins and constraints. The chip's clock
 must be propagated to ``clk_mac``. With an ideal clock the tools take
 the block's own insertion (the models' ``min_clock_tree_path`` and
-``max_clock_tree_path`` on ``clk_mac``) out of every arc, and the late
-clock-to-output of ``east_sample[0]`` then reads 104 ps in place of 690 ps
-at SS. We loaded the SS pair in sta under a small wrapper that captures
-``east_sample[0]`` in a chip register, with the clock propagated: the
-hold path took the early arc (654.6 ps) and the setup path the late one
-(689.7 ps).
+``max_clock_tree_path`` on ``clk_mac``) out of every arc, and every
+clock-to-output then reads short by the block's insertion delay. With
+the clock propagated, a hold path takes the early arc and a setup path
+the late one, as a small wrapper in sta showed on release 1.0.1's SS
+models (runs/top_views.rst).
 
 Each input's setup and hold is a table over the pin's transition at 0
 and 200 ps in the models of both levels, since the first cells behind a
@@ -664,28 +576,29 @@ the lanes.
 
 The models were compared with flat timing of both netlists on the west,
 east, configuration and ``sync_pulse`` paths at SS, TT and FF (views
-check, ``scripts/top_liberty_check.tcl``; views run of release 1.0.1,
-``runs/top_views.rst``). Setup from the late model and hold from the
-early one agree with flat timing to 0.1 ps at both input edges. The late
-clock-to-output reads up to 5.4, 3.8 and 2.9 ps earlier than flat timing
-at SS, TT and FF, so a chip's setup check on these outputs is optimistic
-by that much. The early clock-to-output reads up to 5.6, 4.0 and 3.2 ps
-earlier, which is pessimistic for hold. Release 1.0 carried only the late
-models, with one setup and hold figure per input, and the same check
-fails on them (early clock-to-output 30.4 ps late at SS, input
-constraints up to 47.1 ps off at a 200 ps edge).
+check, ``scripts/top_liberty_check.tcl``, in ``make eco-views-check`` on
+the ECO make's finals and views). Setup from the late model and hold
+from the early one agree with flat timing to 0.1 ps at both input edges.
+The late clock-to-output reads up to 5.4, 3.8 and 2.9 ps earlier than
+flat timing at SS, TT and FF, so a chip's setup check on these outputs is
+optimistic by that much. The early clock-to-output reads up to 5.6, 4.0
+and 3.2 ps earlier, which is pessimistic for hold. Release 1.0's models,
+which carried only the late clock-to-output and one setup and hold
+figure per input, fail the same check (runs/top_views.rst).
 
 The lane's models were compared with flat timing pin by pin at SS and FF on
-the clk_sym pins both ways, ``sync_pulse`` and the scan pins (lane-model-check
-run on the release 1.0 build, 2026-12-23, ``runs/lane_model_check.rst``). They
-carry no OCV derate on the lane's part of a path and only the late
-clock-to-output, so the top sign-off reads hold at every lane pin optimistic,
-by up to 9.4 ps at FF and 17.9 ps at SS. Top-to-lane setup reads up to 121 ps
-optimistic, 84 ps of it because the SDC times these paths with clk_mac's
-28 ps uncertainty at the lane's clock pin, where the lane captures on clk_sym
-with 112 ps. Flat timing passes every class, at worst +12.8 ps hold at FF
-(lane to top) and +97.4 ps setup at SS (``sync_pulse``). The lane's early models of release 1.0.1 remove the clock-to-output part
-of the hold optimism, but the top's sign-off does not read them.
+the clk_sym pins both ways, ``sync_pulse`` and the scan pins (``make
+eco-lane-model-check`` on the ECO make's finals and views, by the check
+and tolerances of ``runs/lane_model_check.rst``). They carry no OCV derate
+on the lane's part of a path and only the late clock-to-output, so the top
+sign-off reads hold at every lane pin optimistic, by up to 9.4 ps at FF
+and 17.9 ps at SS. Top-to-lane setup reads up to 120.9 ps optimistic,
+84 ps of it because the SDC times these paths with clk_mac's 28 ps
+uncertainty at the lane's clock pin, where the lane captures on clk_sym
+with 112 ps. Flat timing passes every class, at worst +13.7 ps hold at FF
+(lane to top) and +98.0 ps setup at SS (``sync_pulse``). The lane's early
+models remove the clock-to-output part of the hold optimism, but the top's
+sign-off does not read them.
 
 The corners are the ASAP7 NLDM libraries that ``flow/common/kit.tcl``
 reads, in their LVT and RVT flavours (no SLVT cell is used):
@@ -723,39 +636,13 @@ typical Liberty view, which is used at every corner with a 10% derate
 (0.90 early, 1.10 late). Every slack on this page rests on them, and the
 top's slacks also rest on the lane's timing model, so all of them are
 estimates. The SRAMs have no layout in the kit. They are empty cells
-in both GDS files, and DRC and LVS do not look inside them. The worst
-slacks of the top were:
+in both GDS files, and DRC and LVS do not look inside them.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 14 14 14 14 28
-
-   * - mode
-     - setup SS
-     - setup TT
-     - setup FF
-     - hold SS / TT / FF
-     - run
-   * - function
-     - +91.0 ps
-     - +298.7 ps
-     - +352.4 ps
-     - +30.5 / +16.9 / +6.0 ps
-     - top sign-off
-   * - shift
-     - +916.3 ps
-     - +924.6 ps
-     - +928.8 ps
-     - +30.5 / +16.9 / +6.0 ps
-     - top sign-off
-
-The top sign-off reads the lanes through their models of the build, which
-give each input's setup and hold over the pin's transition. Flat timing of
-the whole hierarchy on every level's netlist and parasitics gave +29.6 ps
-setup at SS, inside ``u_lane1`` (from ``u_update.step_one[0]_reg`` to a
-coefficient-store write register), and +20.1, +15.3 and +6.0 ps hold at
-SS, TT and FF in function. In shift it gave +1.3 ps hold at FF (flat
-timing, :doc:`slack_table`).
+The top sign-off reads the lanes through their models, which give each
+input's setup and hold over the pin's transition. Its worst setup and
+hold, and those of flat timing of the whole hierarchy on every level's
+netlist and parasitics, are in the README's targets table; flat timing's
+worst slack per clock pair, mode and corner is in :doc:`slack_table`.
 
 Lane partition
 --------------
@@ -912,13 +799,11 @@ Figures
 -------
 
 Every figure on this page comes from one of these runs. All are at 12
-coefficients per cycle, from the clean build of commit 8bae99c. That build
-is one uninterrupted ``make -j3 signoff`` in an empty build folder on
-2026-12-22, from 18:57 to 20:34 UTC (5,840 s), and its record is
-runs/clean_signoff.rst (seventh attempt). The sign-off figures come from
-the recorded whole runs of that make (``runs/signoff.csv``). The release
-run then passed at both levels on the same databases
-(runs/release_1.0.rst), and no figure is taken from it.
+coefficients per cycle, on release 1.1's finals: the make of commit
+2a0bcda (2026-12-24), which laid out release 1.1 as an ECO on release
+1.0's finals (runs/eco_repairs.rst). Release 1.0's figures are in its
+own records (runs/clean_signoff.rst, runs/release_1.0.rst,
+runs/release_1.0.1.rst).
 
 .. list-table::
    :header-rows: 1
@@ -927,38 +812,33 @@ run then passed at both levels on the same databases
    * - run
      - what it is
      - record
-   * - top sign-off
-     - whole sign-off run of the top in the clean build, SIGNOFF PASS with
-       29 checks passed
-     - ``runs/clean_signoff.rst``, ``runs/signoff.csv``
+   * - ECO make
+     - ``make eco`` at commit 2a0bcda: release 1.1's finals and views of
+       both levels, and their final reports; ``make eco-checks``,
+       ``make eco-views-check`` and ``make eco-lane-model-check`` on them
+     - ``runs/eco_repairs.rst``
    * - top final
-     - the final database and DEF of that build
-     - ``runs/clean_signoff.rst``
-   * - clock-top
-     - ``make clock-top`` on that final
-     - ``runs/clean_signoff.rst``
-   * - scan-shift-top
-     - ``make scan-shift-top`` on that final's netlist
-     - ``runs/clean_signoff.rst``
-   * - flat timing
-     - ``make flat-timing`` on that final and the lane's final
-     - ``runs/clean_signoff.rst``, :doc:`slack_table`
-   * - views check
-     - the top's timing model against flat timing at SS and FF, within
-       ``make views`` of that build
-     - ``runs/top_views.rst``
+     - the top's final database and DEF of that make; its pins and
+       outline are release 1.0's (sign-off ``frozen``: no change)
+     - ``runs/eco_repairs.rst``
+   * - top sign-off
+     - whole sign-off run of ``ec_top-round`` on those finals, SIGNOFF
+       PASS with 30 checks passed
+     - ``runs/eco_repairs.rst``, ``runs/signoff.csv``
    * - lane sign-off
-     - whole sign-off run of that build's lane, SIGNOFF PASS with 28 checks
-       passed
-     - ``runs/clean_signoff.rst``, ``runs/signoff.csv``
-   * - clock-lane
-     - ``make clock-lane`` on that lane's final
-     - the target table of the README
+     - whole sign-off run of ``ec_lane-round`` on those finals, SIGNOFF
+       PASS with 29 checks passed
+     - ``runs/eco_repairs.rst``, ``runs/signoff.csv``
    * - release
-     - ``make release`` on the same build folder (``signoff run
-       --release`` on both levels), SIGNOFF PASS with 29 checks at the
-       lane and 30 at the top, 1,179 s
-     - ``runs/release_1.0.rst``
+     - ``make release-eco`` on the same build folder (``signoff run
+       --release`` on both levels), SIGNOFF PASS with 30 checks at the
+       lane and 31 at the top
+     - ``runs/eco_repairs.rst``
+   * - figures run
+     - ``make eco-clock``, ``make eco-slack-table``, ``make
+       eco-scan-shift``, SLVT share and ``make top-check`` on the same
+       finals, 2026-12-25
+     - ``runs/release_1.1_figures.rst``, :doc:`slack_table`
 
 The block's outline, 218.376 x 540.540 um, is that of ``make
 top-floorplan`` at commit b875660 (:doc:`spec`, Floorplan), with the grid

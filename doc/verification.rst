@@ -287,7 +287,8 @@ Project simulations
        ``+skew_lane=3``
    * - ``tests/four_state/run.sh``
      - Icarus four-state run: no control output is X or Z after reset;
-       fails with ``+x_reset``
+       fails with ``+x_reset``; ``RTL_ROOT`` names the RTL (release 1.1's
+       patched copy in CI's step ``four_state_round``)
    * - ``tests/scan_shift/run.sh``
      - a pattern shifted through every scan chain of the placed netlists,
        4 chains in each lane and 4 in the top

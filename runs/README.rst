@@ -662,4 +662,4 @@ estimates until sign-off extracts the routed layout.
      - 4,366.3 / 2,055.1
 
 Other records: :doc:`release_1.0` (the release runs and every target figure of release 1.0), :doc:`release_1.0.1` (release 1.0's layout with corrected views), :doc:`top_drc_whole` (the whole-die DRC), :doc:`divider_phase_netlist`, :doc:`top_views` (the top's timing model against flat timing), :doc:`rtl_freeze`, :doc:`top_drc_coverage`, :doc:`mutants_part_select` (the mutant check on the RTL as
-Yosys reads it), :doc:`clock_corners` (clock figures at every corner and clock wire by layer), :doc:`lane_model_check` (the lanes' timing models against flat timing), :doc:`eco_round` (release 1.1's ECO), :doc:`eco_round_tests` (its directed test and bench), :doc:`eco_repairs` (release 1.1's start-up and reset-entry repairs and the layout runs with them), :doc:`reset_bounds` (release 1.1's reset entry bounds) and :doc:`checks_on_bad_inputs`.
+Yosys reads it), :doc:`clock_corners` (clock figures at every corner and clock wire by layer), :doc:`lane_model_check` (the lanes' timing models against flat timing), :doc:`eco_round` (release 1.1's ECO), :doc:`eco_round_tests` (its directed test and bench), :doc:`eco_repairs` (release 1.1's start-up and reset-entry repairs and the layout runs with them), :doc:`reset_bounds` (release 1.1's reset entry bounds), :doc:`release_1.1_figures` (release 1.1's clock figures at every corner, clock wire by layer, slack table, scan shift and SLVT share) and :doc:`checks_on_bad_inputs`.

@@ -169,3 +169,17 @@ in a scratch copy, to see it fail. None of the bad inputs is committed.
      - a box off the die; a net name that has no shape in the box
      - "eco wire dump: no shape in the box -10 -10 -5 -5 um of ...",
        exit 1; "eco_jog_png: no shape of nothere in the box", exit 1
+   * - ``scripts/slack_table.py`` divider log (2026-12-25)
+     - release 1.1's divider phase log of the ECO checks with one change
+       each: a checked step with one divider out of phase; the
+       information-only line removed from the step whose rows are out of
+       phase; an information-only line after a step with no row out of
+       phase; a line ``edge 61: divider 3 at phase 1, top at 0``
+     - exit 1 on each, naming the step or the line
+   * - ``scripts/clock_layers.tcl`` (2026-12-25)
+     - release 1.1's top final, whose new flop without scan has D as its
+       only signal input, with the script before the change that takes a
+       cell with a clock pin for a register
+     - "note: 1 of 460 traced nets are not marked as clock nets"; the
+       script passed and counted the flop's output net as clk_sym wire.
+       After the change: 459 nets, no note

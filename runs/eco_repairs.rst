@@ -182,7 +182,7 @@ routed top):
   at FF, ``frozen`` passing with the one excepted clock sink.
 
 Routes with fixed neighbours (2026-12-24, not used)
---------------------------------------------------
+---------------------------------------------------
 
 To bring the top's neighbours moved down to the goal's 20, the other
 nets' wires were given the type FIXED for the detailed route
@@ -440,6 +440,7 @@ From the sign-off runs on the make of commit 2a0bcda.
      - +5.0 ps
      - +5.5 ps
 
-Not run on release 1.1: the clock figures of 1.1. Release 1.0's project
-checks, whole-die DRC and views were not run again on this build; its
-sign-off runs were, in an earlier session.
+Release 1.1's clock figures, slack table, scan shift and SLVT share
+were measured on the same finals afterwards (runs/release_1.1_figures.rst).
+Release 1.0's project checks, whole-die DRC and views were not run again
+on this build; its sign-off runs were, in an earlier session.

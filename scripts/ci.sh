@@ -26,7 +26,7 @@ step() {
 # The two queues share no files. Sign-off's function checks use four
 # jobs and the simulations one core, while the flow runs on eight threads,
 # so together they stay within the machine's cores.
-steps=(signoff_top_function signoff_lane_function lane_smoke top_smoke divider_phase four_state eco_src round_half_up first_sync_pulse reset_entry divider_phase_early lane_smoke_round top_smoke_round signoff_lane_round signoff_top_round lane_flow top_early)
+steps=(signoff_top_function signoff_lane_function lane_smoke top_smoke divider_phase four_state eco_src round_half_up first_sync_pulse reset_entry divider_phase_early four_state_round lane_smoke_round top_smoke_round signoff_lane_round signoff_top_round lane_flow top_early)
 
 # Sign-off's function checks and the lock on both levels, then the project's
 # simulations, then release 1.1's patched copy with its own configurations
@@ -42,6 +42,7 @@ steps=(signoff_top_function signoff_lane_function lane_smoke top_smoke divider_p
     step first_sync_pulse bash tests/cases/first_sync_pulse/run.sh
     step reset_entry bash tests/cases/reset_entry/run.sh
     step divider_phase_early env RTL_ROOT=build/eco/src/rtl EARLY_PULSES=1 SHORT_RESETS=1 DIVIDER_PHASE_DIR=build/divider_phase_early bash tests/divider_phase/run.sh
+    step four_state_round env RTL_ROOT=build/eco/src/rtl FOUR_STATE_DIR=build/four_state_round bash tests/four_state/run.sh
     step lane_smoke_round env RTL_ROOT=build/eco/src/rtl ROUND=half_up LANE_SMOKE_DIR=build/lane_smoke_round bash tests/lane/run_smoke.sh
     step top_smoke_round env RTL_ROOT=build/eco/src/rtl REVISION=1 TOP_SMOKE_DIR=build/top_smoke_round bash tests/top/run_smoke.sh
     step signoff_lane_round signoff run signoff/ec_lane-round.toml --only lock,design,bench -j 4 --out build/signoff/ci_lane_round

@@ -25,38 +25,24 @@ from the RTL hierarchy by name and logic takes the unit that holds it
 between its nearest registers, while the clock tree, repair buffers, taps
 and fill are drawn in greys.
 
-**Status: release 1.0.1, signed off at both levels from one clean
-`make -j3 signoff` (design commit 8bae99c, 2026-12-22).** In an empty
-build folder, the make ran uninterrupted and gave **SIGNOFF PASS** for
-`ec_lane` (28 checks) and `ec_top` (29 checks), in both modes, with every
-project check passing: the whole-die DRC, flat timing of both levels in
-both modes at SS, TT and FF, clocks, scan shift through all 36 chains,
-the divider phases in the RTL and on the final netlists, the floorplans
-and the top's timing model against flat timing
-([runs/clean_signoff.rst](runs/clean_signoff.rst), seventh attempt;
-[runs/signoff.csv](runs/signoff.csv)). The make took 5,840 s (97 minutes)
-on a 15-core machine whose lane route took 407 s, and a later clean make
-of commit d24eaad from a fresh clone took 10,981 s on a slower 15-core
-machine (lane route 942 s, top route 2,616 s), with the same figures. The
-top was routed once; the routed ECO made three master swaps for hold at
-FF and no new route. `make release` then ran the sign-off command's
-release run on both levels of the same build folder and gave SIGNOFF PASS
-for `ec_lane` (29 checks) and `ec_top` (30 checks) in 1,179 s
-([runs/release_1.0.rst](runs/release_1.0.rst)).
-
-Release 1.0.1 is release 1.0's layout with corrected hand-off views
-([runs/release_1.0.1.rst](runs/release_1.0.1.rst)). The top now has a
-late and an early timing model at each corner, each input's setup and
-hold is a table over its transition, and the views check compares both
-models with flat timing at SS, TT and FF. The clock figures of both
-levels were measured at every corner. No layout, RTL or constraint
-changed, so the sign-off runs of 1.0 stand for it.
+**Status: release 1.1, signed off at both levels.** Release 1.1 is an
+ECO of release 1.0's routed layout. The make of commit 2a0bcda
+(2026-12-24) laid it out on release 1.0's finals, and on its finals the
+sign-off command gave **SIGNOFF PASS** for `ec_lane-round` (29 checks)
+and `ec_top-round` (30 checks), in both modes, and again in its release
+run (`make release-eco`, 30 and 31 checks). Every project check of
+release 1.1 passes: the ECO's own checks (`make eco-checks`), the
+whole-die DRC (`make eco-drc-whole`), the views and lane-model checks,
+and the clock figures, slack table, scan shift and SLVT share measured
+on the same finals on 2026-12-25 (runs/eco_repairs.rst,
+runs/release_1.1_figures.rst). The targets table below gives release
+1.1's figures.
 
 | release | design commit | records | what changed |
 |---|---|---|---|
-| 1.0 | 8bae99c | d24eaad | first sign-off of both levels ([runs/release_1.0.rst](runs/release_1.0.rst)) |
+| 1.0 | 8bae99c | d24eaad | first sign-off of both levels from one clean `make -j3 signoff` ([runs/clean_signoff.rst](runs/clean_signoff.rst), [runs/release_1.0.rst](runs/release_1.0.rst)) |
 | 1.0.1 | 8bae99c, with the view and check scripts of 6ea0ce0 and ed060b6 | the commit that adds runs/release_1.0.1.rst | late and early top models with input tables, views check at three corners, clock figures at every corner ([runs/release_1.0.1.rst](runs/release_1.0.1.rst)) |
-| 1.1 | ECO of 8bae99c's layout with the patches and scripts of 2a0bcda | 45b1978, d581203 | estimate rounded half up, ID revision 0x01, a first sync pulse at `R` or `R + 1` taken, outputs held to clk_sym edges on reset entry; `ec_lane-round` and `ec_top-round` SIGNOFF PASS (153 nets rerouted against 172 at the top), every project check of 1.1 passing ([runs/eco_repairs.rst](runs/eco_repairs.rst)) |
+| 1.1 | ECO of 8bae99c's layout with the patches and scripts of 2a0bcda | 45b1978, d581203, and the commit that adds runs/release_1.1_figures.rst | estimate rounded half up, ID revision 0x01, a first sync pulse at `R` or `R + 1` taken, outputs held to clk_sym edges on reset entry ([runs/eco_repairs.rst](runs/eco_repairs.rst), [runs/release_1.1_figures.rst](runs/release_1.1_figures.rst)) |
 
 Release 1.1 rounds the lane's estimate half up and reads revision 0x01
 in the ID register. A first `sync_pulse` sampled at the release edge `R`
@@ -68,42 +54,18 @@ patches in `eco/`, laid out as one ECO on release 1.0's routed finals
 (`make eco`): the lane takes the rounding patch, the top the rest.
 
 The ECO's goals were set from each patch before its route and are not
-raised after it. The make at commit 2a0bcda (2026-12-24, on release
-1.0's finals of the same build, whose sign-off passed again at both
-levels with unchanged records) routes the top's patch with every other
-net's wire fixed and the new cells under free M2 and M3 tracks, and then
-moves one neighbour's M4 jog one track up (`flow/eco/wire_jog.tcl`),
-since the router does not check M3 corner spacing to a fixed wire and
-left one such pair (19.7 nm against 20) between the changed net
-`divider_rst` and `net1714`. On its finals:
-
-- `ec_lane-round`: **SIGNOFF PASS**, 29 checks; 656 cells in (at most
-  700), 474 out, none moved or resized, 1,349 nets rerouted (at most
-  1,364), setup +17.3 ps at SS, hold +5.0 ps at FF.
-- `ec_top-round`: **SIGNOFF PASS**, 30 checks; 42 cells in (at most 42),
-  23 out, none moved or resized, 153 nets rerouted (at most 172: the 129
-  nets whose pins changed, the 23 of the removed cells and `net1714`),
-  setup +59.1 ps at SS, hold +5.5 ps at FF. The changed nets keep the
-  clock rule's spacing on M4 and above, without which flat shift hold at
-  FF had failed by 0.3 ps (ad5efca), and the make's step
-  `flow/eco/swap.tcl` gives the patch's seven RVT cells their LVT twins
-  (same footprint, no new route) before the top's final, since an earlier
-  route missed function setup at SS by 11.5 ps through two of them.
-- Project checks of 1.1 (`make eco-checks`): the new tests
-  `tests/cases/first_sync_pulse` and `tests/cases/reset_entry` (both fail
-  on release 1.0), the divider phases with first pulses at `R` and `R + 1`
-  and four-edge resets in the RTL and on the final netlists, the rounding
-  test, and flat timing in both modes at SS, TT and FF, all passing:
-  worst setup +20.5 ps (SS, in a lane's output stage; +59.1 ps into the
-  top divider's clock-gate enable), worst hold +1.2 ps (shift, FF,
-  `cfg_in_data[13]` to `data[13]_reg`).
-
-`make release-eco` on the same build then gave SIGNOFF PASS for
-`ec_lane-round` (30 checks) and `ec_top-round` (31 checks) in 1,907 s at
-6 jobs, so release 1.1 is released. `make eco-drc-whole` found no marker
-of a judged rule on release 1.1's GDS: the back-end rules on the whole
-top, every window of the lane and every window of the top outside its
-lanes (368, 1,180 and 1,036 s).
+raised after it; the targets table gives what the ECO changed against
+them. The make routes the top's patch with every other net's wire fixed
+and the new cells under free M2 and M3 tracks, and then moves one
+neighbour's M4 jog one track up (`flow/eco/wire_jog.tcl`), since the
+router does not check M3 corner spacing to a fixed wire and left one
+such pair between the changed net `divider_rst` and `net1714`. The
+changed nets keep the clock rule's spacing on M4 and above, and the
+make's step `flow/eco/swap.tcl` gives the patch's seven RVT cells their
+LVT twins (same footprint, no new route) before the top's final; the
+runs that called for both are in runs/eco_repairs.rst. The new tests
+`tests/cases/first_sync_pulse` and `tests/cases/reset_entry` fail on
+release 1.0 and pass on 1.1.
 
 The details, the earlier top runs and what was not run are in
 [runs/eco_repairs.rst](runs/eco_repairs.rst). The earlier rounding-only
@@ -115,60 +77,59 @@ target; it runs on the tree of commit 98a1610 (runs/eco_repairs.rst).
 commit 2a0bcda on a routed top (runs/eco_repairs.rst).
 
 Releases are named by these commits. Tags do not travel with every copy
-of the repository, so no document rests on one.
-
-Two clean makes before the clean build stopped in the top's global route, on an error
-of the new clock-pin step (EST-0104, fixed in commit 3074410) and on a
-clock leaf 53 um from its registers whose slew no driver size cured
-(fixed at the tree in commit 8bae99c); both are in the run record.
+of the repository, so no document rests on one. Release 1.0's figures,
+and the clean makes that led to it, are in its run records
+(runs/clean_signoff.rst, runs/release_1.0.rst, runs/release_1.0.1.rst,
+runs/clock_corners.rst).
 
 Open items, each with its figure, are in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
-Figures come from the runs named in the last column, all at 12
-coefficients per cycle. "Clean build" is the clean `make -j3 signoff` of
-commit 8bae99c (2026-12-22, runs/clean_signoff.rst, seventh attempt);
-"lane run" and "top run" are its recorded sign-off runs, and `make`
-targets named with it ran inside that make on its databases. Every timing
-figure rests on the typical-only SRAM views, so all timing figures are
+Figures are those of release 1.1, all at 12 coefficients per cycle.
+"ECO make" is the make of commit 2a0bcda (2026-12-24) on release 1.0's
+finals; "lane run" and "top run" are its recorded sign-off runs
+`ec_lane-round` and `ec_top-round` ([runs/signoff.csv](runs/signoff.csv),
+runs/eco_repairs.rst); "figures run" is the measurement of the same
+finals on 2026-12-25 (runs/release_1.1_figures.rst). Every timing figure
+rests on the typical-only SRAM views, so all timing figures are
 estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cancelled samples per clk_sym cycle, 10G on all lanes | at least 24 | 24 | sign-off bench, `workload` (lane and top runs, clean build) |
-| latency, receive word to cancelled word | 9 clk_sym cycles at every rate | 9 in every run, every lane | sign-off bench (lane and top runs, clean build) |
-| RTL coverage, lines and branches | 90% | 100%, 100% | sign-off coverage (lane run, clean build) |
-| mutants caught, all modules / control | 85% / 70% | lane 96.7% / 95%, top 96.7% / 90% | sign-off mutants (lane and top runs, clean build) |
-| cells in the block (planned about 206,000) | | 252,972: 29,719 a lane x 8 and 15,220 of the top's own, taps and fill left out (sign-off counts 209,911 without buffers and the clock tree) | `make slvt-lane`, `make slvt-top`, top run `levels`, clean build |
-| SRAM macros | 40 | 40: 4 `fakeregfile_64x64` a lane x 8, 8 `fakeram7_256x32` in the top | sign-off macros check (lane and top runs, clean build) |
-| lane starting utilization | 48% | 48.0% (50.1% placed, 52.8% routed) | `make lane-floorplan`, `lane-check`; lane run, clean build |
-| die area, lane / top (goals) | at most 10,538.060 / 118,040.964 um2 | 10,538.060 (93.150 x 113.130 um) / 118,040.963 um2 (218.376 x 540.540 um) | sign-off goals (lane and top runs, clean build) |
-| block outline, west-east to north-south | about 1:2.5 | 1:2.475 | `make top-check`, clean build |
-| channels between lanes | at most 12 um | 11.862 to 11.922 um | `make top-check`, clean build |
-| routing layers | lane M1-M5, top M1-M7, M8 and M9 power only | lane M2-M5 signals; top M2-M7 signals | lane run routing, `make top-check`, clean build |
-| SLVT share | at most 32% per level | 0% lane, 0% top | `make slvt-lane`, `make slvt-top`, clean build |
-| lane setup WNS, clk_mac / clk_upd / clk_sym (SS) | 0 | +29.6 / +68.4 / +111.4 ps | lane final report, clean build; lane run setup +29.6 ps |
-| lane hold WNS, func and shift, SS / TT / FF | 0 | +23.1 / +15.3 / +7.3 ps | lane run, clean build |
-| lane insertion, clk_mac / clk_upd / clk_sym | 350 / 420 / 420 ps | 204.8 / 174.7 / 195.6 ps | `make clock-lane`, clean build |
-| lane skew per domain, clk_mac / clk_upd / clk_sym | 80 ps | 31.7 / 1.0 / 10.7 ps | `make clock-lane`, clean build |
-| lane skew, clk_mac against clk_upd / clk_sym | 100 ps | 10.7 / 20.2 ps | `make clock-lane`, clean build |
-| block insertion, clk_mac / clk_upd / clk_sym | 595 / 714 / 714 ps | 580.7 / 549.5 / 581.3 ps | `make clock-top`, clean build |
-| block skew per domain, clk_mac / clk_upd / clk_sym | 100 ps | 58.2 / 26.1 / 81.8 ps | `make clock-top`, clean build |
-| block skew, clk_mac against clk_sym (where they exchange data) | 100 ps | 47.5 ps | `make clock-top`, clean build |
-| block clk_sym skew without pads after the route | 100 ps | 81.8 ps: global route padded 8 leaves (24 cells) to a 70 ps window, the routed ECO none | top ECO log, clean build |
-| top setup WNS, clk_mac / clk_sym (SS) | 0 | +91.0 / +395.3 ps | top final report, clean build; top run setup +91.0 ps |
-| top hold, func and shift, SS / TT / FF | 0 | +30.5 / +16.9 / +6.0 ps in both modes | top run, clean build |
-| top max slew (SS / TT / FF) | 0.32 ns, lane inputs 0.2 ns | 0 pins over; worst at a lane input (`u_lane3/scan_in[0]`), 0.187 / 0.165 / 0.153 ns against 0.2 | top run, clean build |
-| clock-pin slew at TT | 60 ps | lane 44.6 ps, top 49.1 ps (`lane_tx_symbol[117]_reg/CLK`) | lane and top runs, clean build |
-| static IR drop per rail, lane / top / sum | 1% / 2% / 3% | VDD 0.54% / 1.50% / 2.04%, VSS 0.50% / 1.39% / 1.89% | lane and top runs, clean build |
-| flat timing, setup SS / TT / FF, hold SS / TT / FF | 0 | func: +29.6 / +289.1 / +371.1, +20.1 / +15.3 / +6.0 ps; shift: +916.3 / +924.6 / +928.8, +19.8 / +8.6 / +1.3 ps | `make flat-timing`, clean build ([doc/slack_table.rst](doc/slack_table.rst)) |
-| flat slew, lanes' first cells | 0.32 ns | 0 pins over in every mode and corner | `make flat-timing`, clean build |
-| DRC, LVS | no error beyond a stock block's | pass at both levels (the deck on 36 of the lane's 120 and 242 of the top's 1,210 windows) | lane and top runs, clean build |
-| DRC of the whole die | no marker of a judged rule | none: back-end rules on the whole top, every lane window, every top window outside the lanes (525 + 1,077 + 1,238 s) | `make drc-whole`, clean build (runs/top_drc_whole.rst) |
-| scan | 36 chains shift | 36 chains, longest 859 | `make scan-shift-top`, clean build |
-| nine dividers in phase after reset | in phase | in phase after reset, first sync and realignments by 1, 2, 3 edges, in the RTL and on the final netlists; a lane skewed by one edge fails | `tests/divider_phase` (CI), `make divider-netlist`, clean build (runs/divider_phase_netlist.rst) |
-| no control output unknown after reset | none | none | `tests/four_state` (CI) |
+| cancelled samples per clk_sym cycle, 10G on all lanes | at least 24 | 24 | sign-off bench, `workload` (lane and top runs) |
+| latency, receive word to cancelled word | 9 clk_sym cycles at every rate | 9 in every run, every lane | sign-off bench (lane and top runs) |
+| RTL coverage, lines and branches | 90% | 100%, 100% | sign-off coverage (lane and top runs) |
+| mutants caught, all modules / control | 85% / 70% | lane 96.7% / 95%, top 96.7% / 90% | sign-off mutants (lane and top runs) |
+| ECO changes, lane / top (the ECO's goals) | cells added at most 700 / 42, removed at most 474 / 23, none moved or resized, nets rerouted at most 1,364 / 172 | 656 / 42 added, 474 / 23 removed, none moved or resized, 1,349 / 153 nets rerouted | sign-off goals and frozen (lane and top runs) |
+| cells in the block (planned about 206,000) | | 254,447: 29,901 a lane x 8 and 15,239 of the top's own, taps and fill left out (sign-off counts 211,001 without buffers and the clock tree) | `make slvt-lane`, `make slvt-top` (figures run), top run `levels` |
+| SRAM macros | 40 | 40: 4 `fakeregfile_64x64` a lane x 8, 8 `fakeram7_256x32` in the top | sign-off macros check (lane and top runs) |
+| lane starting utilization | 48% | 48.0% at the floorplan, which the ECO keeps; 52.9% routed | `make lane-floorplan` (release 1.0, runs/clean_signoff.rst); lane run |
+| die area, lane / top (goals) | at most 10,538.060 / 118,040.964 um2 | 10,538.060 (93.150 x 113.130 um) / 118,040.963 um2 (218.376 x 540.540 um) | sign-off goals (lane and top runs) |
+| block outline, west-east to north-south | about 1:2.5 | 1:2.475 | `make top-check` on the top's final (figures run) |
+| channels between lanes | at most 12 um | 11.862 to 11.922 um | `make top-check` on the top's final (figures run) |
+| routing layers | lane M1-M5, top M1-M7, M8 and M9 power only | lane M2-M5 signals; top M2-M7 signals | lane run routing, `make top-check` (figures run) |
+| SLVT share | at most 32% per level | 0% lane, 0% top | `make slvt-lane`, `make slvt-top` (figures run) |
+| lane setup WNS, clk_mac / clk_upd / clk_sym (SS) | 0 | +17.3 / +68.4 / +112.1 ps | lane final report (ECO make); lane run setup +17.3 ps |
+| lane hold WNS, func and shift, SS / TT / FF | 0 | +14.6 / +9.9 / +5.0 ps | lane run |
+| lane insertion, clk_mac / clk_upd / clk_sym (SS) | 350 / 420 / 420 ps | 204.8 / 174.7 / 196.6 ps | `make eco-clock` (figures run) |
+| lane skew per domain, clk_mac / clk_upd / clk_sym (SS) | 80 ps | 31.7 / 1.0 / 10.3 ps | `make eco-clock` (figures run) |
+| lane skew, clk_mac against clk_upd / clk_sym (SS) | 100 ps | 10.7 / 21.8 ps | `make eco-clock` (figures run) |
+| block insertion, clk_mac / clk_upd / clk_sym (SS) | 595 / 714 / 714 ps | 580.3 / 549.4 / 581.4 ps | `make eco-clock` (figures run) |
+| block skew per domain, clk_mac / clk_upd / clk_sym (SS) | 100 ps | 57.7 / 26.0 / 81.9 ps | `make eco-clock` (figures run) |
+| block skew, clk_mac against clk_sym where they exchange data (SS) | 100 ps | 47.5 ps | `make eco-clock` (figures run) |
+| top setup WNS, clk_mac / clk_sym (SS) | 0 | +59.1 / +395.3 ps | top final report (ECO make); top run setup +59.1 ps |
+| top hold, func and shift, SS / TT / FF | 0 | +30.5 / +16.9 / +5.5 ps in both modes | top run |
+| top max slew (SS / TT / FF) | 0.32 ns, lane inputs 0.2 ns | 0 pins over; worst at a lane input (`u_lane3/scan_in[0]`), 0.187 / 0.165 / 0.153 ns against 0.2 | top run |
+| clock-pin slew at TT | 60 ps | lane 44.6 ps, top 49.1 ps (`lane_tx_symbol[117]_reg/CLK`) | lane and top runs |
+| static IR drop per rail, lane / top / sum | 1% / 2% / 3% | VDD 0.54% / 1.50% / 2.04%, VSS 0.50% / 1.39% / 1.89% | lane and top runs |
+| flat timing, both modes, SS / TT / FF | 0 | no negative slack in any mode, corner or clock pair; worst setup +20.5 ps (func, SS), worst hold +1.2 ps (shift, FF); every pair in [doc/slack_table.rst](doc/slack_table.rst) | `make eco-slack-table` (figures run) |
+| flat slew, lanes' first cells | 0.32 ns | 0 pins over in every mode and corner | `make eco-slack-table` (figures run) |
+| DRC, LVS | no error beyond a stock block's | pass at both levels (the deck on 36 of the lane's 120 and 242 of the top's 1,210 windows) | lane and top runs |
+| DRC of the whole die | no marker of a judged rule | none: back-end rules on the whole top, every lane window, every top window outside the lanes | `make eco-drc-whole` (runs/eco_repairs.rst) |
+| scan | 36 chains shift | 36 chains, longest 859 | `make eco-scan-shift` (figures run) |
+| nine dividers in phase after reset | in phase | in phase after reset, first sync at `R`, `R + 1` and later, realignments by 1, 2, 3 edges and resets of four edges, in the RTL and on the final netlists | `tests/divider_phase` with `EARLY_PULSES=1 SHORT_RESETS=1` (CI), `make eco-checks` (ECO make) |
+| no control output unknown after reset | none | none | `tests/four_state` on release 1.1's RTL (CI) |
 
 ## Known weaknesses
 
@@ -177,14 +138,14 @@ sign-off command.
 
 - The top's own sign-off reads the lanes through their timing models,
   which leave the 5% OCV derate off the lane's part of each path and give
-  only the late clock-to-output. Against flat timing on the release 1.0
-  finals, it reads hold at the lane pins up to 9.4 ps optimistic at FF and
-  17.9 ps at SS, and top-to-lane setup up to 121 ps optimistic, 84 ps of
-  it because the top's SDC times those paths with clk_mac's 28 ps
+  only the late clock-to-output. Against flat timing it therefore reads
+  hold at the lane pins optimistic, and top-to-lane setup more so, 84 ps
+  of it because the top's SDC times those paths with clk_mac's 28 ps
   uncertainty where the lane captures on clk_sym with 112 ps. Flat timing
-  passes every class, at worst +12.8 ps hold at FF
-  (`make lane-model-check`, runs/lane_model_check.rst). Its tolerances
-  were set after its first run, from the causes above.
+  passes every class. Release 1.1's figures are in doc/integration.rst
+  (Hand-off views) from `make eco-lane-model-check`; the check's
+  tolerances were set after its first run, from the causes above
+  (runs/lane_model_check.rst).
 - Each ECO round of the top routes every net again, and a route moves the
   hold of endpoints that the round did not touch. The clean build needed
   no new route (three master swaps), so the ECO's own new route has not
@@ -202,17 +163,26 @@ sign-off command.
   sign-off's limit is 60 ps at TT; the stages hold the pins to 60 ps at SS
   on the global route's estimate and 75 ps at SS on the extraction, set
   from the kit's buffer tables and two builds' records, not from a
-  measured SS-to-TT ratio of this block's wires. In the clean build the
-  worst pin read 51.8 ps at SS after the route and 49.1 ps at TT in
-  sign-off.
+  measured SS-to-TT ratio of this block's wires. Release 1.1 keeps
+  release 1.0's clock tree; its TT figure is in the targets table.
 - Sign-off checks DRC on a fifth of the die's windows. `make drc-whole`
-  covers the rest; in the clean build its three parts took 525, 1,077
-  and 1,238 s (runs/top_drc_whole.rst).
+  covers the rest, and `make eco-drc-whole` does so on release 1.1's GDS
+  in about an hour at eight jobs (runs/top_drc_whole.rst,
+  runs/eco_repairs.rst).
+- Release 1.1's hand-off views have no shift constraints: the ECO's
+  make writes the function SDC, models, netlists, parasitics, GDS and LEF
+  of both levels, but not `ec_lane.shift.sdc` and `ec_top.shift.sdc`.
+  Release 1.0's, from `make views`, come from the same constraint files
+  with the port budgets resolved on release 1.0's layout, whose clock
+  arrivals at the top's registers the ECO moved by at most 0.05 ps
+  (runs/release_1.1_figures.rst); they were not checked against release
+  1.1's layout.
 - The divider simulation on the final netlists is zero-delay and
   two-state, so it shows the counters' logic and not the arrival of the
   clk_sym edges (runs/divider_phase_netlist.rst).
-- The make's time depends on the machine: 5,840 s where the lane route
-  took 407 s, and 10,981 s where it took 942 s, on 15 cores each.
+- The make's time depends on the machine: release 1.0's clean makes of
+  the same sources took nearly twice as long on one 15-core machine as on
+  another (runs/clean_signoff.rst).
 
 - Release 1.1's top divider enters reset some clk_mac edges after the
   lanes', by design, and a low level shorter than doc/interface.rst
@@ -245,11 +215,10 @@ sign-off command.
   judged after the route by `make eco-checks` and the sign-off, and the
   patch's one hold measure is to read an input port after the hold
   buffers that fed the changed pin.
-- Release 1.1's thinnest flat slacks are +20.5 ps of setup at SS in a
-  lane's output stage, +59.1 ps into the top divider's clock-gate enable
-  (after the LVT swap), and +1.2 ps of shift hold at FF into
-  `data[13]_reg` (`make eco-checks` on the make of 2a0bcda,
-  2026-12-24).
+- Release 1.1's flat margins are thin in two places: shift hold at FF
+  from `cfg_in_data[13]` into `data[13]_reg`, and function setup at SS in
+  a lane's output stage. The figures are in the targets table and
+  doc/slack_table.rst.
 
 RTL freeze: the RTL is frozen again at commit 05f8777, at 12 coefficients
 per cycle, with the lane's core at 90.990 x 110.970 um (10,097.160 um2),
@@ -265,7 +234,7 @@ its die at 93.150 x 113.130 um (10,538.060 um2), the block's core at
 | [doc/spec.rst](doc/spec.rst) | function, clocks, units, floorplan and budgets |
 | [doc/interface.rst](doc/interface.rst) | pins, packets, registers, flushes, save and restore, meeting points |
 | [doc/integration.rst](doc/integration.rst) | what chip integration needs: pins by side, budgets, clocks, reset, scan, power hookup, views and corners, and the lane partition's ports |
-| [doc/slack_table.rst](doc/slack_table.rst) | worst setup and hold slack per clock pair, corner and mode, flat across the block (generated by `scripts/slack_table.py` from the clean build's finals, commit 8bae99c) |
+| [doc/slack_table.rst](doc/slack_table.rst) | worst setup and hold slack per clock pair, corner and mode, flat across the block, of release 1.1 (generated by `scripts/slack_table.py`, `make eco-slack-table`) |
 | [doc/design_review.rst](doc/design_review.rst) | review findings and the tests that cover them |
 | [runs/](runs/) | the run table and a record of each run that decided something |
 
@@ -301,7 +270,7 @@ target installs.
 | `make -j3 signoff` | both levels to GDS and hand-off views, the sign-off command on each level (recorded in `runs/signoff.csv`), the whole-die DRC and every project check; the lane's sign-off runs beside the top's flow. Then release 1.1's ECO and its sign-off (`make eco-signoff`) |
 | `make release` | the sign-off command's release run on both levels of a finished build, the lane's first (the top's `levels` check reads it), each on 12 jobs into its own folder under `build/signoff` |
 | `make checks` | the project's checks of the final databases: SLVT share, clock insertion and skew, flat timing, scan shift, floorplans |
-| `make flat-timing FLAT_TABLE=doc/slack_table.rst` | flat timing of both levels in both modes at SS, TT and FF, and the slack table |
+| `make flat-timing` | flat timing of release 1.0's finals of both levels in both modes at SS, TT and FF; with `FLAT_TABLE=FILE`, the slack table into `FILE` |
 | `make drc-whole` | the deck's back-end rules on the whole top and the full deck on every window of the lane and of the top outside its lanes; the lane's windows run first into a saved part (`make drc-lane-part`), which `make -j3 signoff` runs beside the top's flow |
 | `make divider-netlist` | the nine dividers' phases on the final netlists |
 | `make views` | the hand-off views of both levels, and the top's late and early timing models against flat timing at SS, TT and FF |
@@ -313,6 +282,9 @@ target installs.
 | `make release-eco` | the sign-off command's release run on `ec_lane-round` and then `ec_top-round`, each on 12 jobs into its own folder under `build/signoff` |
 | `make eco-views-check`, `make eco-lane-model-check` | release 1.1's top models and lane models against flat timing of the ECO's netlists, by release 1.0.1's checks |
 | `make eco-reset-bounds` | release 1.1's reset entry bounds: every state of the block's reset and sync path and every `sync_pulse` pattern that the interface allows, in Verilator (runs/reset_bounds.rst) |
+| `make eco-clock` | release 1.0.1's clock report at SS, TT and FF and the clock wire by layer, on release 1.1's finals (about a minute) |
+| `make eco-slack-table` | flat timing of release 1.1's finals, and `doc/slack_table.rst` from it (about six minutes) |
+| `make eco-scan-shift` | scan shift through every chain of release 1.1's finals |
 | `make eco-drc-whole` | `make drc-whole` on release 1.1's GDS of both levels, into `build/eco/checks` (about an hour at eight jobs) |
 | `make eco-jog-picture` | `runs/eco_top_jog.png`: the top's route and the jog that `flow/eco/wire_jog.tcl` moved |
 | `make pictures` | the layout pictures in `runs/` from the final databases |
@@ -322,8 +294,12 @@ reruns when the content of its inputs changes.
 
 ## Hand-off views
 
-`make views` writes these into `build/ec_lane/views` and
-`build/ec_top/views`. None of them is committed.
+`make eco` writes release 1.1's views into `build/eco/ec_lane/views` and
+`build/eco/ec_top/views`, and `make views` writes release 1.0's into
+`build/ec_lane/views` and `build/ec_top/views`. None of them is
+committed. Release 1.1's views hold every file below but the shift
+constraints (`ec_*.shift.sdc`), which only `make views` writes (Known
+weaknesses).
 
 | view | contents |
 |---|---|
