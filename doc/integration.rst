@@ -267,6 +267,11 @@ registers, which the top sign-off gives at every corner:
      - 411.6
      - 335.3
      - top sign-off
+   * - clk_sym spread at the port registers (function)
+     - 46.4
+     - 34.6
+     - 29.4
+     - top sign-off
 
 The top takes more than its planned 245 ps to the lane pin, which the
 lane's short tree leaves room for. The latest-register figures take the

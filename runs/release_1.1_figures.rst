@@ -7,10 +7,12 @@ table and the integration notes still gave release 1.0's. This run
 measured them on release 1.1's finals, the make of commit 2a0bcda in the
 build folder whose sign-off and release runs are recorded in
 runs/eco_repairs.rst: ``build/eco/ec_top/8_final.*`` and the ECO lane's
-``8_final.*`` and views. No layout, RTL, constraint or flow file changed.
+``8_final.*`` and views. No layout, RTL or constraint changed, and no
+stage of the flow: the new make targets run existing checks on those
+finals.
 
-Commands, 2026-12-25, each on an otherwise idle 15-core machine unless
-noted::
+Commands, 2026-12-25, on the 15-core machine of the ECO make, some of
+them side by side::
 
    make eco-clock
    make eco-slack-table
@@ -18,6 +20,10 @@ noted::
         CHECK_LANE_DB=build/eco/work/build/ec_lane/8_final.odb \
         CHECK_TOP_DB=build/eco/ec_top/8_final.odb
    make eco-scan-shift
+   make top-check CHECKS=build/eco/checks \
+        CHECK_TOP_DB=build/eco/ec_top/8_final.odb
+   RTL_ROOT=build/eco/src/rtl FOUR_STATE_DIR=build/eco/checks/four_state \
+        bash tests/four_state/run.sh
 
 ``make eco-clock`` runs release 1.0.1's ``make clock-corners`` and ``make
 clock-layers`` (runs/clock_corners.rst) on release 1.1's finals: the

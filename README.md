@@ -143,7 +143,7 @@ sign-off command.
   of it because the top's SDC times those paths with clk_mac's 28 ps
   uncertainty where the lane captures on clk_sym with 112 ps. Flat timing
   passes every class. Release 1.1's figures are in doc/integration.rst
-  (Hand-off views) from `make eco-lane-model-check`; the check's
+  (Views and corners) from `make eco-lane-model-check`; the check's
   tolerances were set after its first run, from the causes above
   (runs/lane_model_check.rst).
 - Each ECO round of the top routes every net again, and a route moves the
