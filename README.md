@@ -42,7 +42,7 @@ runs/release_1.1_figures.rst). The targets table below gives release
 |---|---|---|---|
 | 1.0 | 8bae99c | d24eaad | first sign-off of both levels from one clean `make -j3 signoff` ([runs/clean_signoff.rst](runs/clean_signoff.rst), [runs/release_1.0.rst](runs/release_1.0.rst)) |
 | 1.0.1 | 8bae99c, with the view and check scripts of 6ea0ce0 and ed060b6 | the commit that adds runs/release_1.0.1.rst | late and early top models with input tables, views check at three corners, clock figures at every corner ([runs/release_1.0.1.rst](runs/release_1.0.1.rst)) |
-| 1.1 | ECO of 8bae99c's layout with the patches and scripts of 2a0bcda | 45b1978, d581203, and the commit that adds runs/release_1.1_figures.rst | estimate rounded half up, ID revision 0x01, a first sync pulse at `R` or `R + 1` taken, outputs held to clk_sym edges on reset entry ([runs/eco_repairs.rst](runs/eco_repairs.rst), [runs/release_1.1_figures.rst](runs/release_1.1_figures.rst)) |
+| 1.1 | ECO of 8bae99c's layout with the patches and scripts of 2a0bcda | 45b1978, d581203, 0041339 | estimate rounded half up, ID revision 0x01, a first sync pulse at `R` or `R + 1` taken, outputs held to clk_sym edges on reset entry ([runs/eco_repairs.rst](runs/eco_repairs.rst), [runs/release_1.1_figures.rst](runs/release_1.1_figures.rst)) |
 
 Release 1.1 rounds the lane's estimate half up and reads revision 0x01
 in the ID register. A first `sync_pulse` sampled at the release edge `R`
